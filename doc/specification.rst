@@ -1,0 +1,132 @@
+Naastra-GPM specification
+=========================
+
+Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates against the source, over 64 straight-boundary splits and four blending widths, and sends the cheapest choice east as one 64-bit result. Outside the blending band the cost of a line comes from prefix sums of absolute differences, so only the band samples are blended, and they are blended again for each width. The block is built in ASAP7 for 943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C).
+
+What you can see at the ports, the algorithm, the result format and the exact latency are given in the Naastra-GPM interface document. This document describes how the block is built and why its sizes and margins are what they are.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``gpm_top``
+     - writer, store (16 ``fakeregfile_128x64``), pair reader, sequencer, broadcast spine, merge, ring node and configuration crossing, TAP, BIST control and the store's March engine
+   * - partition
+     - ``gpm_part``
+     - load path, geometry, window select, 16 blend lanes, edge unit, 64 accumulators, best search, 8 ``fakeram7_64x256`` and their March engine
+
+``gpm_part`` is hardened once and placed four times (``u_part0`` to ``u_part3``). Its behavior follows from the strapped input ``part_id``. Partitions 0 and 1 take rows and partitions 2 and 3 take columns, each with four boundary directions at four offsets.
+
+Data flow
+---------
+
+The writer takes 160-bit beats from motion compensation, frames them into CUs by counting, and writes them into the store. Each store word holds one sample position of all six arrays (source and candidates C0 to C4) in six 10-bit fields. Position (r, c) lives in bank (r + c) mod 16, so any 16-sample row or column segment touches each bank once and is unskewed by a 16-way rotation. A beat of a 16 or 32 wide CU writes 16 banks at once under a field mask. An 8-wide beat holds two rows whose banks overlap, so it is written over two cycles.
+
+When a CU's final beat is accepted, the sequencer starts its job. For each configured pair the pair reader reads every row segment and every column segment of the CU once, unskews the 16 banks' words, keeps the source, P0 and P1 fields, and launches the 480-bit segment from a register at the west end of the spine. The spine runs east past all four partitions in one cycle, and each partition takes the segments of its kind.
+
+A partition turns each line into two 1,024-bit words. The line word holds the line's 32 source, P0 and P1 samples. The prefix word holds 32 inclusive prefix sums of |source - P0| and of |source - P1|, built in carry-save form over two pipeline stages, with entries past the line end holding the line total. Each group of four macros keeps two pair slots of 32 lines, so the next pair is loaded while the current one is visited.
+
+A visit reads each line's two words once into registers and takes the 16 splits in turn, two cycles each. For each split the geometry unit gives the sample edge b of the boundary on that line, a five-level window select cuts the 16 samples around b, and the 16 lanes blend the width-8 band in the first cycle and the width-4, width-2 and width-1 bands in the second. Each lane's weight is a constant, so a blend is a few shifts and adds. Fixed adder trees give one band sum per width. The edge unit reads the prefix entries at the band edges and adds the cost outside the band. Each of the 64 accumulators (16 splits, 4 widths) is updated once per line. After the last line, the best search reads one split per cycle and puts the partition's best into its result register.
+
+The merge compares the four partitions' results, keeps the CU's running best over its pairs and, after the last pair, sends the result east.
+
+Cycle budget
+------------
+
+A visit takes 32 cycles per line for the longest line count, 32 max(W, H) cycles, whatever the partition's own line count. The load of pair 0 takes at most 128 reads for a 32x32 CU, with up to two skipped read slots in every 32 cycles (see Partition macros), so it ends within 142 cycles and the first visit starts at a fixed 160 cycles. The partition's best search and its pipeline take 40 cycles after the visit, and the merge 4 more. The latency is therefore
+
+.. code-block:: text
+
+   D(W, H, N) = 160 + 32 N max(W, H) + 44
+
+and a 32x32 CU with N = 20 pairs takes 1,034.2 cycles a pair, below the limit of 1,100. The sustained workload measures this figure as ``pair_cycles``.
+
+The lane count stays 16. The widest band (h = 8) fills 16 lanes in one cycle, and the three narrower bands together fill 14 in the second. With 12 lanes a split needs three cycles (1,536 cycles a pair, over the limit). With 20 or 24 lanes both cycles leave lanes idle without saving one.
+
+Two latencies are fixed by this schedule. From the store's capture of a read address to the partitions' capture of the write is 5 edges for the last segment of a line and 6 for the first, which waits in a register for the second. From a partition's result register to ``res_valid`` is 4 edges (spine register, 4-way compare, CU compare, output register), against a limit of 5.
+
+Partition macros
+~~~~~~~~~~~~~~~~
+
+The line and prefix macros are single-port. A visit reads them at a fixed phase, once every 32 cycles. The pair reader never launches the last segment of a line whose write would fall on that phase, so loads and visits never meet on a macro port. The two segments of a line are launched back to back, so in the worst case two read slots in 32 are skipped.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.943 ns (10 ns in scan shift)
+     - store, engine, partitions, merge, BIST engines
+   * - ``ring_clk``
+     - 5 ns (10 ns in scan shift)
+     - ring node and committed configuration
+   * - ``tck``
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous. Every crossing is a two-stage synchronizer on a single bit, with multi-bit data held stable by its protocol:
+
+* the configuration commit, a four-phase request and acknowledge from ``ring_clk`` to ``clk``, whose 125-bit set is captured only after the request has been seen high for three cycles;
+* the BIST start, a run tag toggled by Update-DR in ``tck``;
+* the BIST status, done with the run's tag and 48 fail bits, copied into ``tck`` once per run on a tag match.
+
+``rst_n`` and ``ring_rst_n`` are synchronized in their own domains and applied synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In test mode the synchronizers are bypassed from the port. The TAP is not scanned, so ``trst_n`` resets its controller, instruction register and BIST registers asynchronously, as IEEE 1149.1 requires with ``tck`` stopped.
+
+Five modes are timed. ``func`` and ``bist`` run at 943 ps with the macros' inputs taken from the functional registers or from the March engines. ``shift`` runs both scanned domains at 10 ns. ``capture`` runs the functional clock at speed with test mode set. ``tap`` times the TAP's ports at 45% of the TCK period.
+
+Memories, BIST and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - organization
+   * - ``fakeregfile_128x64`` (two-clock, 1R1W)
+     - 16
+     - store
+     - word {buffer, r, c[4]}, six 10-bit fields, bit write mask
+   * - ``fakeram7_64x256`` (single-port)
+     - 4 per partition
+     - line words
+     - 2 pair slots x 32 lines, 960 of 1,024 bits
+   * - ``fakeram7_64x256``
+     - 4 per partition
+     - prefix words
+     - 2 pair slots x 32 lines, 2 x 32 x 16 bits
+
+Each macro sits behind a wrapper whose input register feeds the macro through the BIST multiplexer. The multiplexer sits after the register, where the path has several hundred picoseconds of setup slack, so test logic costs no functional setup and supplies part of the macros' 50 ps hold.
+
+Each partition and the top own a March engine with one comparator per macro. All 48 macros are tested at once. March C- over three backgrounds is 30 operations per word, 1,920 cycles for a 64-word macro and 3,840 for a 128-word bank. The store's masked-write element adds 12 operations per word, 1,536 cycles, so the top's engine sets the test time at about 5,400 cycles, well below the limit of 20,000.
+
+Full scan covers the ``clk`` and ``ring_clk`` domains. Chains hold about 1,000 flip-flops each, are ordered by placement and balanced within 5% of the longest, with a lockup latch (``DLLx1``) wherever a chain changes domain or enters or leaves a partition. Each partition has 8 chain ports and the top 4 chains of its own, so the top has 36 scan inputs and outputs. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The partition is a rectangle of about 230 x 120 um. Its eight macros (33.25 x 46.8 um, pins on one short side on M4) stand in four columns of two. The line macros face a logic column holding the line register, window select and lanes, and the prefix macros face a second column holding the load path, edge unit and accumulators. Every port lies on the spine edge, with the broadcast and result pins over the two logic columns. The macros take 12,448 um2. The standard-cell area comes from synthesis and is placed at 52% utilization of the area left by the macros, which sets the partition's final size.
+
+The top is about 530 x 285 um (1.9:1), long side west to east. The store's 16 regfiles (8.36 x 33.6 um) stand on the west in four columns of four, pins facing the writer and pair reader, between the west pins and the spine's mouth. The four partitions stand in two rows with a spine about 40 um high between them, and the lower row is mirrored so that every partition's pin edge faces the spine. The spine carries the eastbound broadcast, the sequencer signals and the result path and ends in the merge at the middle of the east edge. Channels between partitions are plain and at most 10 um wide. The ring, TAP, scan and clock pins on the north edge reach the spine over the upper partitions on M7.
+
+Power grid
+----------
+
+Partitions route signals on M1 to M6 and bring their supplies out as M6 straps. The top routes signals on M1 to M7 and carries only supply on M8 and M9, fed at bumps every 50 um per rail, each bump a pad footprint on the M9 straps. The requirement allows a static drop of 3% per rail at 1.25 times the heavier of the search and BIST workloads, which is 2.4% at signed-off power. It is split as 0.4% in the partition and 2.0% at the top, because the drops of the two levels add.
+
+Sizes
+-----
+
+The plan counted about 32,000 cells for the partition and 17,000 for the top, against the requirement's estimate of 26,000 and 15,000. The first synthesis sets the planned sizes, and the runs table records each unit's share.

@@ -299,7 +299,7 @@ The boundary crosses line l at X, in quarter samples from the start of the line,
    X = 2n + (2o - 3) * n / 4 + slope * (l - L / 2)
    b = floor((X + 2) / 4)
 
-b lies between -6 and 38. Positions i < b are on the low side (P0) and positions i >= b on the high side (P1).
+b lies between -13 and 38 over the nine shapes (-6 and 38 for 32x32), so a band can lie wholly off the line. Positions i < b are on the low side (P0) and positions i >= b on the high side (P1).
 
 Blending
 ~~~~~~~~

@@ -90,7 +90,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - R16
      - An early first beat while another CU is searched needs an error result with no defined time, which can overtake the searched CU's result or fall in its cycle on a port without ready, and it is open whether the first beat starts a CU.
      - high
-     - A beat that breaks a CU is held until the engine is free. The error result leaves at a fixed count, and a held first beat then starts the next CU.
+     - The beat that breaks a CU is accepted and its error becomes a job of its own, which starts when the engine is free, with ``mc_ready`` low until then. Its result leaves 3 edges after that start, so it can never overtake or meet another result. An early first beat starts the next CU.
      - ``test=malformed``
    * - R17
      - ``rst_n`` alone after an acknowledged commit clears the staged set. The request is already low, so nothing resends it, while the ring shows the set as accepted. Leaving staging unreset instead lets a random staged flag apply a garbage set at power-up.

@@ -234,14 +234,15 @@ The writer counts the beats, so it knows which beat is the final beat of a CU.
      - after the first beat of a CU
      - a beat without ``mc_first`` and with the CU's size and tag is stored; one with another size or tag is an error of cause 1; a beat with ``mc_first`` is an early first beat, an error of cause 0
 
-``mc_ready`` is low in these cases:
+``mc_ready`` comes from a register and never depends on the other ``mc_*`` inputs of its own cycle. It is low in these cases:
 
 * while the synchronized ``rst_n`` is asserted, and after it until the active configuration is valid again;
 * from the acceptance of a BIST start until two cycles after the March test ends, once the writer is not in a CU (a CU that has begun is received to its final beat first);
 * in the cycle after a beat of an 8-wide CU is accepted, because its two rows share banks and are written over two cycles;
-* for a final beat, or a beat that causes an error, until the engine is free.
+* for a final beat, until the engine is free, because the writer knows from its count which beat is final;
+* after a beat that causes an error, until that error's job has started.
 
-The engine is free at the edge at which the previous job's result is presented on ``res_valid``, and at every edge after that until the next job starts. A job is one CU or one error. Jobs never overlap, so results leave in the order of their jobs and never in the same cycle.
+A job is one CU or one error. The engine is free at the edge at which the previous job's result is presented on ``res_valid``, and at every edge after that until the next job starts. Jobs never overlap, so results leave in the order of their jobs and never in the same cycle.
 
 Store
 -----
@@ -392,16 +393,18 @@ In an error result, cost, split, width, pair, p0 and p1 are 0. Size and tag are 
      - result
    * - 0
      - early first beat in a CU
-     - the first beat is held until the engine is free; the error job starts at that edge, the first beat is accepted one edge later and starts the next CU, and the result is presented 2 edges after that acceptance
+     - the first beat is accepted and starts the next CU
    * - 1
      - size or tag change in a CU
-     - the beat is held until the engine is free, accepted and dropped; the result is presented 3 edges after its acceptance
+     - the beat is accepted and dropped
    * - 2
      - excess beat (no ``mc_first`` while a first beat is expected)
      - as cause 1
    * - 3
      - first beat with an invalid size code
      - as cause 1
+
+An error job starts at the first edge after the acceptance of the beat that caused it at which the engine is free, and its result is presented 3 edges after that start. If a beat is accepted at edge a and the previous job's result is presented at edge r, the error result is therefore presented at edge max(a + 1, r) + 3.
 
 Latency
 -------

@@ -1,0 +1,102 @@
+# Naastra-GPM flow
+
+LEVEL ?= gpm_part
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OUT := $(BUILD)/$(LEVEL)
+VIEWS := $(BUILD)/gpm_part/views
+
+STAGE = $(PYTHON) flow/stage.py --level $(LEVEL) \
+	--env LEVEL=$(LEVEL) --env BUILD=$(OUT) --env PLATFORM_DIR=$(PLATFORM_DIR) \
+	--env THREADS=$(THREADS)
+
+.PHONY: synth synth-timing floorplan pdn gpl place abstract part-views ci-flow
+
+# Synthesis
+RTL_FILES = $(shell $(PYTHON) flow/filelist.py $(LEVEL))
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list for $(LEVEL)"; exit 1; }
+	$(STAGE) --name synth --log $(OUT)/logs/1_synth.log \
+		--inputs $(RTL_FILES) flow/synth/synth.tcl flow/settings/synth_$(LEVEL).tcl \
+		--outputs $(OUT)/1_synth.v $(OUT)/1_synth.stat $(OUT)/1_synth_hier.v \
+		--env "RTL_FILES=$(RTL_FILES)" \
+		-- yosys -c flow/synth/synth.tcl
+	@sed -n '1,/^$$/p' $(OUT)/1_synth.stat
+
+# Timing of the mapped netlist, without wires
+CONSTRAINTS = constraints/$(LEVEL)/flow.sdc $(wildcard constraints/$(LEVEL)/*.tcl)
+
+synth-timing: synth
+	$(STAGE) --name synth_timing --log $(OUT)/logs/1_synth_timing.log \
+		--inputs flow/synth/timing.tcl $(CONSTRAINTS) $(OUT)/1_synth.v \
+		--outputs $(OUT)/reports/synth_timing.rpt \
+		-- sta -no_init -no_splash -exit -threads $(THREADS) flow/synth/timing.tcl
+	@grep -E '^(wns|tns|worst) ' $(OUT)/reports/synth_timing.rpt
+
+# Physical stages
+# Fail on the implementation checks that CI needs: an unconstrained endpoint, an SDC object
+# that matches nothing, an illegal macro placement or an unconnected supply. The stage
+# scripts print FAIL for their own checks, and the tool messages are caught here as well.
+FAIL_ON = --fail-on '^FAIL ' --fail-on 'unconstrained endpoint' \
+	--fail-on 'WARNING STA-[0-9]+\] .* not found' --fail-on 'STA-0471' \
+	--fail-on '^\[ERROR ' --fail-on 'Unconnected (node|instance)'
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+SCRIPT_INPUTS = flow/scripts/common.tcl $(wildcard flow/scripts/*.py) flow/settings/$(LEVEL).tcl \
+	$(CONSTRAINTS)
+
+ifeq ($(LEVEL),gpm_top)
+PART_INPUTS = $(VIEWS)/gpm_part.lef $(VIEWS)/gpm_part_slow.lib $(VIEWS)/gpm_part_fast.lib \
+	$(VIEWS)/gpm_part_typ.lib
+FLOORPLAN_NEEDS = synth part-views
+else
+FLOORPLAN_NEEDS = synth
+endif
+
+part-views:
+	$(MAKE) abstract LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
+
+floorplan: $(FLOORPLAN_NEEDS)
+	$(STAGE) --name floorplan --log $(OUT)/logs/2_floorplan.log $(FAIL_ON) \
+		--inputs flow/scripts/floorplan.tcl $(SCRIPT_INPUTS) $(OUT)/1_synth.v $(PART_INPUTS) \
+		--outputs $(OUT)/2_floorplan.odb \
+		-- $(OPENROAD) flow/scripts/floorplan.tcl
+
+pdn: floorplan
+	$(STAGE) --name pdn --log $(OUT)/logs/3_pdn.log $(FAIL_ON) \
+		--inputs flow/scripts/pdn.tcl $(SCRIPT_INPUTS) $(OUT)/2_floorplan.odb \
+		--outputs $(OUT)/3_pdn.odb \
+		-- $(OPENROAD) flow/scripts/pdn.tcl
+
+# Global placement alone, for CI
+# PLACE_STOP lets the placement script end once 4_1_gpl.odb is written.
+gpl: pdn
+	$(STAGE) --name gpl --log $(OUT)/logs/4_1_gpl.log $(FAIL_ON) \
+		--env PLACE_STOP=gpl \
+		--inputs flow/scripts/place.tcl $(SCRIPT_INPUTS) $(OUT)/3_pdn.odb \
+		--outputs $(OUT)/4_1_gpl.odb \
+		-- $(OPENROAD) flow/scripts/place.tcl
+
+place: pdn
+	$(STAGE) --name place --log $(OUT)/logs/4_place.log $(FAIL_ON) \
+		--inputs flow/scripts/place.tcl $(SCRIPT_INPUTS) $(wildcard constraints/$(LEVEL)/*.sdc) \
+		$(OUT)/3_pdn.odb \
+		--outputs $(OUT)/4_place.odb $(OUT)/4_1_gpl.odb \
+		-- $(OPENROAD) flow/scripts/place.tcl
+
+abstract: place
+	@test "$(LEVEL)" = gpm_part || { echo "abstract: only gpm_part is hardened"; exit 1; }
+	$(STAGE) --name abstract --log $(OUT)/logs/5_abstract.log \
+		--inputs flow/scripts/abstract.tcl $(SCRIPT_INPUTS) $(wildcard constraints/$(LEVEL)/*.sdc) \
+		$(OUT)/4_place.odb \
+		--outputs $(VIEWS)/gpm_part.lef $(VIEWS)/gpm_part_slow.lib $(VIEWS)/gpm_part_fast.lib \
+		$(VIEWS)/gpm_part_typ.lib \
+		-- $(OPENROAD) flow/scripts/abstract.tcl
+
+# CI runs the partition through global placement
+ci-flow:
+	$(MAKE) gpl LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)

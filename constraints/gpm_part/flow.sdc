@@ -1,0 +1,14 @@
+# Partition implementation constraints
+
+# Set the period
+set clk_period 943
+
+source constraints/gpm_part/clocks.tcl
+source constraints/gpm_part/derates.tcl
+source constraints/gpm_part/ports.tcl
+
+# Leave the test controls free
+# Timing test_mode and scan_en as spine inputs gives the shift paths hold
+# repair, and the mode files then split them by case analysis.
+set_input_delay {*}$clk_edge -max $port_budget [get_ports {test_mode scan_en}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {test_mode scan_en}]

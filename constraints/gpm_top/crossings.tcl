@@ -1,0 +1,71 @@
+# Top clock crossings
+
+# Resets
+# Each reset reaches its first synchronizer stage within one period of its
+# own clock, input delay included.
+set core_reset_stage [register_pins u_rst_sync.u_sync.stage1*/D]
+set ring_reset_stage [register_pins u_ring_rst_sync.u_sync.stage1*/D]
+
+# rst_n is asynchronous to clk and enters through a two-stage synchronizer.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
+# An asynchronous input has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
+
+# ring_rst_n is asynchronous to ring_clk and enters through a two-stage synchronizer.
+set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage
+# An asynchronous input has no hold relation to ring_clk.
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage
+
+# Every bound from here on is one clk period (943 ps) from launch to capture,
+# without clock latency, in every mode. The clk side then sees each crossing
+# within the synchronizer latency that the handshakes count on.
+set crossing_bound 943
+
+# Configuration handshake
+set request_stage [register_pins u_config.u_sync_req.stage1*/D]
+set answer_stages [concat \
+  [register_pins u_ring.u_sync_ack.stage1*/D] \
+  [register_pins u_ring.u_sync_need.stage1*/D]]
+set staging [concat \
+  [register_pins u_config.staged_count*/D] \
+  [register_pins u_config.staged_pairs*/D]]
+
+# cfg_req crosses from ring_clk into its synchronizer in u_config.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $request_stage
+# Synchronizer input, asynchronous to its launch clock.
+set_false_path -hold -from [get_clocks ring_clk] -to $request_stage
+
+# cfg_ack and cfg_need cross from clk into their synchronizers in u_ring.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $answer_stages
+# Synchronizer inputs, asynchronous to their launch clock.
+set_false_path -hold -from [get_clocks clk] -to $answer_stages
+
+# The committed set is held by the ring node from before cfg_req rises until
+# cfg_ack has fallen, and staging loads it only on the third clk cycle that
+# the synchronized request is seen high.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $staging
+# Qualified data, stable whenever staging samples it.
+set_false_path -hold -from [get_clocks ring_clk] -to $staging
+
+# BIST run and status
+set run_tag_stage [register_pins u_bist.u_sync_run_tag.stage1*/D]
+set status_stages [concat \
+  [register_pins u_tap.u_sync_done.stage1*/D] \
+  [register_pins u_tap.u_sync_tag.stage1*/D]]
+set status_copy [register_pins u_tap.status*/D]
+
+# The TAP's run tag toggles in tck and crosses into its synchronizer in u_bist.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $run_tag_stage
+# Synchronizer input, asynchronous to its launch clock.
+set_false_path -hold -from [get_clocks tck] -to $run_tag_stage
+
+# Done and its tag cross from clk into their synchronizers in u_tap.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $status_stages
+# Synchronizer inputs, asynchronous to their launch clock.
+set_false_path -hold -from [get_clocks clk] -to $status_stages
+
+# The fail bits change only when a run ends, before done rises, and the TAP
+# copies them once it sees done with the tag of its latest start.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $status_copy
+# Qualified data, stable whenever the TAP copies it.
+set_false_path -hold -from [get_clocks clk] -to $status_copy

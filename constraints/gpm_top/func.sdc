@@ -1,0 +1,24 @@
+# Top functional mode
+
+# Set the periods
+set clk_period 943
+set ring_clk_period 5000
+set tck_period 20000
+
+# Set the tester budget of the resets
+set reset_budget_pct 0
+
+source constraints/gpm_top/pins.tcl
+source constraints/gpm_top/clocks.tcl
+source constraints/gpm_top/derates.tcl
+
+# Hold the mode
+# test_mode low keeps both reset synchronizers in the reset paths.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects the functional input of every scan flop.
+set_case_analysis 0 [get_ports scan_en]
+# bist_active low (its QN high) selects the functional inputs of the store macros.
+set_case_analysis 1 [register_output u_bist.bist_active_reg]
+
+source constraints/gpm_top/ports.tcl
+source constraints/gpm_top/crossings.tcl

@@ -1,0 +1,58 @@
+# Top port budgets
+
+# Set drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports res_*]
+
+# Find the mean register clock arrivals
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+set tck_edge [at_mean_arrival tck]
+
+# Prediction input, west
+set mc_inputs [get_ports {mc_valid mc_first mc_data* mc_size* mc_tag*}]
+set_input_delay {*}$clk_edge -max 380 $mc_inputs
+set_input_delay {*}$clk_edge -min 0 $mc_inputs
+set_output_delay {*}$clk_edge -max 380 [get_ports mc_ready]
+set_output_delay {*}$clk_edge -min 0 [get_ports mc_ready]
+
+# Search result, east
+set_output_delay {*}$clk_edge -max 470 [get_ports res_*]
+set_output_delay {*}$clk_edge -min 0 [get_ports res_*]
+
+# Configuration ring, north
+set_input_delay {*}$ring_edge -max 2000 [get_ports ring_in_*]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_edge -max 2000 [get_ports ring_out_*]
+set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
+
+# Test access port, north
+# The trst_n release is timed like tms, so the TAP flops get recovery and
+# removal checks against tck.
+set tap_budget [expr {0.45 * $tck_period}]
+set_input_delay {*}$tck_edge -max $tap_budget [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tck_edge -min 0 [get_ports {tms tdi trst_n}]
+set_output_delay {*}$tck_edge -max $tap_budget [get_ports tdo]
+set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
+
+# Resets, north
+# The resets get an input delay in every mode, so that the bounds on their
+# synchronizer paths have a start. With test_mode high the synchronizers are
+# bypassed and the tester drives rst_n and ring_rst_n as data inputs, with
+# reset_budget_pct of their clock period.
+set_input_delay {*}$clk_edge -max [expr {$reset_budget_pct * $clk_period / 100.0}] [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_edge -max [expr {$reset_budget_pct * $ring_clk_period / 100.0}] [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
+
+# Scan chain ends, north
+# The tester drives and strobes the chain ends with 30% of the clk period
+# each way. Every mode gets the budget because the SI pins stay timed with
+# scan_en low.
+set scan_budget [expr {0.30 * $clk_period}]
+set_input_delay {*}$clk_edge -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$clk_edge -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]

@@ -1,0 +1,25 @@
+# Top TAP access mode
+
+# Set the periods
+set clk_period 943
+set ring_clk_period 5000
+set tck_period 20000
+
+# Set the tester budget of the resets
+set reset_budget_pct 0
+
+source constraints/gpm_top/pins.tcl
+source constraints/gpm_top/clocks.tcl
+source constraints/gpm_top/derates.tcl
+
+# Hold the mode
+# test_mode low keeps both reset synchronizers in the reset paths.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects the functional input of every scan flop.
+set_case_analysis 0 [get_ports scan_en]
+
+# bist_active stays free, because a start from the TAP can switch the store
+# macros to the March engine at any time.
+
+source constraints/gpm_top/ports.tcl
+source constraints/gpm_top/crossings.tcl

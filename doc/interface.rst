@@ -52,7 +52,7 @@ The three clocks are asynchronous to each other. ``rst_n`` and ``ring_rst_n`` pa
 Each reset acts on its own domain alone.
 
 * ``rst_n`` returns the writer to the discard state, empties both store buffers, stops the engine and the merge (results of jobs in flight are never sent), aborts a March test in progress, clears the active and staged configuration and sets the result sequence number to 0. It does not change what the TAP reads. ``mc_ready`` stays low from the first edge at which the synchronized reset is seen until the configuration has been fetched again from the ring node after the reset ends (see Configuration commit).
-* ``ring_rst_n`` returns every ring register to its reset value, including the committed set, clears the pending and overrun bits and cancels a commit that the ``clk`` side has not yet acknowledged. The ``clk`` side keeps its active and staged sets. ``ring_out_valid`` is low and ``ring_in_*`` are ignored while the ring node is in reset.
+* ``ring_rst_n`` returns every ring register to its reset value, including the committed set, clears the pending and overrun bits and cancels a commit that the ``clk`` side has not yet acknowledged. The ``clk`` side keeps its active and staged sets. ``ring_out_valid`` is low and ``ring_in_*`` are ignored while the ring node is in reset. A word presented within three ``ring_clk`` cycles after ``ring_rst_n`` rises may be dropped, and every later word is executed.
 * ``trst_n`` puts the TAP controller in Test-Logic-Reset, selects IDCODE and clears the TAP's BIST status register and its run state. It does not stop a March test that is already running in ``clk``.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -232,7 +232,7 @@ The writer counts the beats, so it knows which beat is the final beat of a CU.
      - a first beat with a valid size starts a CU; a first beat with an invalid size is an error of cause 3; a beat without ``mc_first`` is an excess beat, an error of cause 2
    * - in CU
      - after the first beat of a CU
-     - a beat without ``mc_first`` and with the CU's size and tag is stored; one with another size or tag is an error of cause 1; a beat with ``mc_first`` is an early first beat, an error of cause 0
+     - a beat without ``mc_first`` and with the CU's size and tag is stored; one with another size or tag is an error of cause 1; a beat with ``mc_first`` is an early first beat, an error of cause 0 (if its own size is invalid, it is dropped and the writer goes to the discard state)
 
 ``mc_ready`` comes from a register and never depends on the other ``mc_*`` inputs of its own cycle. It is low in these cases:
 
@@ -383,7 +383,7 @@ Result format
      - sequence
      - number of results sent since ``rst_n``, modulo 32, starting at 0
 
-In an error result, cost, split, width, pair, p0 and p1 are 0. Size and tag are those of the CU's first beat (causes 0 and 1) or of the beat that caused the error (causes 2 and 3), and count is the active N.
+In an error result, cost, split, width, pair, p0 and p1 are 0. Size and tag are those of the CU's first beat (causes 0 and 1) or of the beat that caused the error (causes 2 and 3), and count is the N of the set that the error job uses. Every job start, an error job's too, applies a staged set.
 
 .. list-table:: Error causes
    :header-rows: 1
@@ -409,7 +409,7 @@ An error job starts at the first edge after the acceptance of the beat that caus
 Latency
 -------
 
-A CU's job starts at the edge that accepts its final beat. ``res_valid`` is high at exactly the D-th rising edge after that edge:
+A CU's job starts at the edge that accepts its final beat. ``res_valid`` is sampled high at exactly the D-th rising edge after that edge, and low at every other edge:
 
 .. code-block:: text
 
@@ -484,7 +484,7 @@ A node that executes a word sets done. For a read it returns the register value 
      - PAIR_COUNT
      - R/W
      - 20
-     - N in bits 4:0; a written value below 1 is stored as 1 and above 20 as 20
+     - N in bits 4:0; a written 16-bit value below 1 is stored as 1 and one above 20 as 20
    * - 0x10 + j (j = 0 to 19)
      - PAIR_j
      - R/W
@@ -548,7 +548,7 @@ In a partition, macros 0 to 3 hold the line words and macros 4 to 7 the prefix w
 BIST run
 ~~~~~~~~
 
-Each start toggles a run tag in ``tck`` and clears the TAP's status register. The ``clk`` side sees the toggle through a synchronizer. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, and keeps them (``rst_n`` does not clear them) until the next start. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of its latest start. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends.
+A start takes effect on the falling edge of ``tck`` in Update-DR. Each start toggles a run tag in ``tck`` and clears the TAP's status register. The ``clk`` side sees the toggle through a synchronizer. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, and keeps them (``rst_n`` does not clear them) until the next start. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of its latest start. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends. ``trst_n`` never starts a run, and after it the status register reads 0 until a run started after it is done.
 
 After a run the writer is in the discard state, both store buffers are empty and the partitions' macros hold test data. The configuration is kept.
 
@@ -569,7 +569,7 @@ Each macro runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) ov
    * - solid
      - 0
 
-Each store bank then runs a masked-write element, which finds a field write mask that is stuck at enabled or disabled. After the solid background every word is 0. At every address in increasing order, and for each field f from 0 to 5, the engine writes ones with only field f enabled, then reads the whole word, which must hold ones in fields 0 to f and zeros elsewhere. A mismatch on any read sets the macro's fail bit. The whole test takes fewer than 20,000 ``clk`` cycles from the start.
+Each store bank then runs a masked-write element, which finds a field write mask that is stuck at enabled or disabled. After the solid background every word is 0. At every address in increasing order, and for each field f from 0 to 5, the engine writes ones in field f and zeros elsewhere with only field f enabled, then reads the whole word, which must hold ones in fields 0 to f and zeros elsewhere. A mask bit stuck at enabled in another field then clears or sets a bit of that field early. A mismatch on any read sets the macro's fail bit. The whole test takes fewer than 20,000 ``clk`` cycles from the start.
 
 Partition ports
 ---------------

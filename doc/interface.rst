@@ -548,7 +548,7 @@ In a partition, macros 0 to 3 hold the line words and macros 4 to 7 the prefix w
 BIST run
 ~~~~~~~~
 
-A start takes effect on the falling edge of ``tck`` in Update-DR. Each start toggles a run tag in ``tck`` and clears the TAP's status register. The ``clk`` side sees the toggle through a synchronizer. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, and keeps them (``rst_n`` does not clear them) until the next start. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of its latest start. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends. ``trst_n`` never starts a run, and after it the status register reads 0 until a run started after it is done.
+A start takes effect on the falling edge of ``tck`` in Update-DR. It clears the TAP's status register and raises a run request, which stays high until the status has been copied, a newer start re-raises it, or ``trst_n`` clears it. The ``clk`` side sees the request through a synchronizer and starts a run on its rising edge. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, and keeps them (``rst_n`` does not clear them) until the next start. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of the run that its request started. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends. ``trst_n`` never starts a run, and after it the status register reads 0 until a run started after it is done.
 
 After a run the writer is in the discard state, both store buffers are empty and the partitions' macros hold test data. The configuration is kept.
 
@@ -569,7 +569,7 @@ Each macro runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) ov
    * - solid
      - 0
 
-Each store bank then runs a masked-write element, which finds a field write mask that is stuck at enabled or disabled. After the solid background every word is 0. At every address in increasing order, and for each field f from 0 to 5, the engine writes ones in field f and zeros elsewhere with only field f enabled, then reads the whole word, which must hold ones in fields 0 to f and zeros elsewhere. A mask bit stuck at enabled in another field then clears or sets a bit of that field early. A mismatch on any read sets the macro's fail bit. The whole test takes fewer than 20,000 ``clk`` cycles from the start.
+Each store bank then runs a masked-write element, which finds a field write mask that is stuck at enabled or disabled. After the solid background every word is 0. At every address in increasing order, and for each field f from 0 to 5, the engine writes a word with ones in fields f to 5 and zeros below field f, with only field f enabled, then reads the whole word, which must hold ones in fields 0 to f and zeros elsewhere. A mask bit stuck at enabled in another field then clears or sets a bit of that field early. A mismatch on any read sets the macro's fail bit. The whole test takes fewer than 20,000 ``clk`` cycles from the start.
 
 Partition ports
 ---------------

@@ -25,7 +25,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - R3
      - At 20 or 24 lanes, split 13's width-8 work lands in its accumulator before the best search of the previous pair has read it.
      - medium
-     - One accumulator update per split and line; the first line of a pair replaces. The best search reads split s at cycle s after the visit, before the next visit's first update at cycle 2s plus the pipeline.
+     - One accumulator update per split and line; the first line of a pair replaces. The best search takes each split's four totals as the last line forms them, so it never reads an accumulator that is being written, and the next visit may start at once.
      - ``test=workload`` and ``test=shapes`` (back-to-back pairs), the partition's assertion that no accumulator is read and written in one cycle
    * - R4
      - The edge select wraps for bands that overhang the line (a 32-sample row with the band starting at 28 reads entries 0 to 3 for 32 to 35).

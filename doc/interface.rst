@@ -423,7 +423,7 @@ For a 32x32 CU with N = 20 this is 20,684 cycles, or 1,034.2 cycles a pair.
    * - edges after the final beat
      - event
    * - 1 to 160
-     - loads of pair 0 (store reads from edge 2; every partition write lands before edge 163, when line 0 is first read)
+     - loads of pair 0 (store reads from edge 2; every partition write lands before edge 162, when line 0 is first read)
    * - 160 + 32 j Lmax
      - start of the visit of pair j (Lmax = max(W, H)), while pair j + 1 is loaded
    * - 160 + 32 N Lmax + 40

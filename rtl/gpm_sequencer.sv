@@ -1,0 +1,150 @@
+// Job sequencer
+module gpm_sequencer
+  import gpm_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      job_start,
+  input  logic                      job_error,
+  input  logic [1:0]                job_cause,
+  input  logic [3:0]                job_size,
+  input  logic [7:0]                job_tag,
+  input  logic                      job_buffer,
+  input  logic [4:0]                job_count,
+  input  logic [PAIR_LIST_BITS-1:0] job_pairs,
+
+  input  logic                      res_valid,
+  output logic                      engine_free,
+  output logic                      engine_idle,
+
+  output logic [4:0]                phase,
+  output logic                      load,
+  output logic                      load_slot,
+  output logic [2:0]                load_p0,
+  output logic [2:0]                load_p1,
+  output logic [3:0]                shape,
+  output logic                      buffer,
+
+  output logic                      seq_next_start,
+  output logic                      seq_next_slot,
+  output logic [4:0]                seq_next_pair,
+
+  output logic                      error_start,
+  output logic [1:0]                error_cause,
+  output logic [7:0]                tag,
+  output logic [4:0]                count,
+  output logic [PAIR_LIST_BITS-1:0] pairs
+);
+
+  logic       busy;
+  logic       running;
+  logic [9:0] visit_timer;
+  logic [4:0] visit_index;
+  logic [4:0] load_index;
+  logic       slot_base;
+  logic       slot_parity;
+  logic       job_clk;
+  logic [1:0] longest_code;
+  logic [9:0] visit_reload;
+  logic       last_visit;
+
+  // The engine is free at the edge that samples the job's res_valid high,
+  // and a new job may start at that same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= job_start || (busy && !res_valid);
+    end
+  end
+
+  assign engine_free = !busy || res_valid;
+  assign engine_idle = !busy;
+
+  // The hazard phase restarts at every job so that it lines up with the
+  // partitions' read edges of that job's visits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 5'd0;
+    end else if (job_start) begin
+      phase <= 5'd0;
+    end else begin
+      phase <= phase + 5'd1;
+    end
+  end
+
+  // job registers
+  gpm_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_start),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    shape  <= job_size;
+    tag    <= job_tag;
+    count  <= job_count;
+    pairs  <= job_pairs;
+    buffer <= job_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_start <= 1'b0;
+      error_cause <= 2'd0;
+    end else begin
+      error_start <= job_start && job_error;
+      error_cause <= job_cause;
+    end
+  end
+
+  // reload for one visit of 32 cycles a line
+  assign longest_code = (shape[1:0] > shape[3:2]) ? shape[1:0] : shape[3:2];
+  assign visit_reload = 10'((11'd256 << longest_code) - 11'd1);
+
+  // Partitions sample seq_start at FIRST_VISIT_EDGE + 32 j Lmax after the job
+  // start, one edge after the seq register launches it, so the timer starts at
+  // FIRST_VISIT_EDGE - 2.
+  assign seq_next_start = running && (visit_timer == 10'd0);
+  assign seq_next_slot  = slot_base ^ visit_index[0];
+  assign seq_next_pair  = visit_index;
+  assign last_visit     = (visit_index == count - 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running     <= 1'b0;
+      visit_timer <= 10'd0;
+      visit_index <= 5'd0;
+      load        <= 1'b0;
+      load_index  <= 5'd0;
+      slot_base   <= 1'b0;
+      slot_parity <= 1'b0;
+    end else if (job_start && !job_error) begin
+      running     <= 1'b1;
+      visit_timer <= 10'(FIRST_VISIT_EDGE - 2);
+      visit_index <= 5'd0;
+      load        <= 1'b1;
+      load_index  <= 5'd0;
+      slot_base   <= slot_parity;
+      slot_parity <= slot_parity ^ job_count[0];
+    end else if (seq_next_start) begin
+      running     <= !last_visit;
+      visit_timer <= visit_reload;
+      visit_index <= visit_index + 5'd1;
+      load        <= !last_visit;
+      load_index  <= visit_index + 5'd1;
+    end else begin
+      visit_timer <= (visit_timer == 10'd0) ? 10'd0 : visit_timer - 10'd1;
+      load        <= 1'b0;
+    end
+  end
+
+  // pair to load
+  assign load_slot = slot_base ^ load_index[0];
+  assign load_p0   = pairs[6*load_index +: 3];
+  assign load_p1   = pairs[6*load_index + 3 +: 3];
+
+endmodule

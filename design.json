@@ -88,6 +88,7 @@
       "+test=bist",
       "+test=bist_fault +fault_inst=u_part2.u_ram5 +fault_addr=17 +fault_bit=100 +fault_value=1 +expect_fail=38",
       "+test=bist_mask +fault_inst=u_store.u_bank6 +fault_mask_bit=3 +expect_fail=7",
+      "+test=bist_mask +fault_inst=u_store.u_bank6 +fault_mask_bit=55 +expect_fail=7",
       "+test=malformed"
     ]
   },

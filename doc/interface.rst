@@ -240,7 +240,9 @@ The writer counts the beats, so it knows which beat is the final beat of a CU.
 * from the acceptance of a BIST start until two cycles after the March test ends, once the writer is not in a CU (a CU that has begun is received to its final beat first);
 * in the cycle after a beat of an 8-wide CU is accepted, because its two rows share banks and are written over two cycles;
 * for a final beat, until the engine is free, because the writer knows from its count which beat is final;
-* after a beat that causes an error, until that error's job has started.
+* after a beat that causes an error, up to and including the edge at which that error's job starts.
+
+A beat dropped in the discard state is taken like any other and does not lower ``mc_ready`` afterwards, whatever its size. Beats of a CU that has not begun are no longer accepted from the 8th ``clk`` edge after the ``tck`` edge that starts a March test.
 
 A job is one CU or one error. The engine is free at the edge at which the previous job's result is presented on ``res_valid``, and at every edge after that until the next job starts. Jobs never overlap, so results leave in the order of their jobs and never in the same cycle.
 

@@ -322,6 +322,66 @@ def tie_cases(rng):
     return cases
 
 
+def far_from(value):
+    return value + 400 if value < 512 else value - 400
+
+
+def high_side(W, H, split):
+    """True where a sample lies at or above the boundary of a split."""
+    low = [[0] * W for _ in range(H)]
+    high = [[1023] * W for _ in range(H)]
+    marks = model.predict_cu(low, high, W, H, split, 0)
+    return [[value >= 512 for value in row] for row in marks]
+
+
+def sided_candidates(rng, source, W, H, split, sigma):
+    """P0 and P1 that follow the source on their own side of a split and lie far from it on the other."""
+    above = high_side(W, H, split)
+    near = [[source[r][c] + rng.gauss(0, sigma) for c in range(W)] for r in range(H)]
+    away = [[far_from(source[r][c]) + rng.gauss(0, sigma) for c in range(W)] for r in range(H)]
+    low = [[clip(away[r][c] if above[r][c] else near[r][c]) for c in range(W)] for r in range(H)]
+    high = [[clip(near[r][c] if above[r][c] else away[r][c]) for c in range(W)] for r in range(H)]
+    return low, high
+
+
+def pair_best(costs):
+    """(cost, split, code, unique) of the best choice of one pair."""
+    lowest = min(min(codes) for codes in costs)
+    choices = [(split, code) for split in range(64) for code in range(4) if costs[split][code] == lowest]
+    return lowest, choices[0][0], choices[0][1], len(choices) == 1
+
+
+def handover_case(rng, W, H, part, winner, tag, attempts=40):
+    """Pair 0 is best at the last split of a partition and pair 1 at its first split."""
+    last = model.split_number(part, 3, 3)
+    first = model.split_number(part, 0, 0)
+    sigmas = (1, 4) if winner == 0 else (4, 1)
+    for _ in range(attempts):
+        source = noisy(rng, plane(rng, W, H, (150, 870), 10), 20)
+        low0, high0 = sided_candidates(rng, source, W, H, last, sigmas[0])
+        low1, high1 = sided_candidates(rng, source, W, H, first, sigmas[1])
+        spare = noisy(rng, plane(rng, W, H, (100, 920), 10), 40)
+        candidates = [low0, high0, low1, high1, spare]
+        order = list(range(5))
+        rng.shuffle(order)
+        arrays = [source] + [candidates[order.index(index)] for index in range(5)]
+        pairs = [(order.index(0), order.index(1)), (order.index(2), order.index(3))]
+        table = model.cu_costs(arrays, W, H, pairs)
+        best = [pair_best(costs) for costs in table]
+        lowest, winners = minimum_set(table)
+        if (best[0][1] == last and best[1][1] == first and best[0][3] and best[1][3]
+                and winners == [(winner, best[winner][1], best[winner][2])]):
+            note = "pair 0 best at split %d, pair 1 best at split %d, pair %d wins" % (last, first, winner)
+            return record(W, H, tag, pairs, arrays, note)
+    raise RuntimeError("no split %d to %d handover on %dx%d" % (last, first, W, H))
+
+
+def handover_cases():
+    rng = random.Random(1516)
+    plan = [(16, 16, 0, 0), (16, 16, 0, 1), (32, 32, 0, 0), (32, 16, 1, 1), (16, 32, 2, 0), (8, 16, 3, 1)]
+    return [handover_case(rng, W, H, part, winner, rng.randrange(256)) for W, H, part, winner in plan]
+
+
 def workload_set():
     rng = random.Random(20684)
     return [record(32, 32, rng.randrange(256), list(model.RESET_PAIRS), natural_arrays(rng, 32, 32),
@@ -343,7 +403,7 @@ def shapes_set():
 
 def directed_set():
     rng = random.Random(38)
-    return edge_cases(rng) + width_cases(rng) + tie_cases(rng)
+    return edge_cases(rng) + width_cases(rng) + tie_cases(rng) + handover_cases()
 
 
 def random_set():

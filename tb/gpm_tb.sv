@@ -330,6 +330,8 @@ module gpm_tb;
   real clk_low = 0.472;
   logic tck_run = 1'b1;
   logic tck_parked = 1'b0;
+  logic tck_hold_high = 1'b0;
+  logic tck_parked_high = 1'b0;
 
   // clock and cycle counter
   int cycle = 0;
@@ -337,6 +339,8 @@ module gpm_tb;
   // reporting
   string failure = "";
   int failure_cycle = 0;
+  int failure_tail = 64;
+  logic failure_ready = 1'b0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
@@ -394,6 +398,11 @@ module gpm_tb;
       end
       tck = 1'b1;
       #10;
+      if (tck_hold_high) begin
+        tck_parked_high = 1'b1;
+        wait (!tck_hold_high);
+        tck_parked_high = 1'b0;
+      end
       tck = 1'b0;
       #10;
     end
@@ -611,11 +620,21 @@ module gpm_tb;
   logic strict_after_accept = 1'b0;
   logic [7:0] rst_history = '0;
   logic after_narrow = 1'b0;
-  logic ready_free = 1'b0;
-  logic held_prev = 1'b0;
-  logic held_prev_checked = 1'b0;
   logic bist_armed = 1'b0;
   int bist_update_cycle = 0;
+  logic bist_request_sent = 1'b0;
+  logic bist_request_runs = 1'b0;
+  logic bist_timing = 1'b0;
+  int bist_low_start = -1;
+  int bist_low_end = -1;
+  int bist_window_end = -1;
+
+  // error job waiting for the engine
+  logic error_waiting = 1'b0;
+  int error_accept_cycle = 0;
+  logic [1:0] error_cause = '0;
+  logic [3:0] error_size = '0;
+  logic [7:0] error_tag = '0;
 
   // beat driver interface
   typedef struct packed {
@@ -710,6 +729,25 @@ module gpm_tb;
     errors_started++;
   endtask
 
+  task automatic hold_error(input logic [1:0] cause, input logic [3:0] size, input logic [7:0] tag);
+    if (error_waiting) begin
+      fail($sformatf("error beat taken before the error job of the beat at %0d started", error_accept_cycle));
+    end
+    error_waiting = 1'b1;
+    error_accept_cycle = cycle;
+    error_cause = cause;
+    error_size = size;
+    error_tag = tag;
+  endtask
+
+  // start the waiting error job at the first edge after its beat at which the engine is free
+  task automatic start_waiting_error();
+    if (error_waiting && cycle > error_accept_cycle && engine_free(cycle)) begin
+      start_error_job(cycle, cycle + 3, error_cause, error_size, error_tag);
+      error_waiting = 1'b0;
+    end
+  endtask
+
   task automatic start_cu_job(input int start);
     int first_set;
     int second_set;
@@ -765,7 +803,6 @@ module gpm_tb;
     beats_accepted++;
     last_accept_cycle = cycle;
     after_narrow = 1'b0;
-    ready_free = 1'b0;
 
     case (kind)
       0: begin
@@ -787,70 +824,50 @@ module gpm_tb;
         after_narrow = cu_size[1:0] == 2'd0;
       end
       2: begin
-        ready_free = 1'b1;
         if (beat.first) begin
-          start_error_job(cycle, cycle + 3, 2'd3, beat.size, beat.tag);
+          hold_error(2'd3, beat.size, beat.tag);
         end else if (writer_state == IN_CU) begin
-          start_error_job(cycle, cycle + 3, 2'd1, cu_size, cu_tag);
+          hold_error(2'd1, cu_size, cu_tag);
         end else begin
-          start_error_job(cycle, cycle + 3, 2'd2, beat.size, beat.tag);
+          hold_error(2'd2, beat.size, beat.tag);
         end
         writer_state = DISCARD;
       end
       3: begin
-        // The error job started one edge before the first beat was taken.
-        if (!size_valid(beat.size)) begin
-          fail("bench: early first beat with an invalid size");
+        // An early first beat with an invalid size of its own is dropped.
+        hold_error(2'd0, cu_size, cu_tag);
+        if (size_valid(beat.size)) begin
+          begin_cu(beat);
+          after_narrow = cu_size[1:0] == 2'd0;
+        end else begin
+          writer_state = DISCARD;
         end
-        start_error_job(cycle - 1, cycle + 2, 2'd0, cu_size, cu_tag);
-        begin_cu(beat);
-        after_narrow = cu_size[1:0] == 2'd0;
       end
       default: begin
         beats_dropped++;
-        ready_free = 1'b1;
       end
     endcase
   endtask
 
-  function automatic string kind_name(input int kind);
-    case (kind)
-      0: return "a beat to store";
-      1: return "a final beat";
-      2: return "a beat that causes an error";
-      3: return "an early first beat";
-      default: return "a beat to drop";
-    endcase
-  endfunction
-
-  // check mc_ready against the cases in which it must be high or low
+  // check mc_ready at every edge against the writer and engine state
   task automatic check_ready();
-    int kind;
     logic expected;
+    string reason;
+    expected = 1'b1;
+    reason = "nothing holds it";
     if (after_narrow) begin
-      if (mc_ready) begin
-        fail("mc_ready high in the cycle after an 8-wide beat");
-      end
-      return;
+      expected = 1'b0;
+      reason = "cycle after an 8-wide beat";
+    end else if (error_waiting) begin
+      expected = 1'b0;
+      reason = $sformatf("error job of the beat at %0d not started", error_accept_cycle);
+    end else if (writer_state == IN_CU && cu_count + 1 == cu_total) begin
+      expected = engine_free(cycle);
+      reason = $sformatf("final beat next, engine busy until %0d", last_job_due);
     end
-    if (!mc_valid || ready_free) begin
-      return;
-    end
-    kind = beat_kind(current_beat);
-    case (kind)
-      1, 2: expected = engine_free(cycle);
-      3: begin
-        // held one edge past the edge at which the engine is free
-        if (!held_prev_checked) begin
-          return;
-        end
-        expected = held_prev && engine_free(cycle - 1);
-      end
-      default: expected = 1'b1;
-    endcase
     if (mc_ready !== expected) begin
-      fail_soon($sformatf("mc_ready %b for %s (writer state %0d, %0d of %0d beats in, engine busy until %0d)",
-                          mc_ready, kind_name(kind), writer_state, cu_count, cu_total, last_job_due));
+      fail_soon($sformatf("mc_ready %b, expected %b (%s; writer state %0d, %0d of %0d beats in, mc_valid %b)",
+                          mc_ready, expected, reason, writer_state, cu_count, cu_total, mc_valid));
     end
   endtask
 
@@ -905,7 +922,6 @@ module gpm_tb;
   // sample every clk edge
   always @(posedge clk) begin
     logic accepted;
-    logic edge_clean;
     cycle = cycle + 1;
     rst_history = {rst_history[6:0], rst_n};
     accepted = mc_valid && mc_ready;
@@ -922,7 +938,11 @@ module gpm_tb;
       if (mc_valid && mc_ready) begin
         $display("  beat accepted at cycle %0d (%0d after the failure)", cycle, cycle - failure_cycle);
       end
-      if (cycle > failure_cycle + 64) begin
+      if (cycle > failure_cycle + 1 && mc_ready !== failure_ready) begin
+        $display("  mc_ready %b at cycle %0d (%0d after the failure)", mc_ready, cycle, cycle - failure_cycle);
+      end
+      failure_ready = mc_ready;
+      if (cycle > failure_cycle + failure_tail) begin
         fail(failure);
       end
     end else if (monitor_on) begin
@@ -941,11 +961,9 @@ module gpm_tb;
         strict_ready = 1'b0;
         strict_after_accept = 1'b1;
         after_narrow = 1'b0;
-        ready_free = 1'b0;
+        error_waiting = 1'b0;
         bist_armed = 1'b0;
-        edge_clean = 1'b0;
       end else begin
-        edge_clean = strict_ready && !after_narrow && !ready_free;
         if (accepted && rst_history[3:2] == 2'b00) begin
           fail("beat accepted before the synchronized rst_n was released");
         end
@@ -953,11 +971,16 @@ module gpm_tb;
           check_ready();
         end
         after_narrow = 1'b0;
-        ready_free = 1'b0;
         check_result();
+        start_waiting_error();
+
+        // Allow the request synchronizer, its edge detect and the mc_ready register before beats must stop.
+        // The window then lasts as long as the engine is busy plus the shortest March test.
+        if (bist_armed && bist_window_end < 0 && cycle > bist_update_cycle + 8 && writer_state != IN_CU) begin
+          bist_window_end = (last_job_due > cycle ? last_job_due : cycle) + 1920;
+        end
         if (accepted) begin
-          if (bist_armed && cycle > bist_update_cycle + 6 && writer_state != IN_CU
-              && cycle < (last_job_due > bist_update_cycle ? last_job_due : bist_update_cycle) + 1920) begin
+          if (bist_armed && bist_window_end >= 0 && cycle < bist_window_end) begin
             fail("beat accepted during BIST");
           end
           accept_beat(current_beat);
@@ -968,14 +991,19 @@ module gpm_tb;
       end
     end
 
-    if (!monitor_on) begin
-      edge_clean = 1'b0;
-    end
     if (accepted) begin
       beat_taken = 1'b1;
     end
-    held_prev = mc_valid && !accepted;
-    held_prev_checked = edge_clean;
+
+    // time the mc_ready low spell of a BIST run
+    if (bist_timing) begin
+      if (!mc_ready && bist_low_start < 0) begin
+        bist_low_start = cycle;
+      end else if (mc_ready && bist_low_start >= 0) begin
+        bist_low_end = cycle;
+        bist_timing = 1'b0;
+      end
+    end
   end
 
   // watchdog
@@ -1153,7 +1181,7 @@ module gpm_tb;
   // check a word that the node has executed, and apply it to the model
   task automatic ring_execute(input logic [31:0] sent, input logic [31:0] back);
     logic [31:0] want;
-    logic [4:0] count;
+    logic [15:0] count;
     int index;
     want = sent;
     want[30] = 1'b1;
@@ -1180,8 +1208,8 @@ module gpm_tb;
     // apply a write
     if (sent[31]) begin
       if (sent[23:16] == RING_COUNT) begin
-        count = sent[4:0];
-        shadow_set.count = count < 5'd1 ? 5'd1 : (count > 5'd20 ? 5'd20 : count);
+        count = sent[15:0];
+        shadow_set.count = count < 16'd1 ? 5'd1 : (count > 16'd20 ? 5'd20 : 5'(count));
       end else if (sent[23:16] >= RING_PAIR && sent[23:16] < RING_PAIR + 8'd20) begin
         index = int'(sent[23:16]) - int'(RING_PAIR);
         shadow_set.p0[index] = sent[2:0] > 3'd4 ? 3'd4 : sent[2:0];
@@ -1333,8 +1361,8 @@ module gpm_tb;
   endtask
 
   // write a set and commit it without waiting
-  task automatic post_commit(input pair_set_t set, input logic [4:0] raw_count, output int ticket);
-    ring_post(ring_word(1'b1, 1'b0, 6'd0, RING_COUNT, {11'd0, raw_count}), ticket);
+  task automatic post_commit(input pair_set_t set, input logic [15:0] raw_count, output int ticket);
+    ring_post(ring_word(1'b1, 1'b0, 6'd0, RING_COUNT, raw_count), ticket);
     for (int j = 0; j < int'(set.count); j++) begin
       ring_post(ring_word(1'b1, 1'b0, 6'd0, RING_PAIR + 8'(j), {9'd0, set.p1[j], 1'b0, set.p0[j]}), ticket);
     end
@@ -1344,7 +1372,7 @@ module gpm_tb;
   task automatic commit_set(input pair_set_t set);
     int ticket;
     wait_pending_clear();
-    post_commit(set, set.count, ticket);
+    post_commit(set, 16'(set.count), ticket);
     ring_wait(ticket);
     wait_pending_clear();
   endtask
@@ -1369,6 +1397,7 @@ module gpm_tb;
   int tap_update_cycle = 0;
   int tap_capture_cycle = 0;
   logic tap_stop_after_update = 1'b0;
+  real tap_hold_update_ns = 0.0;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic mode);
     case (state)
@@ -1410,8 +1439,28 @@ module gpm_tb;
       if (tap_stop_after_update) begin
         tck_run = 1'b0;
       end
+      if (tap_hold_update_ns > 0.0) begin
+        tck_hold_high = 1'b1;
+      end
     end
   endtask
+
+  // A BIST start takes effect on the falling edge of tck in Update-DR.
+  always @(negedge tck) begin
+    if (tap_state == UPDATE_DR && bist_request_sent) begin
+      bist_request_sent = 1'b0;
+      bist_update_cycle = cycle;
+      if (bist_request_runs) begin
+        bist_armed = 1'b1;
+        bist_window_end = -1;
+        strict_ready = 1'b0;
+        strict_after_accept = 1'b0;
+        bist_timing = 1'b1;
+        bist_low_start = -1;
+        bist_low_end = -1;
+      end
+    end
+  end
 
   task automatic tap_reset();
     logic ignored;
@@ -1455,6 +1504,13 @@ module gpm_tb;
       tap_step(i == length - 1, data_in[i], data_out[i]);
     end
     tap_step(1'b1, 1'b0, ignored);
+    if (tck_hold_high) begin
+      wait (tck_parked_high);
+      phase("tck held high in Update-DR");
+      #(tap_hold_update_ns);
+      tck_hold_high = 1'b0;
+      phase("tck falls in Update-DR");
+    end
     if (tap_stop_after_update) begin
       tap_stop_after_update = 1'b0;
       wait (tck_parked);
@@ -1491,14 +1547,41 @@ module gpm_tb;
     end
   endtask
 
-  task automatic bist_start();
+  // runs is low for a start that the clk side must ignore
+  task automatic bist_start(input logic runs);
     logic [63:0] ignored;
     tap_ir(IR_BIST_CTRL);
+    bist_request_sent = 1'b1;
+    bist_request_runs = runs;
     tap_dr(1, 64'h1, ignored);
-    bist_update_cycle = tap_update_cycle;
-    bist_armed = 1'b1;
-    strict_ready = 1'b0;
-    strict_after_accept = 1'b0;
+    if (bist_request_sent) begin
+      fail("bench: the BIST_CTRL scan did not fall in Update-DR");
+    end
+  endtask
+
+  // start a run and stop tck for 20 us right after Update-DR, then expect done at the first poll
+  task automatic bist_paused_start();
+    logic [48:0] status;
+    int cycles;
+    tap_stop_after_update = 1'b1;
+    bist_start(1'b1);
+    bist_wait_done(1, status, cycles);
+    if (status !== expected_status()) begin
+      fail($sformatf("BIST_STATUS %h after tck resumed, expected %h", status, expected_status()));
+    end
+  endtask
+
+  // wait for mc_ready to come back after an idle BIST run and return the low spell
+  task automatic bist_spell(output int length);
+    int limit;
+    limit = cycle + 30000;
+    while (bist_timing && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (bist_timing || bist_low_start < 0) begin
+      fail("mc_ready did not drop and come back around the March test");
+    end
+    length = bist_low_end - bist_low_start;
   endtask
 
   task automatic bist_status(output logic [48:0] status);
@@ -1688,6 +1771,8 @@ module gpm_tb;
     int other_cu;
     int errors_before;
     int dropped_before;
+    logic [4:0] set_count;
+    pair_set_t new_set;
     beat_t beat;
     small_cu = find_record(4'b0000, 0);
     large_cu = find_record(4'b0101, 0);
@@ -1759,6 +1844,60 @@ module gpm_tb;
       fail("invalid size codes did not give three error results");
     end
 
+    phase("early first beat and size change in place of a final beat, engine busy");
+    errors_before = errors_started;
+    queue_record(large_cu, 0, record_beats[large_cu]);
+    queue_record(small_cu, 0, record_beats[small_cu] - 1);
+    queue_record(other_cu, 0, record_beats[other_cu]);
+    queue_record(small_cu, 0, record_beats[small_cu] - 1);
+    beat = make_beat(1'b0, 4'b0001, record_tag[small_cu], record_beat(small_cu, record_beats[small_cu] - 1));
+    beat_queue.push_back(beat);
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
+    if (errors_started != errors_before + 2) begin
+      fail("the beats in place of final beats did not give two error results");
+    end
+
+    phase("early first beat with an invalid size of its own");
+    errors_before = errors_started;
+    dropped_before = beats_dropped;
+    queue_record(small_cu, 0, 10);
+    beat = make_beat(1'b1, 4'b0111, 8'h44, record_beat(small_cu, 0));
+    beat_queue.push_back(beat);
+    queue_record(small_cu, 10, record_beats[small_cu]);
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
+    if (errors_started != errors_before + 1 || beats_dropped != dropped_before + record_beats[small_cu] - 10) begin
+      fail("the early first beat with an invalid size did not give one error result and drop the rest");
+    end
+
+    // Commit a set of another N during a search, so that the error job is the first to apply it.
+    phase("error job applies a staged set");
+    errors_before = errors_started;
+    queue_record(large_cu, 0, record_beats[large_cu]);
+    wait_finals(finals_accepted + 1);
+    set_count = set_table[staged_id].count;
+    new_set = one_pair(2, 4);
+    if (set_count == 5'd1) begin
+      new_set.count = 5'd2;
+      new_set.p0[1] = 3'd1;
+      new_set.p1[1] = 3'd3;
+    end
+    commit_set(new_set);
+    if (expect_queue.size() == 0 || int'(expect_queue[0].due) < cycle + 20) begin
+      fail("bench: the commit did not land during the search");
+    end
+    beat = make_beat(1'b0, 4'b0110, 8'h5c, record_beat(large_cu, 3));
+    beat_queue.push_back(beat);
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
+    if (errors_started != errors_before + 1 || set_table[staged_id].count == set_count) begin
+      fail("bench: the error job did not meet the new set");
+    end
+    if (last_match_set != staged_id) begin
+      fail("bench: the CU after the error job did not use the new set");
+    end
+
     phase("beats after rst_n before any first beat");
     dropped_before = beats_dropped;
     queue_record(large_cu, 0, 30);
@@ -1786,8 +1925,10 @@ module gpm_tb;
     pair_set_t set_a;
     pair_set_t set_b;
     pair_set_t saturated;
-    logic [15:0] count_writes [0:5];
-    logic [15:0] count_reads [0:5];
+    int sent_before;
+    logic [15:0] returned_mask;
+    logic [15:0] count_writes [0:10];
+    logic [15:0] count_reads [0:10];
     logic [15:0] pair_writes [0:4];
     logic [15:0] pair_reads [0:4];
 
@@ -1824,9 +1965,9 @@ module gpm_tb;
     ring_read(RING_PAIR + 8'd3, value);
 
     phase("PAIR_COUNT clamping and pair index saturation");
-    count_writes = '{16'd0, 16'd1, 16'd20, 16'd21, 16'd31, 16'd13};
-    count_reads = '{16'd1, 16'd1, 16'd20, 16'd20, 16'd20, 16'd13};
-    for (int i = 0; i < 6; i++) begin
+    count_writes = '{16'd0, 16'd1, 16'd20, 16'd21, 16'd31, 16'd32, 16'd33, 16'h0101, 16'h8000, 16'hffff, 16'd13};
+    count_reads = '{16'd1, 16'd1, 16'd20, 16'd20, 16'd20, 16'd20, 16'd20, 16'd20, 16'd20, 16'd20, 16'd13};
+    for (int i = 0; i < 11; i++) begin
       ring_write(RING_COUNT, count_writes[i]);
       ring_read(RING_COUNT, value);
       if (value != count_reads[i]) begin
@@ -1855,13 +1996,30 @@ module gpm_tb;
     ring_read(RING_PAIR, value);
     ring_read(RING_CTRL, value);
 
+    // Words on consecutive cycles across the release, of which the first three after it may be lost.
+    phase("word train across a ring_rst_n pulse");
+    sent_before = words_sent;
+    for (int i = 0; i < 16; i++) begin
+      ring_post(ring_word(1'b0, 1'b0, 6'd0, RING_ID, 16'h0000), ticket);
+    end
+    wait_word_on_wire(sent_before + 3);
+    ring_reset_pulse(4);
+    ring_wait(ticket);
+    returned_mask = '0;
+    for (int i = 0; i < 16; i++) begin
+      returned_mask[i] = ring_back_valid[(ticket - 15 + i) % 64];
+    end
+    phase($sformatf("words returned around the reset, first word in bit 0: %b", returned_mask));
+    ring_read(RING_COUNT, value);
+    ring_read(RING_CTRL, value);
+
     phase("saturated indices and a clamped count in use");
     saturated = '0;
     saturated.count = 5'd1;
     saturated.p0[0] = 3'd7;
     saturated.p1[0] = 3'd5;
     wait_pending_clear();
-    post_commit(saturated, 5'd0, ticket);
+    post_commit(saturated, 16'd0, ticket);
     ring_wait(ticket);
     wait_pending_clear();
     record_config_cycle[first] = config_ready_cycle;
@@ -1895,7 +2053,7 @@ module gpm_tb;
     phase("second commit while pending is ignored and sets overrun");
     set_b = one_pair(3, 1);
     wait_pending_clear();
-    post_commit(set_b, set_b.count, ticket);
+    post_commit(set_b, 16'(set_b.count), ticket);
     ring_post(ring_word(1'b1, 1'b0, 6'd0, RING_PAIR, 16'h0002), ticket);
     ring_post(ring_word(1'b1, 1'b0, 6'd0, RING_CTRL, 16'h0001), ticket);
     ring_wait(ticket);
@@ -1939,7 +2097,7 @@ module gpm_tb;
     int ticket;
     logic [15:0] value;
     wait_pending_clear();
-    post_commit(set, set.count, ticket);
+    post_commit(set, 16'(set.count), ticket);
     ring_wait(ticket);
     length = 0;
     for (int poll = 0; poll < 400; poll++) begin
@@ -2086,7 +2244,7 @@ module gpm_tb;
       target = same_set(set_table[staged_id], set_a) ? set_b : set_a;
       wait_pending_clear();
       sent_before = words_sent;
-      post_commit(target, target.count, ticket);
+      post_commit(target, 16'(target.count), ticket);
       wait_word_on_wire(sent_before + 2);
       @(posedge ring_clk);
       repeat (offset) @(negedge clk);
@@ -2106,7 +2264,7 @@ module gpm_tb;
       target = same_set(set_table[staged_id], set_a) ? set_b : set_a;
       wait_pending_clear();
       sent_before = words_sent;
-      post_commit(target, target.count, ticket);
+      post_commit(target, 16'(target.count), ticket);
       wait_word_on_wire(sent_before);
       repeat (offset) @(negedge ring_clk);
       ring_rst_n = 1'b0;
@@ -2144,6 +2302,9 @@ module gpm_tb;
     int large_cu;
     int small_cu;
     int wait_limit;
+    int run_length;
+    int length;
+    int first_start;
 
     large_cu = find_record(4'b0101, 0);
     small_cu = find_record(4'b0000, 0);
@@ -2175,10 +2336,15 @@ module gpm_tb;
       fail($sformatf("IDCODE %h, expected %h", value[31:0], IDCODE_VALUE));
     end
     wait_pending_clear();
-    bist_start();
+    bist_start(1'b1);
     bist_wait_done(40, status, cycles);
     if (status !== expected_status()) begin
       fail($sformatf("BIST_STATUS %h, expected %h", status, expected_status()));
+    end
+    bist_spell(run_length);
+    phase($sformatf("mc_ready low for %0d cycles around the March test", run_length));
+    if (run_length >= 20002) begin
+      fail($sformatf("March test with mc_ready low for %0d cycles, limit 20000 plus two", run_length));
     end
     $display("FIGURE bist_cycles %0d", cycles);
     wait_limit = cycles + 4000;
@@ -2192,35 +2358,7 @@ module gpm_tb;
     queue_record(small_cu, 0, record_beats[small_cu]);
     wait_results();
 
-    phase("BIST start while a CU is half sent and another is searched");
-    half = record_beats[large_cu] / 2;
-    queue_record(small_cu, 0, record_beats[small_cu]);
-    queue_record(large_cu, 0, half);
-    wait_beats_sent();
-    bist_start();
-    queue_record(large_cu, half, record_beats[large_cu]);
-    queue_record(small_cu, 0, record_beats[small_cu]);
-    bist_wait_done(40, status, cycles);
-    if (status !== expected_status()) begin
-      fail($sformatf("BIST_STATUS %h, expected %h", status, expected_status()));
-    end
-    wait_results();
-
-    phase("rst_n alone during BIST");
-    bist_start();
-    wait_cycles(1500);
-    rst_pulse(8);
-    queue_record(small_cu, 0, record_beats[small_cu]);
-    tap_ir(IR_BIST_STATUS);
-    while (cycle < bist_update_cycle + wait_limit) begin
-      tap_dr(49, 64'h0, value);
-      if (value[48:0] != '0) begin
-        fail($sformatf("BIST_STATUS %h after a run aborted by rst_n", value[48:0]));
-      end
-    end
-    wait_results();
-
-    // Three starts so far leave the run tag odd, so a trst_n that fired a start would show here.
+    // The mc_ready checks stay on, so a run started by trst_n shows as mc_ready low.
     phase("trst_n pulsed while tck is stopped, traffic running");
     for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
       queue_record(large_cu, 0, record_beats[large_cu]);
@@ -2238,19 +2376,128 @@ module gpm_tb;
       fail($sformatf("BIST_STATUS %h after trst_n, expected 0", status));
     end
     wait_results();
-
-    phase("new run with tck stopped for 20 us after its Update-DR");
-    tap_ir(IR_BIST_CTRL);
-    tap_stop_after_update = 1'b1;
-    tap_dr(1, 64'h1, value);
-    bist_update_cycle = tap_update_cycle;
-    bist_armed = 1'b1;
-    bist_wait_done(1, status, cycles);
-    if (status !== expected_status()) begin
-      fail($sformatf("BIST_STATUS %h after tck resumed, expected %h", status, expected_status()));
+    first_start = cycle;
+    while (cycle < first_start + run_length + 2000) begin
+      @(negedge clk);
     end
+    bist_status(status);
+    if (status !== 49'd0) begin
+      fail($sformatf("BIST_STATUS %h a run length after trst_n, expected 0", status));
+    end
+
+    phase("start held back while tck stays high in Update-DR");
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      queue_record(large_cu, 0, record_beats[large_cu]);
+      queue_record(small_cu, 0, record_beats[small_cu]);
+    end
+    tap_hold_update_ns = 3000.0;
+    bist_start(1'b1);
+    tap_hold_update_ns = 0.0;
+    bist_wait_done(40, status, cycles);
+    if (status !== expected_status()) begin
+      fail($sformatf("BIST_STATUS %h, expected %h", status, expected_status()));
+    end
+    wait_results();
+
+    phase("BIST start while a CU is half sent and another is searched");
+    half = record_beats[large_cu] / 2;
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    queue_record(large_cu, 0, half);
+    wait_beats_sent();
+    bist_start(1'b1);
+    queue_record(large_cu, half, record_beats[large_cu]);
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    bist_wait_done(40, status, cycles);
+    if (status !== expected_status()) begin
+      fail($sformatf("BIST_STATUS %h, expected %h", status, expected_status()));
+    end
+    wait_results();
+
+    phase("second start during a run, reported after both runs");
+    bist_start(1'b1);
+    first_start = bist_update_cycle;
+    wait_cycles(1000);
+    bist_start(1'b1);
+    bist_wait_done(60, status, cycles);
+    if (status !== expected_status()) begin
+      fail($sformatf("BIST_STATUS %h, expected %h", status, expected_status()));
+    end
+    if (tap_capture_cycle < first_start + 2 * (run_length - 10)) begin
+      fail($sformatf("done seen %0d cycles after the first of two starts, before two runs of %0d cycles",
+                     tap_capture_cycle - first_start, run_length));
+    end
+    phase($sformatf("done seen %0d cycles after the first start", tap_capture_cycle - first_start));
     queue_record(small_cu, 0, record_beats[small_cu]);
     wait_results();
+
+    phase("trst_n during a run: the run ends, the status stays 0");
+    bist_start(1'b1);
+    first_start = bist_update_cycle;
+    wait_cycles(1000);
+    trst_pulse(10.0);
+    tap_idle();
+    read_idcode_after_reset();
+    tap_ir(IR_BIST_STATUS);
+    while (cycle < first_start + run_length + 3000) begin
+      tap_dr(49, 64'h0, value);
+      if (value[48:0] != '0) begin
+        fail($sformatf("BIST_STATUS %h after trst_n during a run, expected 0", value[48:0]));
+      end
+    end
+    bist_spell(length);
+    if (length < run_length - 10) begin
+      fail($sformatf("mc_ready low for %0d cycles, the run cut short by trst_n", length));
+    end
+    bist_armed = 1'b0;
+    strict_after_accept = 1'b1;
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
+
+    phase("new run with tck stopped for 20 us after its Update-DR");
+    bist_paused_start();
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
+
+    phase("rst_n alone during BIST");
+    bist_start(1'b1);
+    wait_cycles(1500);
+    rst_pulse(8);
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    tap_ir(IR_BIST_STATUS);
+    while (cycle < bist_update_cycle + wait_limit) begin
+      tap_dr(49, 64'h0, value);
+      if (value[48:0] != '0) begin
+        fail($sformatf("BIST_STATUS %h after a run aborted by rst_n", value[48:0]));
+      end
+    end
+    wait_results();
+
+    phase("start after a run aborted by rst_n, tck stopped for 20 us after its Update-DR");
+    bist_paused_start();
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
+
+    phase("start while rst_n is asserted is ignored");
+    tap_ir(IR_BIST_CTRL);
+    wait_reset_window();
+    rst_n = 1'b0;
+    bist_request_sent = 1'b1;
+    bist_request_runs = 1'b0;
+    tap_dr(1, 64'h1, value);
+    wait_cycles(20);
+    rst_released();
+    phase($sformatf("start fell in Update-DR at cycle %0d, rst_n released at cycle %0d", bist_update_cycle, cycle));
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    queue_record(large_cu, 0, record_beats[large_cu]);
+    tap_ir(IR_BIST_STATUS);
+    while (cycle < bist_update_cycle + wait_limit) begin
+      tap_dr(49, 64'h0, value);
+      if (value[48:0] != '0) begin
+        fail($sformatf("BIST_STATUS %h after a start during rst_n", value[48:0]));
+      end
+    end
+    wait_results();
+
     phase($sformatf("%0d results checked", results_checked));
   endtask
 
@@ -2265,7 +2512,7 @@ module gpm_tb;
     tap_idle();
     read_idcode_after_reset();
     wait_pending_clear();
-    bist_start();
+    bist_start(1'b1);
     bist_wait_done(40, status, cycles);
     if (status !== expected_status()) begin
       fail($sformatf("BIST_STATUS %h, expected %h", status, expected_status()));
@@ -2294,6 +2541,7 @@ module gpm_tb;
       default: watchdog_cycles = 200000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("fail_tail=%d", failure_tail));
     phase($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
     case (test_name)
       "workload", "directed", "random": load_vectors(test_name);
@@ -2346,7 +2594,8 @@ module gpm_tb;
       fail("results still outstanding at the end");
     end
     wait_cycles(20);
-    $display("BENCH PASS %s: %0d results, %0d beats, %0d cycles", test_name, results_checked, beats_accepted, cycle);
+    $display("%s: %0d results, %0d beats, %0d cycles", test_name, results_checked, beats_accepted, cycle);
+    $display("BENCH PASS");
     $finish;
   end
 

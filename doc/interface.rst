@@ -225,13 +225,13 @@ The writer counts the beats, so it knows which beat is the final beat of a CU.
      - entered
      - beat that arrives
    * - discard
-     - after ``rst_n``, after BIST, after an error of cause 1, 2 or 3
+     - after ``rst_n``, after BIST, after an error of cause 1, 2 or 3, after an early first beat with an invalid size
      - a first beat with a valid size starts a CU; a first beat with an invalid size is an error of cause 3; any other beat is accepted and dropped without a result
    * - expect first
-     - after the final beat of a CU, after an error of cause 0
+     - after the final beat of a CU
      - a first beat with a valid size starts a CU; a first beat with an invalid size is an error of cause 3; a beat without ``mc_first`` is an excess beat, an error of cause 2
    * - in CU
-     - after the first beat of a CU
+     - after the first beat of a CU, an early first beat included
      - a beat without ``mc_first`` and with the CU's size and tag is stored; one with another size or tag is an error of cause 1; a beat with ``mc_first`` is an early first beat, an error of cause 0 (if its own size is invalid, it is dropped and the writer goes to the discard state)
 
 ``mc_ready`` comes from a register and never depends on the other ``mc_*`` inputs of its own cycle. It is low in these cases:
@@ -249,7 +249,7 @@ A job is one CU or one error. The engine is free at the edge at which the previo
 Store
 -----
 
-The store holds two CUs (buffers 0 and 1) in 16 two-clock 128x64 register files. Sample position (r, c) of array a lives in bank (r + c) mod 16 at word {buffer, r[4:0], c[4]}, bits 10a+9 to 10a. Bits 63 to 60 of every word are unused and are written with zeros. A beat writes 16 banks at once under the field mask of its array, so the other five fields of each word are kept. The writer fills the buffer that the engine is not reading, and switches buffers at each CU start. Because the engine reads the previous CU's buffer only until that CU's loads end, and a CU starts only when the engine is free, a write never meets a read of the same word.
+The store holds two CUs (buffers 0 and 1) in 16 two-clock 128x64 register files. Sample position (r, c) of array a lives in bank (r + c) mod 16 at word {buffer, r[4:0], c[4]}, bits 10a+9 to 10a. Bits 63 to 60 of every word are unused and are written with zeros. A beat writes 16 banks at once under the field mask of its array, so the other five fields of each word are kept. The writer fills the buffer that the engine is not reading, and switches buffers at each CU start, except when an early first beat starts the CU, which then takes the broken CU's buffer. Because the engine reads the previous CU's buffer only until that CU's loads end, and a CU starts only when the engine is free, a write never meets a read of the same word.
 
 Search
 ------

@@ -35,6 +35,7 @@ module gpm_part
 );
 
   logic         reset_n;
+  logic [1:0]   part_number;
   logic         segment_valid;
   logic         segment_kind;
   logic         segment_slot;
@@ -112,6 +113,7 @@ module gpm_part
   end
 
   always_ff @(posedge clk) begin
+    part_number <= part_id;
     segment_kind <= bc_kind;
     segment_slot <= bc_slot;
     segment_line <= bc_line;
@@ -139,7 +141,7 @@ module gpm_part
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
-    .segment_valid (segment_valid && segment_kind == part_id[1]),
+    .segment_valid (segment_valid && segment_kind == part_number[1]),
     .segment_slot  (segment_slot),
     .segment_line  (segment_line),
     .segment_index (segment_index),
@@ -161,7 +163,7 @@ module gpm_part
   gpm_part_visit u_visit (
     .clk             (clk),
     .reset_n         (reset_n),
-    .part_id         (part_id),
+    .part_id         (part_number),
     .start           (start),
     .start_slot      (start_slot),
     .start_shape     (start_shape),
@@ -384,7 +386,7 @@ module gpm_part
   gpm_part_search u_search (
     .clk          (clk),
     .reset_n      (reset_n),
-    .part_id      (part_id),
+    .part_id      (part_number),
     .tail         (tail),
     .sample       (search_sample),
     .sample_first (search_first),

@@ -17,6 +17,7 @@ module gpm_sequencer
 
   input  logic                      res_valid,
   output logic                      engine_free,
+  output logic                      engine_free_next,
   output logic                      engine_idle,
 
   output logic [4:0]                phase,
@@ -38,30 +39,47 @@ module gpm_sequencer
   output logic [PAIR_LIST_BITS-1:0] pairs
 );
 
-  logic       busy;
-  logic       running;
-  logic [9:0] visit_timer;
-  logic [4:0] visit_index;
-  logic [4:0] load_index;
-  logic       slot_base;
-  logic       slot_parity;
-  logic       job_clk;
-  logic [1:0] longest_code;
-  logic [9:0] visit_reload;
-  logic       last_visit;
+  logic        free;
+  logic        result_next;
+  logic        result_due;
+  logic        error_follow;
+  logic        running;
+  logic        tail;
+  logic [10:0] visit_timer;
+  logic [4:0]  visit_index;
+  logic [4:0]  load_index;
+  logic        slot_base;
+  logic        slot_parity;
+  logic        job_clk;
+  logic [1:0]  longest_code;
+  logic [10:0] visit_reload;
+  logic        last_visit;
 
-  // The engine is free at the edge that samples the job's res_valid high,
-  // and a new job may start at that same edge.
+  // The engine is free at the edge that samples a job's res_valid high and
+  // at every edge after it until the next job starts. The edge is predicted
+  // from the job's own schedule, so that the writer can register mc_ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      free <= 1'b1;
     end else begin
-      busy <= job_start || (busy && !res_valid);
+      free <= engine_free_next && !job_start;
     end
   end
 
-  assign engine_free = !busy || res_valid;
-  assign engine_idle = !busy;
+  assign result_next      = (tail && (visit_timer == 11'd0)) || error_follow;
+  assign engine_free      = free;
+  assign engine_free_next = free || result_next;
+  assign engine_idle      = free && !result_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_due   <= 1'b0;
+      error_follow <= 1'b0;
+    end else begin
+      result_due   <= result_next;
+      error_follow <= error_start;
+    end
+  end
 
   // The hazard phase restarts at every job so that it lines up with the
   // partitions' read edges of that job's visits.
@@ -103,12 +121,14 @@ module gpm_sequencer
 
   // reload for one visit of 32 cycles a line
   assign longest_code = (shape[1:0] > shape[3:2]) ? shape[1:0] : shape[3:2];
-  assign visit_reload = 10'((11'd256 << longest_code) - 11'd1);
+  assign visit_reload = (11'd256 << longest_code) - 11'd1;
 
   // Partitions sample seq_start at FIRST_VISIT_EDGE + 32 j Lmax after the job
   // start, one edge after the seq register launches it, so the timer starts at
-  // FIRST_VISIT_EDGE - 2.
-  assign seq_next_start = running && (visit_timer == 10'd0);
+  // FIRST_VISIT_EDGE - 2. After the last visit the timer runs on for the
+  // LATENCY_BASE - FIRST_VISIT_EDGE edges of the result path, and ends one
+  // edge before res_valid.
+  assign seq_next_start = running && (visit_timer == 11'd0);
   assign seq_next_slot  = slot_base ^ visit_index[0];
   assign seq_next_pair  = visit_index;
   assign last_visit     = (visit_index == count - 5'd1);
@@ -116,7 +136,8 @@ module gpm_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running     <= 1'b0;
-      visit_timer <= 10'd0;
+      tail        <= 1'b0;
+      visit_timer <= 11'd0;
       visit_index <= 5'd0;
       load        <= 1'b0;
       load_index  <= 5'd0;
@@ -124,7 +145,8 @@ module gpm_sequencer
       slot_parity <= 1'b0;
     end else if (job_start && !job_error) begin
       running     <= 1'b1;
-      visit_timer <= 10'(FIRST_VISIT_EDGE - 2);
+      tail        <= 1'b0;
+      visit_timer <= 11'(FIRST_VISIT_EDGE - 2);
       visit_index <= 5'd0;
       load        <= 1'b1;
       load_index  <= 5'd0;
@@ -132,12 +154,14 @@ module gpm_sequencer
       slot_parity <= slot_parity ^ job_count[0];
     end else if (seq_next_start) begin
       running     <= !last_visit;
-      visit_timer <= visit_reload;
+      tail        <= last_visit;
+      visit_timer <= last_visit ? visit_reload + 11'(LATENCY_BASE - FIRST_VISIT_EDGE) : visit_reload;
       visit_index <= visit_index + 5'd1;
       load        <= !last_visit;
       load_index  <= visit_index + 5'd1;
     end else begin
-      visit_timer <= (visit_timer == 10'd0) ? 10'd0 : visit_timer - 10'd1;
+      tail        <= tail && (visit_timer != 11'd0);
+      visit_timer <= (visit_timer == 11'd0) ? 11'd0 : visit_timer - 11'd1;
       load        <= 1'b0;
     end
   end
@@ -146,5 +170,12 @@ module gpm_sequencer
   assign load_slot = slot_base ^ load_index[0];
   assign load_p0   = pairs[6*load_index +: 3];
   assign load_p1   = pairs[6*load_index + 3 +: 3];
+
+  // schedule check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (res_valid == result_due);
+    end
+  end
 
 endmodule

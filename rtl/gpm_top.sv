@@ -73,8 +73,9 @@ module gpm_top
   logic [3:0]                spine_bist_done;
   logic [31:0]               spine_bist_fail;
 
-  logic                      writer_in_cu;
+  logic                      writer_busy;
   logic                      engine_free;
+  logic                      engine_free_next;
   logic                      engine_idle;
   logic                      job_start;
   logic                      job_error;
@@ -200,7 +201,7 @@ module gpm_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .bist_run_tag (bist_run_tag),
-    .writer_in_cu (writer_in_cu),
+    .writer_in_cu (writer_busy),
     .engine_free  (engine_idle),
     .bist_hold    (bist_hold),
     .bist_active  (bist_active),
@@ -232,30 +233,31 @@ module gpm_top
 
   // writer and store
   gpm_writer u_writer (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .mc_valid      (mc_valid),
-    .mc_ready      (mc_ready),
-    .mc_first      (mc_first),
-    .mc_data       (mc_data),
-    .mc_size       (mc_size),
-    .mc_tag        (mc_tag),
-    .active_valid  (active_valid),
-    .bist_hold     (bist_hold),
-    .bist_end      (bist_end),
-    .engine_free   (engine_free),
-    .writer_in_cu  (writer_in_cu),
-    .job_start     (job_start),
-    .job_error     (job_error),
-    .job_cause     (job_cause),
-    .job_size      (job_size),
-    .job_tag       (job_tag),
-    .job_buffer    (job_buffer),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_field   (write_field),
-    .write_samples (write_samples)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .mc_valid         (mc_valid),
+    .mc_ready         (mc_ready),
+    .mc_first         (mc_first),
+    .mc_data          (mc_data),
+    .mc_size          (mc_size),
+    .mc_tag           (mc_tag),
+    .active_valid     (active_valid),
+    .bist_hold        (bist_hold),
+    .bist_end         (bist_end),
+    .engine_free      (engine_free),
+    .engine_free_next (engine_free_next),
+    .writer_busy      (writer_busy),
+    .job_start        (job_start),
+    .job_error        (job_error),
+    .job_cause        (job_cause),
+    .job_size         (job_size),
+    .job_tag          (job_tag),
+    .job_buffer       (job_buffer),
+    .write_enable     (write_enable),
+    .write_address    (write_address),
+    .write_field      (write_field),
+    .write_samples    (write_samples)
   );
 
   gpm_store u_store (
@@ -280,35 +282,36 @@ module gpm_top
 
   // search schedule
   gpm_sequencer u_sequencer (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .job_start      (job_start),
-    .job_error      (job_error),
-    .job_cause      (job_cause),
-    .job_size       (job_size),
-    .job_tag        (job_tag),
-    .job_buffer     (job_buffer),
-    .job_count      (job_count),
-    .job_pairs      (job_pairs),
-    .res_valid      (res_valid),
-    .engine_free    (engine_free),
-    .engine_idle    (engine_idle),
-    .phase          (phase),
-    .load           (load),
-    .load_slot      (load_slot),
-    .load_p0        (load_p0),
-    .load_p1        (load_p1),
-    .shape          (shape),
-    .buffer         (buffer),
-    .seq_next_start (seq_next_start),
-    .seq_next_slot  (seq_next_slot),
-    .seq_next_pair  (seq_next_pair),
-    .error_start    (error_start),
-    .error_cause    (error_cause),
-    .tag            (tag),
-    .count          (count),
-    .pairs          (pairs)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .job_start        (job_start),
+    .job_error        (job_error),
+    .job_cause        (job_cause),
+    .job_size         (job_size),
+    .job_tag          (job_tag),
+    .job_buffer       (job_buffer),
+    .job_count        (job_count),
+    .job_pairs        (job_pairs),
+    .res_valid        (res_valid),
+    .engine_free      (engine_free),
+    .engine_free_next (engine_free_next),
+    .engine_idle      (engine_idle),
+    .phase            (phase),
+    .load             (load),
+    .load_slot        (load_slot),
+    .load_p0          (load_p0),
+    .load_p1          (load_p1),
+    .shape            (shape),
+    .buffer           (buffer),
+    .seq_next_start   (seq_next_start),
+    .seq_next_slot    (seq_next_slot),
+    .seq_next_pair    (seq_next_pair),
+    .error_start      (error_start),
+    .error_cause      (error_cause),
+    .tag              (tag),
+    .count            (count),
+    .pairs            (pairs)
   );
 
   gpm_pair_reader u_reader (

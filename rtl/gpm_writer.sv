@@ -15,7 +15,8 @@ module gpm_writer (
   input  logic         bist_hold,
   input  logic         bist_end,
   input  logic         engine_free,
-  output logic         writer_in_cu,
+  input  logic         engine_free_next,
+  output logic         writer_busy,
 
   output logic         job_start,
   output logic         job_error,
@@ -37,13 +38,18 @@ module gpm_writer (
   } state_t;
 
   state_t       state;
-  logic         ready_enable;
+  state_t       next_state;
   logic [3:0]   cu_size;
   logic [7:0]   cu_tag;
   logic         buffer;
   logic [2:0]   array_index;
   logic [5:0]   beat_index;
   logic         final_beat;
+
+  logic         pending;
+  logic [1:0]   pending_cause;
+  logic [3:0]   pending_size;
+  logic [7:0]   pending_tag;
 
   logic         beat_valid;
   logic         row_two;
@@ -59,7 +65,6 @@ module gpm_writer (
   logic         expect_first;
   logic         size_ok;
   logic         beat_match;
-  logic         ready_base;
   logic         accept;
   logic         start_cu;
   logic         store_in_cu;
@@ -69,11 +74,24 @@ module gpm_writer (
   logic         error_change;
   logic         error_excess;
   logic         error_size;
+  logic         error_seen;
+  logic         error_job_start;
+
+  logic         next_pending;
+  logic         cu_wide;
+  logic         stay_in_cu;
+  logic         ready_idle;
+  logic         ready_store;
+  logic         ready_done;
+  logic         ready_start;
+  logic         ready_drop;
+  logic         next_ready;
 
   logic [2:0]   area_code;
   logic [5:0]   last_index;
   logic [5:0]   next_beat_index;
   logic [2:0]   next_array_index;
+  logic         next_is_final;
   logic [5:0]   store_index;
   logic [1:0]   store_width;
   logic [4:0]   store_row;
@@ -90,61 +108,46 @@ module gpm_writer (
   assign size_ok      = (mc_size[1:0] != 2'd3) && (mc_size[3:2] != 2'd3);
   assign beat_match   = (mc_size == cu_size) && (mc_tag == cu_tag);
 
-  // ready
-  assign ready_base = ready_enable
-                    && active_valid
-                    && !(beat_valid && beat_wide)
-                    && !(bist_hold && !in_cu);
-
-  // A final or breaking beat is held until the engine is free, so mc_ready
-  // depends on the presented mc_first, mc_size and mc_tag. This is a port to
-  // port path and must be kept short.
-  always_comb begin
-    if (in_cu) begin
-      mc_ready = ready_base && !mc_first && (engine_free || (!final_beat && beat_match));
-    end else if (expect_first) begin
-      mc_ready = ready_base && (engine_free || (mc_first && size_ok));
-    end else begin
-      mc_ready = ready_base && (engine_free || !mc_first || size_ok);
-    end
-  end
-
-  // Classify the accepted beat. An early first beat is never taken in a CU, and
-  // its error job starts without it, so the beat starts the next CU one edge later.
+  // classify the accepted beat
   assign accept            = mc_valid && mc_ready;
-  assign start_cu          = accept && !in_cu && mc_first && size_ok;
-  assign store_in_cu       = accept && in_cu && beat_match;
+  assign start_cu          = accept && mc_first && size_ok;
+  assign store_in_cu       = accept && in_cu && !mc_first && beat_match;
   assign store_beat        = start_cu || store_in_cu;
   assign cu_done           = store_in_cu && final_beat;
-  assign error_early_first = mc_valid && in_cu && mc_first && engine_free;
-  assign error_change      = accept && in_cu && !beat_match;
+  assign error_early_first = accept && in_cu && mc_first;
+  assign error_change      = accept && in_cu && !mc_first && !beat_match;
   assign error_excess      = accept && expect_first && !mc_first;
   assign error_size        = accept && !in_cu && mc_first && !size_ok;
+  assign error_seen        = error_early_first || error_change || error_excess || error_size;
+
+  // An error job waits in the pending register for the engine. mc_ready is
+  // low while it waits, so a CU can never finish in the same cycle.
+  assign error_job_start = pending && engine_free;
 
   // job start
-  assign job_start  = cu_done || error_early_first || error_change || error_excess || error_size;
-  assign job_error  = error_early_first || error_change || error_excess || error_size;
+  assign job_start  = cu_done || error_job_start;
+  assign job_error  = pending;
+  assign job_cause  = pending_cause;
+  assign job_size   = pending ? pending_size : cu_size;
+  assign job_tag    = pending ? pending_tag : cu_tag;
   assign job_buffer = buffer;
 
-  always_comb begin
-    if (error_change) begin
-      job_cause = 2'd1;
-    end else if (error_excess) begin
-      job_cause = 2'd2;
-    end else if (error_size) begin
-      job_cause = 2'd3;
+  // hold the error job
+  assign next_pending = error_seen || (pending && !engine_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
     end else begin
-      job_cause = 2'd0;
+      pending <= next_pending;
     end
   end
 
-  always_comb begin
-    if (error_excess || error_size) begin
-      job_size = mc_size;
-      job_tag  = mc_tag;
-    end else begin
-      job_size = cu_size;
-      job_tag  = cu_tag;
+  always_ff @(posedge clk) begin
+    if (error_seen) begin
+      pending_cause <= error_change ? 2'd1 : error_excess ? 2'd2 : error_size ? 2'd3 : 2'd0;
+      pending_size  <= (error_excess || error_size) ? mc_size : cu_size;
+      pending_tag   <= (error_excess || error_size) ? mc_tag : cu_tag;
     end
   end
 
@@ -162,48 +165,96 @@ module gpm_writer (
     end
   end
 
+  assign next_is_final = (next_array_index == 3'd5) && (next_beat_index == last_index);
+
   // framing state
+  always_comb begin
+    if (bist_end) begin
+      next_state = DISCARD;
+    end else if (start_cu) begin
+      next_state = IN_CU;
+    end else if (cu_done) begin
+      next_state = EXPECT_FIRST;
+    end else if (error_seen) begin
+      next_state = DISCARD;
+    end else begin
+      next_state = state;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= DISCARD;
-      ready_enable <= 1'b0;
-      buffer       <= 1'b0;
-      cu_size      <= 4'd0;
-      cu_tag       <= 8'd0;
-      array_index  <= 3'd0;
-      beat_index   <= 6'd0;
-      final_beat   <= 1'b0;
+      state       <= DISCARD;
+      buffer      <= 1'b0;
+      cu_size     <= 4'd0;
+      cu_tag      <= 8'd0;
+      array_index <= 3'd0;
+      beat_index  <= 6'd0;
+      final_beat  <= 1'b0;
     end else begin
-      ready_enable <= 1'b1;
+      state <= next_state;
 
-      if (bist_end) begin
-        state <= DISCARD;
-      end else if (start_cu) begin
-        state <= IN_CU;
-      end else if (cu_done || error_early_first) begin
-        state <= EXPECT_FIRST;
-      end else if (error_change || error_excess || error_size) begin
-        state <= DISCARD;
-      end
-
+      // An early first beat takes over the broken CU's buffer, because the
+      // other one may still be read by the engine.
       if (start_cu) begin
         cu_size     <= mc_size;
         cu_tag      <= mc_tag;
-        buffer      <= !buffer;
+        buffer      <= in_cu ? buffer : !buffer;
         array_index <= 3'd0;
         beat_index  <= 6'd1;
         final_beat  <= 1'b0;
       end else if (store_in_cu) begin
         array_index <= next_array_index;
         beat_index  <= next_beat_index;
-        final_beat  <= (next_array_index == 3'd5) && (next_beat_index == last_index);
+        final_beat  <= next_is_final;
       end
     end
   end
 
+  // mc_ready for each outcome of this cycle
+  assign cu_wide     = (cu_size[1:0] == 2'd0);
+  assign stay_in_cu  = in_cu && !bist_end;
+  assign ready_idle  = active_valid
+                    && !(bist_hold && !stay_in_cu)
+                    && !(pending && !engine_free)
+                    && !(stay_in_cu && final_beat && !(engine_free_next && !error_job_start));
+  assign ready_store = active_valid && !cu_wide && !(next_is_final && !engine_free_next);
+  assign ready_done  = active_valid && !cu_wide && !bist_hold;
+  assign ready_start = active_valid && (mc_size[1:0] != 2'd0);
+  assign ready_drop  = active_valid && !bist_hold;
+
+  // Compute mc_ready one cycle ahead so that it leaves a flop. A final beat
+  // is offered only at an edge at which the engine will be free, and a beat
+  // that causes an error closes mc_ready until its job starts.
+  always_comb begin
+    if (!accept) begin
+      next_ready = ready_idle;
+    end else if (store_in_cu) begin
+      next_ready = final_beat ? ready_done : ready_store;
+    end else if (start_cu && !in_cu) begin
+      next_ready = ready_start;
+    end else if (error_seen) begin
+      next_ready = 1'b0;
+    end else begin
+      next_ready = ready_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_ready <= 1'b0;
+    end else begin
+      mc_ready <= next_ready;
+    end
+  end
+
+  // A beat can still be taken while mc_ready is high, so BIST control counts
+  // that cycle as busy as well as a CU or a waiting error job.
+  assign writer_busy = in_cu || pending || mc_ready;
+
   // place the beat in the CU
-  assign store_index = start_cu ? 6'd0 : beat_index;
-  assign store_width = start_cu ? mc_size[1:0] : cu_size[1:0];
+  assign store_index = mc_first ? 6'd0 : beat_index;
+  assign store_width = mc_first ? mc_size[1:0] : cu_size[1:0];
 
   always_comb begin
     case (store_width)
@@ -226,8 +277,8 @@ module gpm_writer (
     beat_wide   <= (store_width == 2'd0);
     beat_row    <= store_row;
     beat_half   <= (store_width == 2'd2) && store_index[0];
-    beat_field  <= start_cu ? 3'd0 : array_index;
-    beat_buffer <= start_cu ? !buffer : buffer;
+    beat_field  <= mc_first ? 3'd0 : array_index;
+    beat_buffer <= in_cu ? buffer : !buffer;
   end
 
   always_ff @(posedge clk) begin
@@ -282,6 +333,5 @@ module gpm_writer (
 
   assign write_address = {beat_buffer, write_row, beat_half};
   assign write_field   = beat_field;
-  assign writer_in_cu  = in_cu;
 
 endmodule

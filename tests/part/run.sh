@@ -21,7 +21,9 @@ status=0
 run() {
   echo "run: $*"
   "$BUILD/gpm_part_tb" "$@" | tee "$WORK/last.log" | grep -v "^search: visit\|^- "
-  tail -1 "$WORK/last.log" | grep -q "^BENCH PASS" || status=1
+  if grep -q "BENCH FAIL" "$WORK/last.log" || ! grep -q "^BENCH PASS" "$WORK/last.log"; then
+    status=1
+  fi
 }
 
 run +test=search +cases="$WORK/cases"

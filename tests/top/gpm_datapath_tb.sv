@@ -10,6 +10,7 @@ module gpm_datapath_tb;
     ROLE_FINAL,
     ROLE_DROP,
     ROLE_EARLY_FIRST,
+    ROLE_EARLY_DROP,
     ROLE_CHANGE,
     ROLE_EXCESS,
     ROLE_BAD_SIZE
@@ -64,8 +65,9 @@ module gpm_datapath_tb;
   logic [4:0]   cfg_count = 5'd2;
   logic [119:0] cfg_pairs = '0;
 
-  logic         writer_in_cu;
+  logic         writer_busy;
   logic         engine_free;
+  logic         engine_free_next;
   logic         engine_idle;
   logic         job_start;
   logic         job_error;
@@ -146,6 +148,12 @@ module gpm_datapath_tb;
   int           last_result_edge = -1000;
   int           last_wide_accept = -1000;
   int           free_edge = 0;
+  int           hold_from = -1;
+  int           hold_until = -1;
+  logic         model_in_cu = 1'b0;
+  int           model_count = 0;
+  int           model_total = 0;
+  logic         ready_after_edge;
   int           pair_slot [20];
 
   // current job seen by the partition model
@@ -189,7 +197,7 @@ module gpm_datapath_tb;
     .mc_valid (mc_valid), .mc_ready (mc_ready), .mc_first (mc_first), .mc_data (mc_data),
     .mc_size (mc_size), .mc_tag (mc_tag),
     .active_valid (1'b1), .bist_hold (1'b0), .bist_end (1'b0), .engine_free (engine_free),
-    .writer_in_cu (writer_in_cu),
+    .engine_free_next (engine_free_next), .writer_busy (writer_busy),
     .job_start (job_start), .job_error (job_error), .job_cause (job_cause), .job_size (job_size),
     .job_tag (job_tag), .job_buffer (job_buffer),
     .write_enable (write_enable), .write_address (write_address), .write_field (write_field),
@@ -208,7 +216,8 @@ module gpm_datapath_tb;
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .job_start (job_start), .job_error (job_error), .job_cause (job_cause), .job_size (job_size),
     .job_tag (job_tag), .job_buffer (job_buffer), .job_count (cfg_count), .job_pairs (cfg_pairs),
-    .res_valid (res_valid), .engine_free (engine_free), .engine_idle (engine_idle),
+    .res_valid (res_valid), .engine_free (engine_free), .engine_free_next (engine_free_next),
+    .engine_idle (engine_idle),
     .phase (phase), .load (load), .load_slot (load_slot), .load_p0 (load_p0), .load_p1 (load_p1),
     .shape (shape), .buffer (buffer),
     .seq_next_start (seq_next_start), .seq_next_slot (seq_next_slot), .seq_next_pair (seq_next_pair),
@@ -393,14 +402,33 @@ module gpm_datapath_tb;
     mc_valid = 1'b0;
   endtask
 
+  // check that mc_ready changes only at clock edges
+  always @(posedge clk) begin
+    #0.1;
+    ready_after_edge = mc_ready;
+  end
+
+  always @(negedge clk) begin
+    #0.3;
+    if (rst_n && mc_ready !== ready_after_edge) begin
+      fail("mc_ready changed between clock edges");
+    end
+  end
+
   // acceptance monitor
   always @(posedge clk) begin
     if (rst_n && mc_valid && !mc_ready && presented_at < 0) begin
       presented_at = cycle;
     end
 
+    if (rst_n && mc_ready && cycle >= hold_from && cycle <= hold_until) begin
+      fail($sformatf("mc_ready high while the error job waits to start at %0d", hold_until));
+    end
+
     if (rst_n && mc_valid && mc_ready) begin
       job_t job;
+      logic at_final;
+      int   release_edge;
 
       if (cycle == last_wide_accept + 1) begin
         fail("beat accepted in the cycle after an 8-wide beat");
@@ -408,6 +436,18 @@ module gpm_datapath_tb;
 
       if (mc_size[1:0] == 2'd0 && current_role inside {ROLE_STORE, ROLE_FINAL, ROLE_EARLY_FIRST}) begin
         last_wide_accept = cycle;
+      end
+
+      // check that a beat held by an error job is taken as soon as it may be
+      at_final = model_in_cu && (model_count == model_total - 1);
+      release_edge = hold_until + 1;
+
+      if (at_final && free_edge > release_edge) begin
+        release_edge = free_edge;
+      end
+
+      if (presented_at >= 0 && presented_at <= hold_until && cycle != release_edge) begin
+        fail($sformatf("beat held by an error job accepted at %0d, expected %0d", cycle, release_edge));
       end
 
       job.count = int'(cfg_count);
@@ -425,24 +465,29 @@ module gpm_datapath_tb;
           start_job(job);
         end
 
-        ROLE_EARLY_FIRST: begin
+        ROLE_EARLY_FIRST, ROLE_EARLY_DROP, ROLE_CHANGE, ROLE_EXCESS, ROLE_BAD_SIZE: begin
           job.error = 1'b1;
-          job.cause = 2'd0;
-          job.size  = 4'(broken_cu_size);
-          job.tag   = 8'(broken_cu_tag);
-          job.start = cycle - 1;
-          job.due   = cycle + 2;
-          jobs.push_back(job);
-        end
+          job.start = (cycle + 1 > free_edge) ? cycle + 1 : free_edge;
+          job.due   = job.start + 3;
 
-        ROLE_CHANGE, ROLE_EXCESS, ROLE_BAD_SIZE: begin
-          job.error = 1'b1;
-          job.cause = (current_role == ROLE_CHANGE) ? 2'd1 : (current_role == ROLE_EXCESS) ? 2'd2 : 2'd3;
-          job.size  = (current_role == ROLE_CHANGE) ? 4'(broken_cu_size) : mc_size;
-          job.tag   = (current_role == ROLE_CHANGE) ? 8'(broken_cu_tag) : mc_tag;
-          job.start = cycle;
-          job.due   = cycle + 3;
+          case (current_role)
+            ROLE_EARLY_FIRST, ROLE_EARLY_DROP: job.cause = 2'd0;
+            ROLE_CHANGE:                       job.cause = 2'd1;
+            ROLE_EXCESS:                       job.cause = 2'd2;
+            default:                           job.cause = 2'd3;
+          endcase
+
+          if (current_role inside {ROLE_EARLY_FIRST, ROLE_EARLY_DROP, ROLE_CHANGE}) begin
+            job.size = 4'(broken_cu_size);
+            job.tag  = 8'(broken_cu_tag);
+          end else begin
+            job.size = mc_size;
+            job.tag  = mc_tag;
+          end
+
           jobs.push_back(job);
+          hold_from  = cycle + 1;
+          hold_until = job.start;
         end
 
         default: begin
@@ -450,7 +495,7 @@ module gpm_datapath_tb;
       endcase
 
       // check that a job start waits for the engine and no longer
-      if (current_role inside {ROLE_FINAL, ROLE_CHANGE, ROLE_EXCESS, ROLE_BAD_SIZE, ROLE_EARLY_FIRST}) begin
+      if (current_role == ROLE_FINAL) begin
         if (job.start < free_edge) begin
           fail($sformatf("job started at %0d before the engine was free at %0d", job.start, free_edge));
         end
@@ -458,7 +503,9 @@ module gpm_datapath_tb;
         if (presented_at >= 0 && presented_at < free_edge && job.start != free_edge) begin
           fail($sformatf("held beat started its job at %0d, engine free at %0d", job.start, free_edge));
         end
+      end
 
+      if (current_role inside {ROLE_FINAL, ROLE_CHANGE, ROLE_EXCESS, ROLE_BAD_SIZE, ROLE_EARLY_FIRST, ROLE_EARLY_DROP}) begin
         free_edge = job.due;
       end
 
@@ -466,6 +513,26 @@ module gpm_datapath_tb;
         broken_cu_size = int'(mc_size);
         broken_cu_tag  = int'(mc_tag);
       end
+
+      // follow the writer's framing
+      case (current_role)
+        ROLE_STORE, ROLE_EARLY_FIRST: begin
+          if (mc_first) begin
+            model_in_cu = 1'b1;
+            model_count = 1;
+            model_total = 6 * width_of(mc_size) * height_of(mc_size) / 16;
+          end else begin
+            model_count++;
+          end
+        end
+
+        ROLE_FINAL, ROLE_EARLY_DROP, ROLE_CHANGE: begin
+          model_in_cu = 1'b0;
+        end
+
+        default: begin
+        end
+      endcase
 
       presented_at = -1;
     end
@@ -759,6 +826,20 @@ module gpm_datapath_tb;
       add_cu(4'h4, 8'h09, 0, 0);
       add_beat(1'b1, 4'hf, 8'h0b, ROLE_BAD_SIZE);
       add_cu(4'h0, 8'h0a, 0, 0);
+      add_cu(4'h0, 8'h0c, 23, 0);
+      add_cu(4'h0, 8'h0d, 0, 0);
+      mark_early_first();
+      add_cu(4'h1, 8'h0e, 6, 0);
+      add_beat(1'b1, 4'h7, 8'h0f, ROLE_EARLY_DROP);
+      add_beat(1'b0, 4'h7, 8'h0f, ROLE_DROP);
+      add_beat(1'b0, 4'h7, 8'h0f, ROLE_DROP);
+      add_cu(4'h4, 8'h10, 0, 0);
+      add_cu(4'h5, 8'h12, 4, 700);
+      add_beat(1'b0, 4'h5, 8'h13, ROLE_CHANGE);
+      add_beat(1'b0, 4'h5, 8'h12, ROLE_DROP);
+      add_cu(4'h0, 8'h14, 0, 0);
+      add_cu(4'h5, 8'h15, 0, 0);
+      add_cu(4'h5, 8'h16, 0, 0);
     end else begin
       fail($sformatf("unknown test %s", test));
     end

@@ -9,7 +9,7 @@ RTL=${RTL:-$ROOT/rtl}
 
 echo "run: building the bench in $BUILD from $RTL"
 mkdir -p "$BUILD"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module gpm_datapath_tb -Mdir "$BUILD" -o gpm_datapath_tb \
   "$RTL/gpm_pkg.sv" "$RTL/gpm_clock_gate.sv" "$RTL/gpm_store_bank.sv" "$RTL/gpm_store.sv" \
   "$RTL/gpm_writer.sv" "$RTL/gpm_sequencer.sv" "$RTL/gpm_pair_reader.sv" "$RTL/gpm_spine.sv" \

@@ -550,7 +550,7 @@ In a partition, macros 0 to 3 hold the line words and macros 4 to 7 the prefix w
 BIST run
 ~~~~~~~~
 
-A start takes effect on the falling edge of ``tck`` in Update-DR. It clears the TAP's status register and raises a run request, which stays high until the status has been copied, a newer start re-raises it, or ``trst_n`` clears it. The ``clk`` side sees the request through a synchronizer and starts a run on its rising edge. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, and keeps them (``rst_n`` does not clear them) until the next start. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of the run that its request started. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends. ``trst_n`` never starts a run, and after it the status register reads 0 until a run started after it is done.
+A start takes effect on the falling edge of ``tck`` in Update-DR. It clears the TAP's status register and raises one of two run request lines, the one that the previous start did not use, and drops the other. A line stays high until the status has been copied or ``trst_n`` clears it. The ``clk`` side sees the lines through a synchronizer and starts a run on the rising edge of either line, so a start never needs a further ``tck`` edge. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, and keeps them (``rst_n`` does not clear them) until the next start. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of the run that its request started. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends. ``trst_n`` never starts a run, and after it the status register reads 0 until a run started after it is done. A run whose request line ``trst_n`` has cleared still completes but never reports done.
 
 After a run the writer is in the discard state, both store buffers are empty and the partitions' macros hold test data. The configuration is kept.
 

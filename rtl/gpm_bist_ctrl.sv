@@ -2,7 +2,7 @@
 module gpm_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        bist_run_tag,
+  input  logic [1:0]  bist_request,
   input  logic        writer_in_cu,
   input  logic        engine_free,
   output logic        bist_hold,
@@ -33,45 +33,63 @@ module gpm_bist_ctrl (
   } run_state_t;
 
   run_state_t state;
-  logic       request_synced;
-  logic       last_request;
+  logic [1:0] request_synced;
+  logic [1:0] last_request;
+  logic [1:0] request_rise;
   logic       start_seen;
   logic       start_pending;
+  logic       pending_tag;
+  logic       run_tag;
+  logic       tag_line_low;
   logic [3:0] wait_count;
   logic       begin_run;
   logic       launch;
   logic       finish;
   logic       release_done;
 
-  // synchronize the run request
-  gpm_sync u_sync_run_tag (
+  // synchronize both request lines
+  gpm_sync #(
+    .WIDTH (2)
+  ) u_sync_request (
     .clk (clk),
-    .d   (bist_run_tag),
+    .d   (bist_request),
     .q   (request_synced)
   );
 
-  // Start on a rising request only, so that trst_n, which drops the request,
-  // never starts a run. Follow the request in reset as well, so that a rise
-  // seen during rst_n is dropped and the release of rst_n starts nothing.
+  // Start on a rising line only, so that trst_n, which drops both lines,
+  // never starts a run. Follow the lines in reset as well, so that a rise
+  // seen during rst_n is absorbed and the release of rst_n starts nothing.
   always_ff @(posedge clk) begin
     last_request <= request_synced;
   end
 
-  assign start_seen = request_synced & ~last_request;
+  assign request_rise = request_synced & ~last_request;
+  assign start_seen = |request_rise;
 
   assign release_done = (state == RELEASE) & (wait_count == 4'd0);
   assign begin_run = start_pending & ((state == IDLE) | release_done);
   assign launch = (state == WAIT_ENGINE) & engine_free;
   assign finish = (state == RUN) & store_done & (&part_done);
 
-  // hold a start until a run takes it
+  // Hold a rise until a run takes it. A rise after the run has begun sets
+  // the flag again, so it begins a new run when the current one ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
-    end else if (launch) begin
-      start_pending <= 1'b0;
     end else if (start_seen) begin
       start_pending <= 1'b1;
+    end else if (begin_run) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  // record the line that rose, then the line of the run taking it
+  always_ff @(posedge clk) begin
+    if (start_seen) begin
+      pending_tag <= request_rise[1];
+    end
+    if (begin_run) begin
+      run_tag <= pending_tag;
     end
   end
 
@@ -134,28 +152,29 @@ module gpm_bist_ctrl (
     end
   end
 
-  // Status has no reset, so that rst_n between the end of a run and the
-  // TAP's copy cannot change it. Done falls at every seen start, also one
-  // ignored in reset, and at least two cycles before the tag rises.
+  // The status has no reset, so that rst_n between the end of a run and the
+  // copy in the TAP cannot change it. Done falls at every rise, at least two
+  // cycles before launch changes the tag, so the TAP never sees the new tag
+  // with the old done. It also falls while the line of its tag is low, which
+  // clears a stale done before the TAP can raise that line again.
+  assign tag_line_low = (request_synced == 2'b00) | ~request_synced[status_tag];
+
   always_ff @(posedge clk) begin
-    if (start_seen || (rst_n && begin_run)) begin
+    if (start_seen || tag_line_low) begin
       status_done <= 1'b0;
-    end else if (rst_n && finish) begin
+    end else if (rst_n && finish && !start_pending) begin
       status_done <= 1'b1;
     end
   end
 
-  // raise the tag for a run launched on a high request, follow a low request
   always_ff @(posedge clk) begin
-    if (!request_synced) begin
-      status_tag <= 1'b0;
-    end else if (rst_n && launch) begin
-      status_tag <= 1'b1;
+    if (rst_n && launch) begin
+      status_tag <= run_tag;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && finish) begin
+    if (rst_n && finish && !start_pending) begin
       status_fail <= {part_fail, store_fail};
     end
   end

@@ -5,7 +5,7 @@ module gpm_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
-  output logic        bist_run_tag,
+  output logic [1:0]  bist_request,
   input  logic        bist_done,
   input  logic        bist_tag,
   input  logic [47:0] bist_fail
@@ -47,11 +47,8 @@ module gpm_tap (
   logic                   select_idcode;
   logic                   select_status;
   logic                   bist_start;
-  logic                   started;
-  logic                   copied;
+  logic                   current;
   logic                   copy;
-  logic                   rearm;
-  logic                   raise;
   logic                   done_synced;
   logic                   tag_synced;
 
@@ -164,38 +161,26 @@ module gpm_tap (
 
   assign bist_start = (state == UPDATE_DR) & (instruction == IR_BIST_CTRL) & dr_shift[0];
 
-  // The clk side raises its tag when it launches a run for a high request
-  // and drops it when it sees the request low. The request is raised only
-  // while that tag is low, so done with a high tag belongs to this request.
-  // The fail bits are sampled raw, because clk changes them only at the end
-  // of a run and drops done before it raises the tag.
-  assign raise = ~bist_run_tag & ~tag_synced;
-  assign copy = started & ~copied & bist_run_tag & done_synced & tag_synced;
+  // A start moves the request to the other line, so the clk side always sees
+  // a rising edge even while tck is stopped. The stale done of an earlier run
+  // carries the other line's tag, and clk clears it once that line is low.
+  // The fail bits are sampled raw, because clk changes them only when done
+  // rises and holds them until the next start.
+  assign copy = bist_request[current] & done_synced & (tag_synced == current);
 
-  // Act on the falling edge of tck in Update-DR, so that a tck stopped in
-  // Update-DR still starts the run. A start raises a low request at once.
-  // It drops a request still high and raises it again once clk has seen it
-  // low, because clk starts only on a rising request. The request also
-  // falls after the copy and at trst_n, which therefore never starts a run.
+  // Act on the falling edge of tck in Update-DR, so that the request is
+  // driven before tck can stop. The copy drops the line again.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      bist_run_tag <= 1'b0;
-      rearm <= 1'b0;
-      started <= 1'b0;
-      copied <= 1'b0;
+      bist_request <= 2'b00;
+      current <= 1'b0;
       status <= '0;
     end else if (bist_start) begin
-      bist_run_tag <= raise;
-      rearm <= ~raise;
-      started <= 1'b1;
-      copied <= 1'b0;
+      bist_request <= current ? 2'b01 : 2'b10;
+      current <= ~current;
       status <= '0;
-    end else if (rearm && raise) begin
-      bist_run_tag <= 1'b1;
-      rearm <= 1'b0;
     end else if (copy) begin
-      bist_run_tag <= 1'b0;
-      copied <= 1'b1;
+      bist_request <= 2'b00;
       status <= {bist_fail, 1'b1};
     end
   end

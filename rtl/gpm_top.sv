@@ -51,7 +51,7 @@ module gpm_top
   logic [4:0]                job_count;
   logic [PAIR_LIST_BITS-1:0] job_pairs;
 
-  logic                      bist_run_tag;
+  logic [1:0]                bist_request;
   logic                      bist_hold;
   logic                      bist_active;
   logic                      bist_start;
@@ -191,7 +191,7 @@ module gpm_top
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
-    .bist_run_tag (bist_run_tag),
+    .bist_request (bist_request),
     .bist_done    (status_done),
     .bist_tag     (status_tag),
     .bist_fail    (status_fail)
@@ -200,7 +200,7 @@ module gpm_top
   gpm_bist_ctrl u_bist (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .bist_run_tag (bist_run_tag),
+    .bist_request (bist_request),
     .writer_in_cu (writer_busy),
     .engine_free  (engine_idle),
     .bist_hold    (bist_hold),

@@ -149,8 +149,8 @@ reason = "The committed set is held from before cfg_req rises until cfg_ack fall
 # BIST run and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_run_tag_reg"]
-reason = "Run tag, toggled in tck at each start, into clk."
+from = ["u_tap.bist_request*"]
+reason = "Run request lines, one raised at each start, into clk."
 
 [[crossing]]
 scheme = "synchroniser"

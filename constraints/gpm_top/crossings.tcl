@@ -48,16 +48,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 set_false_path -hold -from [get_clocks ring_clk] -to $staging
 
 # BIST run and status
-set run_tag_stage [register_pins u_bist.u_sync_run_tag.stage1*/D]
+set request_stage [register_pins u_bist.u_sync_request.stage1*/D]
 set status_stages [concat \
   [register_pins u_tap.u_sync_done.stage1*/D] \
   [register_pins u_tap.u_sync_tag.stage1*/D]]
 set status_copy [register_pins u_tap.status*/D]
 
-# The TAP's run tag toggles in tck and crosses into its synchronizer in u_bist.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $run_tag_stage
+# The TAP's two run request lines, one raised at each start, cross from tck
+# into their synchronizer in u_bist.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $request_stage
 # Synchronizer input, asynchronous to its launch clock.
-set_false_path -hold -from [get_clocks tck] -to $run_tag_stage
+set_false_path -hold -from [get_clocks tck] -to $request_stage
 
 # Done and its tag cross from clk into their synchronizers in u_tap.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $status_stages

@@ -18,7 +18,7 @@ module tap_bist_tb;
   logic          tms = 1'b1;
   logic          tdi = 1'b0;
   logic          tdo;
-  logic          bist_run_tag;
+  logic [1:0]    bist_request;
   logic          writer_in_cu = 1'b0;
   logic          engine_free = 1'b1;
   logic          bist_hold;
@@ -89,7 +89,7 @@ module tap_bist_tb;
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
-    .bist_run_tag (bist_run_tag),
+    .bist_request (bist_request),
     .bist_done    (status_done),
     .bist_tag     (status_tag),
     .bist_fail    (status_fail)
@@ -98,7 +98,7 @@ module tap_bist_tb;
   gpm_bist_ctrl u_bist (
     .clk          (clk),
     .rst_n        (rst_n),
-    .bist_run_tag (bist_run_tag),
+    .bist_request (bist_request),
     .writer_in_cu (writer_in_cu),
     .engine_free  (engine_free),
     .bist_hold    (bist_hold),
@@ -425,6 +425,36 @@ module tap_bist_tb;
     check(status == '0, $sformatf("status after an aborted run %h", status));
     $display("rst_n aborts a run, status stays clear");
 
+    // the aborted run left its request high, start again with tck stopped
+    starts = start_pulses;
+    ends = end_pulses;
+    bist_start_and_stop();
+    wait_run_end(starts, ends);
+    wait_clk(10);
+    tck_idle(1);
+    read_status(status);
+    check(status == expected, $sformatf("status after a start following an abort %h, expected %h", status, expected));
+    $display("start after an aborted run ran with tck stopped");
+
+    // abort again, then start while rst_n is asserted
+    starts = start_pulses;
+    ends = end_pulses;
+    bist_ctrl_write(1'b1);
+    wait_clk(2000);
+    check(start_pulses == starts + 1 && bist_active, "run did not start");
+    @(negedge clk);
+    rst_n_port = 1'b0;
+    wait_clk(10);
+    check(!bist_hold && !bist_active, "rst_n did not abort the run");
+    bist_ctrl_write(1'b1);
+    wait_clk(20);
+    rst_n_port = 1'b1;
+    wait_clk(12000);
+    check(start_pulses == starts + 1 && !bist_hold, "start during rst_n after an abort was not ignored");
+    read_status(status);
+    check(status == '0, $sformatf("status after a start during rst_n %h", status));
+    $display("start during rst_n after an aborted run ignored");
+
     // a start during a run begins a new run after it
     stuck_one_cfg[15] = '0;
     stuck_one_cfg[0] = 64'd1;
@@ -450,14 +480,16 @@ module tap_bist_tb;
     ends = end_pulses;
     bist_ctrl_write(1'b1);
     wait_clk(500);
-    check(bist_run_tag == 1'b1, "run request not high during the run");
+    check(bist_request != 2'b00, "run request not high during the run");
     trst_n = 1'b0;
     #(TCK_PS);
     trst_n = 1'b1;
     check(u_tap.state == u_tap.TEST_LOGIC_RESET && tdo == 1'b0, "trst_n with tck stopped");
-    check(bist_run_tag == 1'b0, "run request not dropped by trst_n");
+    check(bist_request == 2'b00, "run request not dropped by trst_n");
     wait_run_end(starts, ends);
-    check(status_done, "run stopped by trst_n");
+    wait_clk(3);
+    check(!bist_hold, "run stopped by trst_n");
+    check(!status_done, "done set for a run whose request trst_n dropped");
     wait_clk(9000);
     check(start_pulses == starts + 1 && !bist_hold, "trst_n started a run");
     tck_idle(1);
@@ -506,6 +538,32 @@ module tap_bist_tb;
     read_status(status);
     check(status == '0, $sformatf("copied status survived trst_n %h", status));
     $display("trst_n clears a copied status");
+
+    // The first start after trst_n uses the same line as the run just copied,
+    // whose done must not be taken for the new run.
+    starts = start_pulses;
+    ends = end_pulses;
+    bist_ctrl_write(1'b1);
+    read_status(status);
+    check(status == '0, $sformatf("status right after a start following trst_n %h", status));
+    wait_run_end(starts, ends);
+    wait_clk(10);
+    read_status(status);
+    check(status == 49'd1, $sformatf("status of the run before trst_n %h", status));
+    trst_n = 1'b0;
+    #(TCK_PS);
+    trst_n = 1'b1;
+    tck_idle(1);
+    starts = start_pulses;
+    ends = end_pulses;
+    bist_ctrl_write(1'b1);
+    read_status(status);
+    check(status == '0, $sformatf("stale done copied after trst_n and a start %h", status));
+    wait_run_end(starts, ends);
+    wait_clk(10);
+    read_status(status);
+    check(status == 49'd1, $sformatf("status of the run after trst_n %h", status));
+    $display("done of a run before trst_n is not copied for a later start");
 
     check(active_seen_high, "bist_active never seen");
     if (errors == 0) begin

@@ -48,7 +48,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 set_false_path -hold -from [get_clocks ring_clk] -to $staging
 
 # BIST run and status
-set request_stage [register_pins u_bist.u_sync_request.stage1*/D]
+set bist_request_stage [register_pins u_bist.u_sync_request.stage1*/D]
 set status_stages [concat \
   [register_pins u_tap.u_sync_done.stage1*/D] \
   [register_pins u_tap.u_sync_tag.stage1*/D]]
@@ -56,9 +56,9 @@ set status_copy [register_pins u_tap.status*/D]
 
 # The TAP's two run request lines, one raised at each start, cross from tck
 # into their synchronizer in u_bist.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $request_stage
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $bist_request_stage
 # Synchronizer input, asynchronous to its launch clock.
-set_false_path -hold -from [get_clocks tck] -to $request_stage
+set_false_path -hold -from [get_clocks tck] -to $bist_request_stage
 
 # Done and its tag cross from clk into their synchronizers in u_tap.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $status_stages

@@ -62,6 +62,7 @@ if {[info exists ::env(REPORT_CORNER)]} {
 # The FF release of the RVT SIMPLE library groups a few XOR and half-adder arcs
 # apart from the SS release, and linking both corners warns once for each arc.
 suppress_message STA 1111
+source flow/settings/$::env(LEVEL).tcl
 set corners $repair_corners
 set design_input 4_place.odb
 source [file dirname [info script]]/common.tcl
@@ -115,10 +116,26 @@ proc tree_port {inst} {
   }
 }
 
+# Check that a net clocks some register
+# The clock gates count as sequential masters too, so they are told apart by name.
+proc clocks_register {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Collect the register leaves of the port trees
+# Leaves of the tree that the builder made for clock gates are left out.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] && [tree_port $inst] ne ""} {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [tree_port $inst] eq ""} {
+    continue
+  }
+  if {[clocks_register [[$inst findITerm Y] getNet]]} {
     lappend leaves $inst
   }
 }

@@ -72,3 +72,20 @@ set cts_report_corners {slow fast typ}
 
 # Flat timing at the top sees hold inside a partition some 5 ps worse than here.
 set cts_hold_margin 10
+
+# Routing
+# M2 carries most of the cell pin access, so it keeps more spare tracks than the upper layers.
+set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+set route_congestion_iterations 30
+set route_antenna_iterations 3
+set route_end_iteration 64
+
+# Final
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set spef_corners {slow fast typ}
+set final_report_corners {slow fast}
+set final_report_modes {func bist shift capture}
+
+# GDS
+# The fakeram views come without layout, so their cells stay empty in the stream.
+set gds_allow_empty {fakeram7_.*}

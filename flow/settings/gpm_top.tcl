@@ -75,3 +75,30 @@ set detail_max_displacement 120
 
 # Timing reports
 set report_modes {func bist capture}
+
+# Clock tree
+set repair_corners {slow fast}
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pins {fakeregfile_128x64 {wclk rclk}}
+set cts_repair_tns 100
+set cts_repair_passes 40
+set cts_hold_buffer_percent 20
+set cts_report_corners {slow fast typ}
+set cts_hold_margin 10
+
+# Routing
+set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_congestion_iterations 30
+set route_antenna_iterations 3
+set route_end_iteration 64
+
+# Final
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set spef_corners {slow fast typ}
+set final_report_corners {slow fast}
+set final_report_modes {func bist shift capture tap}
+
+# GDS
+# The fakeram and fakeregfile views come without layout, so their cells stay empty in the stream.
+set gds_allow_empty {fakeram7_.* fakeregfile_.*}

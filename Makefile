@@ -152,7 +152,7 @@ SIGNOFF = signoff run -j $(THREADS)
 .PHONY: ci ci-model ci-function ci-early ci-floorplan
 
 ci: ci-model ci-function ci-flow ci-floorplan ci-early
-	@echo "ci: every step passed"
+	@echo "ci: 5 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) model/test_model.py --vectors tests/cases
@@ -168,3 +168,18 @@ ci-early: ci-flow
 	$(MAKE) synth LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS)
 	$(SIGNOFF) signoff/gpm_part.toml --early $(BUILD)/gpm_part/4_1_gpl.odb --out $(CI_OUT)/early_gpm_part
 	$(SIGNOFF) signoff/gpm_top.toml --early $(BUILD)/gpm_top/1_synth.v --out $(CI_OUT)/early_gpm_top
+
+# Scan chains
+# The top's description counts the partition chains from the partition's own description.
+.PHONY: chains scan-sim
+
+chains: place
+ifeq ($(LEVEL),gpm_top)
+	$(MAKE) chains LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
+endif
+	openroad -python -exit flow/scripts/scan_chains.py $(LEVEL) $(OUT)/4_place.odb $(OUT)/scan_chains.txt
+	openroad -python -exit flow/check_floorplan.py $(LEVEL) $(OUT)/4_place.odb --chains
+
+# Shift through every chain of the placed netlist
+scan-sim: chains
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/scan/run.sh $(LEVEL)

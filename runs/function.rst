@@ -1,0 +1,46 @@
+Function checks
+===============
+
+Testbench
+---------
+
+The first runs of the testbench on the RTL found these faults, each fixed in the RTL:
+
+* Every normal result came one edge late (D + 1), with correct data. The sequencer launches each visit one edge earlier than first written (commit 9a70876).
+* The March test started on the rising tck edge that leaves Update-DR instead of the falling edge in Update-DR, so with tck stopped after Update-DR the status stayed 0.
+* A ``trst_n`` pulse after an odd number of starts started a March test by itself, because the asynchronous reset of a one-bit run tag looked like a toggle to the ``clk`` side.
+* A start whose request was still high after a run aborted by ``rst_n`` needed further tck edges, and a start issued during ``rst_n`` ran after the reset. The TAP now raises one of two request lines at each start (commit a10d9e4).
+
+Run ci-1
+--------
+
+``make ci`` in a clean checkout of commit 5970794 took 13 minutes at 4 threads and passed every step. Its signoff lines:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        14 of 14 items passed, 83 s
+   PASS  mutants      2 of 2 items passed, 230 s
+   figures: bench_pair_cycles=1035 bench_bist_cycles=6012
+
+The lock check reads N/A there, because that checkout had no lock folder beside it. The mutant draw of gpm_part left seven survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run sees it
+   * - ``u_visit.window_load`` stuck at 1
+     - the window register then reloads the same samples in the split's second cycle
+   * - ``enable | test_enable`` stuck at 1 in a clock gate
+     - a clock gate that never closes changes power, not function
+   * - ``u_edge.prefix0[475]`` stuck at 1 (bit 10 of prefix entry 31)
+     - entry 31 is read only for bands past the line's end, and no winning split of the vectors has such a band with bit 10 of the total low; a directed case is needed
+   * - ``u_search.compare_valid`` inverted
+     - changes the partition's best outputs only between their valid pulses, which the merge never samples
+   * - ``u_search.fire`` stuck at 1
+     - as above
+   * - ``u_ram6.request_q`` and ``u_ram7.request_q`` stuck at 1
+     - extra macro reads while idle, whose data nothing uses
+
+The partition's ``best_*`` outputs are seen only through the merge, so the two search survivors can be caught only by the partition's own bench (``tests/part``). The prefix survivor needs a directed vector whose winner reads entry 31, which is still to be written.

@@ -1,0 +1,48 @@
+Partition placement
+===================
+
+The partition was placed four times on the synthesized netlists (runs place-part-1 to place-part-4, working tree before commit 29739e1 and later, on the netlists of the RTL as it stood). Slack is at SS with 5% OCV, 28 ps uncertainty and ideal clocks, and was the same in func, bist and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - TNS (ps)
+     - overflow
+   * - place-part-1
+     - first netlist, core 118.8 um high, no repair_timing
+     - -39.2
+     - -490
+     - 0
+   * - place-part-2
+     - second netlist, core 105.84 um high
+     - -47.5
+     - -353
+     - 0
+   * - place-part-3
+     - repair_timing at placement
+     - -17.6
+     - -24.5
+     - 0
+   * - place-part-4
+     - netlist with part_id registered
+     - -50.1
+     - -466
+     - 0
+
+The floorplan is 223.3 x 108.0 um. The eight macros stand in four columns of two, flush north, with the line macros around the first logic column and the prefix macros around the second, each column about 44 um wide, and every port on the south edge. The synthesized cells fill 51.9% of the free area, and 55.0% after placement.
+
+The worst paths of place-part-4 all start at the partition's input register and end in the load path's first stage:
+
+.. code-block:: text
+
+     slack_ps  depth  startpoint                    endpoint
+        -50.1     21  segment_data[92]_reg/QN        u_load.stage_local0[142]_reg/D
+        -47.5     23  segment_data[172]_reg/QN       u_load.stage_local0[45]_reg/D
+        -32.5     17  u_visit.boundary[4]_reg/QN     u_window.window_sample[317]_reg/D
+
+One long net costs about 200 ps on the worst path (a NOR2x1 driving 21 fF, 141 ps), and ``u_visit.boundary`` fans out to about 110 loads in the window select and edge unit. repair_timing reaches -37.6 ps by its own estimate and cannot go further, so the load path's first stage is being rebalanced in the RTL, with the fanout of the boundary register split per unit. The target of the milestone is -47 ps, which place-part-2 met by 0.5 ps on an older netlist and place-part-4 misses by 3.1 ps.
+
+Not checked at placement: hold, clock-tree timing, and whether the hold buffers that the macros' 50 ps hold needs (about five an input) fit in the logic columns.

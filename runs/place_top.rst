@@ -1,0 +1,34 @@
+Top placement
+=============
+
+The top was placed on partition views written from the placed partition (runs place-top-1 to place-top-3, working tree before commit bb8194c and later). The partition views have ideal clocks and the partitions' chain outputs were held at their tied value, because the chains were not stitched yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - TNS (ps)
+     - overflow
+   * - place-top-1
+     - store region 60 um wide
+     - -249.6
+     - -249.6 (capture -597)
+     - 56,823
+   * - place-top-2
+     - store region 100 um wide, logic columns of 19.44 um between regfile pairs
+     - -93.2
+     - -314
+     - 8,007
+   * - place-top-3
+     - north pins on M7
+     - -95.4
+     - -95.4
+     - 8,178
+
+The die is 553.1 x 258.1 um (2.14:1), with the partitions in two rows, the lower row mirrored, a spine 39.96 um high and 4.32 um between the partitions of a row.
+
+In place-top-1 the worst path ran from ``mc_size[3]`` through the writer to ``mc_ready``, port to port in 10 levels. That path cannot fit between the 380 ps input and output budgets, so ``mc_ready`` was moved onto a register (commit d57c356). The bist mode's next worst path, -33.6 ps from ``u_bist.bist_active_reg`` to the regfiles' write masks, is the BIST select's fanout to 16 banks.
+
+The store region at 60 um was too narrow for the pair reader's 1,024 read bits: widening it to 100 um cut the overflow from 56,823 to 8,007. The rest lies over the upper partitions at x = 220 to 260 and 380 to 440 um, y = 160 to 240 um, on M3, M5 and M6 (3,008, 3,008 and 1,408), where only M7 is free above the partitions. Moving the north pins to M7 did not change it. The cause is not found yet, and it must be found before the top is routed.

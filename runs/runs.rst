@@ -1,0 +1,133 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the SS corner with 5% OCV, 28 ps setup uncertainty and ideal clocks, in the func mode unless a mode is named (bist and capture gave the same figures unless shown). Overflow is the global router's estimate after placement. Hold, routing violations and DRC are not measured before the clock tree and routing, so they stand as not run. Runs marked "working tree" were made from files that were committed later in the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - gpm_part
+     - synthesis
+     - +147 (no wires)
+     - 
+     - not run
+     - 
+     - 
+     - 5,352
+     - `synthesis`_
+   * - synth-1
+     - gpm_top
+     - synthesis
+     - -65 (no wires)
+     - 
+     - not run
+     - 
+     - 
+     - 3,136
+     - `synthesis`_
+   * - place-part-1
+     - gpm_part
+     - placement
+     - -39.2
+     - -490
+     - not run
+     - 0
+     - not run
+     - 5,711
+     - `partition placement`_
+   * - place-part-2
+     - gpm_part
+     - placement
+     - -47.5
+     - -353
+     - not run
+     - 0
+     - not run
+     - 5,985
+     - `partition placement`_
+   * - place-part-3
+     - gpm_part
+     - placement, with repair_timing
+     - -17.6
+     - -24.5
+     - not run
+     - 0
+     - not run
+     - 
+     - `partition placement`_
+   * - place-part-4
+     - gpm_part
+     - placement, with repair_timing
+     - -50.1
+     - -466
+     - not run
+     - 0
+     - not run
+     - 
+     - `partition placement`_
+   * - place-top-1
+     - gpm_top
+     - placement
+     - -249.6 (capture TNS -597)
+     - -249.6
+     - not run
+     - 56,823
+     - not run
+     - 2,736
+     - `top placement`_
+   * - place-top-2
+     - gpm_top
+     - placement, store 100 um wide
+     - -93.2
+     - -314
+     - not run
+     - 8,007
+     - not run
+     - 
+     - `top placement`_
+   * - place-top-3
+     - gpm_top
+     - placement, north pins on M7
+     - -95.4
+     - -95.4
+     - not run
+     - 8,178
+     - not run
+     - 
+     - `top placement`_
+   * - synth-2
+     - both
+     - synthesis after the mc_ready fix
+     - top +178.7, part +146.0 (no wires)
+     - 
+     - not run
+     - 
+     - 
+     - 
+     - `synthesis`_
+   * - ci-1
+     - both
+     - make ci at 5970794
+     - 
+     - 
+     - 
+     - 
+     - 
+     - part 5,688, top 2,582
+     - `function checks`_
+
+.. _synthesis: synthesis.rst
+.. _partition placement: place_part.rst
+.. _top placement: place_top.rst
+.. _function checks: function.rst

@@ -21,8 +21,8 @@ module gpm_part_edge (
   logic        edge_clk;
   logic [31:0][14:0] prefix0;
   logic [31:0][14:0] prefix1;
-  logic signed [7:0] low_start;
-  logic signed [7:0] high_start;
+  logic signed [6:0] band_boundary;
+  logic [4:0]  rotation;
   logic [31:0][14:0] low_by16;
   logic [31:0][14:0] low_by8;
   logic [31:0][14:0] low_by4;
@@ -54,96 +54,98 @@ module gpm_part_edge (
     end
   end
 
-  // rotate both prefix lines to the band edges
-  assign low_start = 8'(boundary) - 8'sd9;
-  assign high_start = 8'(boundary);
+  // Copy the boundary in every cycle and use the copy. The boundary holds for both cycles of a split and
+  // the edge unit loads only in the second, so the copy is equal then, and the far visit register drives
+  // only these seven flops instead of the rotators.
+  always_ff @(posedge clk) begin
+    band_boundary <= boundary;
+  end
+
+  // Rotate both prefix lines by the boundary itself. The band offsets are constants, so they are
+  // applied when the entries are picked and no adder sits in front of the rotators.
+  assign rotation = band_boundary[4:0];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      low_by16[i] = low_start[4] ? prefix0[(i + 16) % 32] : prefix0[i];
+      low_by16[i] = rotation[4] ? prefix0[(i + 16) % 32] : prefix0[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      low_by8[i] = low_start[3] ? low_by16[(i + 8) % 32] : low_by16[i];
+      low_by8[i] = rotation[3] ? low_by16[(i + 8) % 32] : low_by16[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      low_by4[i] = low_start[2] ? low_by8[(i + 4) % 32] : low_by8[i];
+      low_by4[i] = rotation[2] ? low_by8[(i + 4) % 32] : low_by8[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      low_by2[i] = low_start[1] ? low_by4[(i + 2) % 32] : low_by4[i];
+      low_by2[i] = rotation[1] ? low_by4[(i + 2) % 32] : low_by4[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      low_by1[i] = low_start[0] ? low_by2[(i + 1) % 32] : low_by2[i];
+      low_by1[i] = rotation[0] ? low_by2[(i + 1) % 32] : low_by2[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      high_by16[i] = high_start[4] ? prefix1[(i + 16) % 32] : prefix1[i];
+      high_by16[i] = rotation[4] ? prefix1[(i + 16) % 32] : prefix1[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      high_by8[i] = high_start[3] ? high_by16[(i + 8) % 32] : high_by16[i];
+      high_by8[i] = rotation[3] ? high_by16[(i + 8) % 32] : high_by16[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      high_by4[i] = high_start[2] ? high_by8[(i + 4) % 32] : high_by8[i];
+      high_by4[i] = rotation[2] ? high_by8[(i + 4) % 32] : high_by8[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      high_by2[i] = high_start[1] ? high_by4[(i + 2) % 32] : high_by4[i];
+      high_by2[i] = rotation[1] ? high_by4[(i + 2) % 32] : high_by4[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      high_by1[i] = high_start[0] ? high_by2[(i + 1) % 32] : high_by2[i];
+      high_by1[i] = rotation[0] ? high_by2[(i + 1) % 32] : high_by2[i];
     end
   end
 
   // Indices below 0 read 0 and indices past 31 read the line total.
-  // A0(b - h) is entry b - h - 1, at 8 - h from b - 9, and A1(b + h) is entry b + h - 1, at h - 1 from b.
+  // A0(b - h) is entry b - h - 1 and A1(b + h) is entry b + h - 1, both compared with the boundary directly.
   always_comb begin
     for (int width = 0; width < 4; width++) begin
-      int low_offset;
-      int high_offset;
-      logic signed [7:0] low_index;
-      logic signed [7:0] high_index;
-      low_offset = 8 - (1 << width);
-      high_offset = (1 << width) - 1;
-      low_index = low_start + 8'(low_offset);
-      high_index = high_start + 8'(high_offset);
-      if (low_index < 0) begin
+      int half;
+      half = 1 << width;
+      if (band_boundary < 7'(half + 1)) begin
         low_entry[width] = 15'd0;
-      end else if (low_index > 31) begin
+      end else if (band_boundary > 7'(half + 32)) begin
         low_entry[width] = prefix0[31];
       end else begin
-        low_entry[width] = low_by1[low_offset];
+        low_entry[width] = low_by1[31 - half];
       end
-      if (high_index < 0) begin
+      if (band_boundary < 7'(1 - half)) begin
         high_entry[width] = 15'd0;
-      end else if (high_index > 31) begin
+      end else if (band_boundary > 7'(32 - half)) begin
         high_entry[width] = prefix1[31];
       end else begin
-        high_entry[width] = high_by1[high_offset];
+        high_entry[width] = high_by1[half - 1];
       end
+
       // A0 + T1 - A1, the subtraction as an inverted operand and a carry into bit 0
       outside_cost[width] = save_sum(low_entry[width], prefix1[31], ~high_entry[width]) + (save_carry(low_entry[width], prefix1[31], ~high_entry[width]) | 15'd1);
     end
@@ -159,6 +161,13 @@ module gpm_part_edge (
 
   always_ff @(posedge edge_clk) begin
     outside <= outside_cost;
+  end
+
+  // the copy matches wherever it is used
+  always_ff @(posedge clk) begin
+    if (edge_load) begin
+      assert (band_boundary == boundary);
+    end
   end
 
 endmodule

@@ -14,7 +14,6 @@ module gpm_part_window (
   logic              line_clk;
   logic              window_clk;
   logic [31:0][21:0] line_sample;
-  logic signed [7:0] first_position;
   logic [4:0]        rotation;
   logic [31:0][21:0] rotated_by16;
   logic [31:0][21:0] rotated_by8;
@@ -38,9 +37,9 @@ module gpm_part_window (
     end
   end
 
-  // Rotate by the window start modulo 32. Positions that wrap are outside the line and are masked.
-  assign first_position = 8'(boundary) - 8'sd8;
-  assign rotation = first_position[4:0];
+  // Rotate by the boundary rather than by the window start, which is 8 samples earlier, so that no
+  // adder sits in front of the rotator. The last level picks the window 8 positions back.
+  assign rotation = boundary[4:0];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -68,16 +67,14 @@ module gpm_part_window (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      rotated_by1[i] = rotation[0] ? rotated_by2[(i + 1) % 32] : rotated_by2[i];
+      rotated_by1[i] = rotation[0] ? rotated_by2[(i + 25) % 32] : rotated_by2[(i + 24) % 32];
     end
   end
 
-  // positions inside 0 to n - 1
+  // Sample q of the window is at b - 8 + q, which must lie inside 0 to n - 1.
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      logic signed [7:0] position;
-      position = first_position + 8'(q);
-      on_line[q] = position >= 0 && position < $signed(8'd8 << boundary_length);
+      on_line[q] = boundary >= 7'(8 - q) && 8'(boundary) < 8'(8 - q) + 8'(8 << boundary_length);
     end
   end
 

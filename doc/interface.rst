@@ -688,4 +688,4 @@ Partition ports
 
 A partition takes the segments of its kind and ignores the others. The first segment of a two-segment line is held until the last arrives, and the line is written as one word into each macro group at edge 3 after the input register samples the last segment. A segment with ``bc_last`` low and ``bc_seg`` 0 is a first segment. Mask bits that are low clear the sample's absolute differences, so prefix entries past the end of the line hold the line total.
 
-A visit starts at the edge E0 at which the input register samples ``seq_start``. It takes 32 Lmax cycles: line l is read from both macro groups at edge E0 + 2 + 32 l for l below L, and its 16 splits take two cycles each. The top never sends the last segment of a line whose write would fall on a read edge. ``best_valid`` is high at edge E0 + 32 Lmax + 39, with ties in the partition going to the lower split, then the lower width. A visit may start at edge E0 + 32 Lmax at the earliest after the previous one.
+A visit starts at the edge E0 at which the input register samples ``seq_start``. It takes 32 Lmax cycles: line l is read from both macro groups at edge E0 + 2 + 32 l for l below L, and its 16 splits take two cycles each. The top never sends the last segment of a line whose write would fall on a read edge. ``best_valid`` is high at edge E0 + 32 Lmax + 39, with ties in the partition going to the lower split, then the lower width. ``best_cost``, ``best_split``, ``best_width`` and ``best_pair`` keep their values from one ``best_valid`` pulse to the next, and are 0 after ``rst_n``. A visit may start at edge E0 + 32 Lmax at the earliest after the previous one.

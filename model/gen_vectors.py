@@ -382,6 +382,149 @@ def handover_cases():
     return [handover_case(rng, W, H, part, winner, rng.randrange(256)) for W, H, part, winner in plan]
 
 
+TOTAL_BITS = 15
+
+TOTAL_PATTERNS = (0x5555, 0x2AAA)
+
+
+def forced_total(prefix, bit, value):
+    """Prefix sums with one bit of entry 31 stuck at value, or inverted for None."""
+    entries = list(prefix)
+    mask = 1 << bit
+    if value is None:
+        entries[-1] ^= mask
+    elif value:
+        entries[-1] |= mask
+    else:
+        entries[-1] &= ~mask
+    return entries
+
+
+def outside_cost(prefix0, prefix1, b, h):
+    """Outside cost of a band as the edge unit forms it, in 15 bits."""
+    low = model.prefix_entry(prefix0, b - h - 1)
+    high = model.prefix_entry(prefix1, b + h - 1)
+    return (low + prefix1[-1] - high) % (1 << TOTAL_BITS)
+
+
+def forced_table(arrays, W, H, pairs, table, fault, parts):
+    """Costs of every pair with a line total bit forced in the partitions listed."""
+    side, bit, value = fault
+    forced = [[row[:] for row in costs] for costs in table]
+    for j, (p0, p1) in enumerate(pairs):
+        for part in parts:
+            n, L = model.line_geometry(part, W, H)
+            for line in range(L):
+                original = model.line_samples(arrays[0], part, line, W, H)
+                prefix0 = model.line_prefix(original, model.line_samples(arrays[1 + p0], part, line, W, H), n)
+                prefix1 = model.line_prefix(original, model.line_samples(arrays[1 + p1], part, line, W, H), n)
+                if side == 0:
+                    changed0, changed1 = forced_total(prefix0, bit, value), prefix1
+                else:
+                    changed0, changed1 = prefix0, forced_total(prefix1, bit, value)
+                for k in range(4):
+                    for o in range(4):
+                        split = model.split_number(part, k, o)
+                        b = model.sample_edge(part, k, o, line, W, H)
+                        for code, h in enumerate(model.HALF_WIDTHS):
+                            delta = outside_cost(changed0, changed1, b, h) - outside_cost(prefix0, prefix1, b, h)
+                            forced[j][split][code] += delta
+    return forced
+
+
+def line_faults():
+    return [(side, bit, value) for side in (0, 1) for bit in range(TOTAL_BITS) for value in (0, 1, None)]
+
+
+def missed_faults(arrays, W, H, pairs):
+    """Line total faults that leave the result unchanged, with the fault in every partition or in the winner's."""
+    table = model.cu_costs(arrays, W, H, pairs)
+    best = model.best_choice(table)
+    missed = []
+    for fault in line_faults():
+        for parts in (range(4), [best[2] >> 4]):
+            if model.best_choice(forced_table(arrays, W, H, pairs, table, fault, parts)) == best:
+                missed.append(fault)
+                break
+    return missed
+
+
+def set_line(array, part, line, values):
+    for i, value in enumerate(values):
+        if part < 2:
+            array[line][i] = value
+        else:
+            array[i][line] = value
+
+
+def offset_line(rng, level, total, n):
+    """Samples that lie a given total above one level, spread over the line."""
+    share = [total // n + (1 if i < total % n else 0) for i in range(n)]
+    rng.shuffle(share)
+    return [level + step for step in share]
+
+
+def total_case(rng, pairs, j, split, code, far_lines, near_lines, tag, attempts=40):
+    """Exact 32x32 case whose winner reads both line totals on lines whose totals hold set and clear bits.
+
+    On far_lines the band lies past the end of the line, so the winner reads entry 31 of the P0 sums there.
+    On near_lines it ends inside the line and reads the P1 total. Every candidate is equal on these lines,
+    so the source offsets give every choice the same cost there and the winner is unchanged.
+    """
+    W = H = 32
+    part = split >> 4
+    p0, p1 = pairs[j]
+    for _ in range(attempts):
+        arrays = [None]
+        for _ in range(5):
+            arrays.append(noisy(rng, plane(rng, W, H, (100, 920), 10), 40))
+        arrays[0] = model.predict_cu(arrays[1 + p0], arrays[1 + p1], W, H, split, code)
+
+        # give the chosen lines one candidate level and a source offset
+        for line, total in zip(far_lines + near_lines, TOTAL_PATTERNS * 2):
+            level = rng.randrange(60, 1023 - 700)
+            for candidate in range(1, 6):
+                set_line(arrays[candidate], part, line, [level] * W)
+            set_line(arrays[0], part, line, offset_line(rng, level, total, W))
+
+        table = model.cu_costs(arrays, W, H, pairs)
+        lowest, winners = minimum_set(table)
+        if winners != [(j, split, code)]:
+            continue
+        missed = missed_faults(arrays, W, H, pairs)
+        stuck = [fault for fault in missed if fault[1] >= 10 and fault[2] is not None]
+        if stuck:
+            raise RuntimeError("split %d width %d misses line total faults %s" % (split, code, stuck))
+        note = "line totals read past the end at split %d width %d of pair %d, cost %d" % (split, code, j, lowest)
+        return record(W, H, tag, pairs, arrays, note), missed
+    raise RuntimeError("no unique winner for the line total case at split %d" % split)
+
+
+def total_cases():
+    rng = random.Random(475)
+    plan = [
+        (1, 0, 3, 0, [2, 3], [10, 11]),
+        (2, 1, 63, 1, [29, 30], [18, 19]),
+        (1, 0, 31, 0, [30, 31], [20, 21]),
+        (1, 0, 35, 0, [1, 2], [12, 13]),
+    ]
+    cases = []
+    uncaught = set(line_faults())
+    for N, j, split, code, far_lines, near_lines in plan:
+        pairs = random_pairs(rng, N)
+        while len(set(pairs)) < N:
+            pairs = random_pairs(rng, N)
+        made, missed = total_case(rng, pairs, j, split, code, far_lines, near_lines, rng.randrange(256))
+        uncaught &= set(missed)
+        cases.append(made)
+
+    # Two far lines with opposite bits cancel an inverted bit, so a case may miss inversions.
+    # The set as a whole must still catch every fault.
+    if uncaught:
+        raise RuntimeError("line total faults that no case catches: %s" % sorted(uncaught, key=str))
+    return cases
+
+
 def workload_set():
     rng = random.Random(20684)
     return [record(32, 32, rng.randrange(256), list(model.RESET_PAIRS), natural_arrays(rng, 32, 32),
@@ -403,7 +546,7 @@ def shapes_set():
 
 def directed_set():
     rng = random.Random(38)
-    return edge_cases(rng) + width_cases(rng) + tie_cases(rng) + handover_cases()
+    return edge_cases(rng) + width_cases(rng) + tie_cases(rng) + handover_cases() + total_cases()
 
 
 def random_set():

@@ -209,6 +209,9 @@ module gpm_part_tb;
     int next_event;
     int checked;
     int last_edge;
+    int held_edges;
+    logic [3:0] holding;
+    logic [3:0][32:0] held;
     event_count = 0;
     result_count = 0;
     for (int i = 0; i < EVENTS_MAX; i++) begin
@@ -225,8 +228,31 @@ module gpm_part_tb;
     last_edge = int'(results[result_count - 1][95:64]) + 4;
     next_event = 0;
     checked = 0;
+    held_edges = 0;
+    holding = 4'h0;
     while (edge_number <= last_edge) begin
       @(negedge clk);
+
+      // Drop the held results from the edge that samples rst_n low, because the reset clears them.
+      if (!rst_n) begin
+        holding = 4'h0;
+      end
+
+      // results keep their value between best_valid pulses
+      for (int p = 0; p < 4; p++) begin
+        if (best_valid[p] === 1'b1) begin
+          holding[p] = 1'b1;
+          held[p] = {best_cost[p], best_split[p], best_width[p], best_pair[p]};
+        end else if (holding[p]) begin
+          if ({best_cost[p], best_split[p], best_width[p], best_pair[p]} !== held[p]) begin
+            $display("BENCH FAIL partition %0d edge %0d: result changed to cost %0d split %0d width %0d pair %0d without best_valid", p, edge_number, best_cost[p], best_split[p], best_width[p], best_pair[p]);
+            errors++;
+            holding[p] = 1'b0;
+          end else begin
+            held_edges++;
+          end
+        end
+      end
 
       // outputs of the register loaded at edge_number
       for (int p = 0; p < 4; p++) begin
@@ -267,6 +293,7 @@ module gpm_part_tb;
       end
     end
     $display("search: %0d of %0d results matched at their exact edge", checked, result_count);
+    $display("search: results held over %0d partition edges between pulses", held_edges);
     if (checked != result_count) begin
       errors++;
     end

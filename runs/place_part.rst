@@ -45,4 +45,36 @@ The worst paths of place-part-4 all start at the partition's input register and 
 
 One long net costs about 200 ps on the worst path (a NOR2x1 driving 21 fF, 141 ps), and ``u_visit.boundary`` fans out to about 110 loads in the window select and edge unit. repair_timing reaches -37.6 ps by its own estimate and cannot go further, so the load path's first stage is being rebalanced in the RTL, with the fanout of the boundary register split per unit. The target of the milestone is -47 ps, which place-part-2 met by 0.5 ps on an older netlist and place-part-4 misses by 3.1 ps.
 
+Run place-part-5 is the first from a clean checkout (commit dd9c620, ``make place LEVEL=gpm_part``, 4 threads). The edge unit now keeps its own copy of the sample edge, and both rotators turn by the edge directly. It meets the target in every mode:
+
+.. code-block:: text
+
+   func: worst slack max -7.1 tns max -11.8
+   bist: worst slack max -7.1 tns max -11.8
+   capture: worst slack max -7.1 tns max -11.8
+     slack_ps  depth  startpoint                       endpoint
+         -7.1     24  u_edge.band_boundary[3]_reg/QN    u_edge.outside[44]_reg/D
+         -3.3     22  segment_data[20]_reg/QN           u_load.stage_three_sum[6]_reg/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - place-part-4
+     - place-part-5
+   * - WNS (ps)
+     - -50.1
+     - -7.1
+   * - TNS (ps)
+     - -466
+     - -11.8
+   * - cells
+     - 43,448
+     - 43,183
+   * - cell area (um2)
+     - 5,974
+     - 5,912
+
+The flip-flops of this run are the scan-ready DFFHQN cells of synthesis. A trial of the scan flow on the same RTL (SDFH flip-flops, chains stitched after global placement) gave -8.4 ps from register to register, so the scan flip-flops cost little here.
+
 Not checked at placement: hold, clock-tree timing, and whether the hold buffers that the macros' 50 ps hold needs (about five an input) fit in the logic columns.

@@ -126,6 +126,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 
      - part 5,688, top 2,582
      - `function checks`_
+   * - place-part-5
+     - gpm_part
+     - placement at dd9c620
+     - -7.1
+     - -11.8
+     - not run
+     - 0
+     - not run
+     - 5,912
+     - `partition placement`_
+   * - place-top-4
+     - gpm_top
+     - placement at dd9c620
+     - +71.2 (capture +63.8)
+     - 0
+     - not run
+     - 7,457
+     - not run
+     - 2,740
+     - `top placement`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

@@ -2,7 +2,7 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_part after placement](runs/gpm_part_place.png)
+![gpm_part after placement, run place-part-5](runs/gpm_part_place.png)
 
 The design is not signed off. It has been taken through placement at both levels. Clock trees, routing, GDS and the sign-off runs are the next work.
 
@@ -13,8 +13,9 @@ The design is not signed off. It has been taken through placement at both levels
 | search throughput, 32x32 CU, N = 20 | at most 1,100 cycles a pair | 1,035 (`pair_cycles`) | ci-1, 5970794 |
 | March test of all 48 macros | under 20,000 cycles | 6,012 (`bist_cycles`, to the first status poll that shows done) | ci-1, 5970794 |
 | latency D(W, H, N) | exact, every result | 204 + 32 N max(W, H), checked on every result of 11 runs | ci-1, 5970794 |
-| placed setup slack at SS, gpm_part | WNS at least -47 ps | -50.1 ps (func, bist, capture) | place-part-4, working tree before 29739e1 |
-| placed setup slack at SS, gpm_top | WNS at least -47 ps | -95.4 ps | place-top-3, working tree before bb8194c |
+| placed setup slack at SS, gpm_part | WNS at least -47 ps | -7.1 ps (func, bist, capture) | place-part-5, dd9c620 |
+| placed setup slack at SS, gpm_top | WNS at least -47 ps | +71.2 ps (func, bist), +63.8 ps (capture) | place-top-4, dd9c620 |
+| top global-route overflow after placement | 0 before routing | 7,457 (estimate) | place-top-4, dd9c620 |
 | store read to partition write | at most 6 cycles | 5 and 6 edges by construction | partition unit bench, 29739e1 |
 | partition result to east port | at most 5 cycles | 4 edges by construction | testbench, 9a70876 |
 | cells, gpm_part | planned 26,000 | 41,037 (corrected plan 41,000) | ci-1, 5970794 |
@@ -25,9 +26,9 @@ The design is not signed off. It has been taken through placement at both levels
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
+Closed: placed setup timing at SS in func, bist and capture at both levels (-7.1 ps and +63.8 ps against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
 
-Open: placed timing misses -47 ps at both levels (the partition's load path by 3 ps, and the top by 48 ps on a path that has since been removed from the RTL, with a new placement still to be run); the top's global-route overflow of 8,178 over the upper partitions; scan insertion, clock trees, routing, GDS and every sign-off run; coverage; and the survivors of the mutant run. `signoff/pending` lists the sign-off items that stand open.
+Open: the top's global-route overflow estimate of 7,457 over the upper partitions; scan insertion, clock trees, routing, GDS and every sign-off run; coverage; and the survivors of the mutant run. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 

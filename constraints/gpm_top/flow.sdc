@@ -28,9 +28,3 @@ source constraints/gpm_top/crossings.tcl
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
 # Static controls have no hold relation to ring_clk.
 set_false_path -hold -from [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
-
-# Partition chain ends
-# The partition view is written before its chains are stitched, so its
-# scan_out pins are still tied low and the top's scan_out ports that they
-# drive carry no path. Hold them at that value until stitched views replace it.
-set_case_analysis 0 [get_pins u_part*/scan_out*]

@@ -78,3 +78,8 @@ Run place-part-5 is the first from a clean checkout (commit dd9c620, ``make plac
 The flip-flops of this run are the scan-ready DFFHQN cells of synthesis. A trial of the scan flow on the same RTL (SDFH flip-flops, chains stitched after global placement) gave -8.4 ps from register to register, so the scan flip-flops cost little here.
 
 Not checked at placement: hold, clock-tree timing, and whether the hold buffers that the macros' 50 ps hold needs (about five an input) fit in the logic columns.
+
+Floorplan checks
+----------------
+
+``flow/check_floorplan.py`` holds the placed design and the flow settings to the floorplan targets. It was seen to fail on each of these bad inputs: a rotated macro, a pin moved to the north edge, a cell in a macro halo, a signal pin on M7, an extra row in a halo, a wrong utilization or layer setting, a top partition in the wrong orientation for its row, and a 12.3 um channel. The flow stages were seen to fail on a core too small for the macros (macro outside the core), an SDC object that matches nothing (STA-0366 and STA-0471), missing output delays (51 unconstrained endpoints) and a macro's VSS pin left open. A broken M5 to M6 connection was not caught by ``check_power_grid -floorplanning``, so that check has not been seen to fail on a broken grid.

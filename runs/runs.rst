@@ -146,8 +146,29 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - not run
      - 2,740
      - `top placement`_
+   * - scan-part-1
+     - gpm_part
+     - placement with scan, copy of 37a7869
+     - -262.1 (capture -30.0)
+     - -2355.8
+     - not run
+     - 
+     - not run
+     - 
+     - `scan trial`_
+   * - scan-top-1
+     - gpm_top
+     - placement with scan, copy of 37a7869
+     - -671.5 (capture -88.6)
+     - -2312.8
+     - not run
+     - 
+     - not run
+     - 2,964
+     - `scan trial`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
 .. _top placement: place_top.rst
 .. _function checks: function.rst
+.. _scan trial: scan_trial.rst

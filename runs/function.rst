@@ -44,3 +44,10 @@ The lock check reads N/A there, because that checkout had no lock folder beside 
      - extra macro reads while idle, whose data nothing uses
 
 The partition's ``best_*`` outputs are seen only through the merge, so the two search survivors can be caught only by the partition's own bench (``tests/part``). The prefix survivor needs a directed vector whose winner reads entry 31, which is still to be written.
+
+Run mutants-2
+-------------
+
+Four directed CUs (records 36 to 39 of ``directed.vec``) are now won by splits whose bands lie past the line end on some lines, with line totals that take every bit both ways, and the generator checks in its own cost copy that a stuck bit 10 to 14 of either total changes their result. With ``prefix0[31]`` bit 10 forced to 1 in a scratch copy of the RTL, the directed run fails at record 36, where the old vectors passed. The partition's unit bench now checks that ``best_*`` hold between ``best_valid`` pulses, which fails on survivor 99 made by hand.
+
+``signoff run signoff/gpm_part.toml --only lock,design,bench,mutants`` on that state (commit 0f53da3) caught 44 mutants and passed its bars. The draw no longer held the prefix mutant. Six survivors remain: 0, 12, 96 and 106 for the reasons above, 92 (an inverted ``compare_valid`` delays each split's compare by one cycle within the timer's 37 spare cycles, which no port can show), and 99, which only the partition's unit bench catches, because the sign-off command runs the top's bench.

@@ -28,7 +28,7 @@ The design is not signed off. It has been taken through placement at both levels
 
 Closed: placed setup timing at SS in func, bist and capture at both levels (-7.1 ps and +63.8 ps against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
 
-Open: the top's global-route overflow estimate of 7,457 over the upper partitions; scan insertion, whose first trial (runs/scan_trial.rst) stitched balanced chains at both levels and shifted them in simulation but misses placed timing until the lockup latches are described in the constraints; clock trees, routing, GDS and every sign-off run; coverage; and the survivors of the mutant run. `signoff/pending` lists the sign-off items that stand open.
+Open: the top's global-route overflow estimate of 7,457 over the upper partitions; scan insertion, whose first trial (runs/scan_trial.rst) stitched balanced chains at both levels and shifted them in simulation but misses placed timing until the lockup latches are described in the constraints; clock trees, routing, GDS and every sign-off run; coverage; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 

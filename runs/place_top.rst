@@ -45,3 +45,5 @@ Run place-top-4 (commit dd9c620, partition views from place-part-5) is the first
          63.8      9  rst_n                             u_merge.winner_valid_reg/D   (capture)
 
 The overflow estimate is still 7,457, on M3, M5 and M6 over the upper partitions, and stays open.
+
+Run place-top-5 repeated both placements with ``make place LEVEL=gpm_top`` in a clean checkout of commit 301316b, 4 threads, with the committed constraints alone. It rebuilt the partition through its views and gave the same figures to the tenth of a picosecond: gpm_part -7.1 ps (TNS -11.8) and gpm_top +71.2 ps in func and bist and +63.8 ps in capture, with the same overflow estimate of 7,457.

@@ -166,6 +166,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - not run
      - 2,964
      - `scan trial`_
+   * - place-top-5
+     - both
+     - make place LEVEL=gpm_top from a clean checkout of 301316b
+     - part -7.1, top +71.2 (capture +63.8)
+     - part -11.8, top 0
+     - not run
+     - part 0, top 7,457
+     - not run
+     - 
+     - `top placement`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

@@ -4,6 +4,8 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after placement, run place-part-5](runs/gpm_part_place.png)
 
+The placements use the scan-ready flip-flops of synthesis; scan chains are not stitched yet.
+
 The design is not signed off. It has been taken through placement at both levels. Clock trees, routing, GDS and the sign-off runs are the next work.
 
 ## Targets and results
@@ -13,9 +15,9 @@ The design is not signed off. It has been taken through placement at both levels
 | search throughput, 32x32 CU, N = 20 | at most 1,100 cycles a pair | 1,035 (`pair_cycles`) | ci-1, 5970794 |
 | March test of all 48 macros | under 20,000 cycles | 6,012 (`bist_cycles`, to the first status poll that shows done) | ci-1, 5970794 |
 | latency D(W, H, N) | exact, every result | 204 + 32 N max(W, H), checked on every result of 11 runs | ci-1, 5970794 |
-| placed setup slack at SS, gpm_part | WNS at least -47 ps | -7.1 ps (func, bist, capture) | place-part-5, dd9c620 |
-| placed setup slack at SS, gpm_top | WNS at least -47 ps | +71.2 ps (func, bist), +63.8 ps (capture) | place-top-4, dd9c620 |
-| top global-route overflow after placement | 0 before routing | 7,457 (estimate) | place-top-4, dd9c620 |
+| placed setup slack at SS, gpm_part | WNS at least -47 ps | -7.1 ps (func, bist, capture) | place-top-5, 301316b |
+| placed setup slack at SS, gpm_top | WNS at least -47 ps | +71.2 ps (func, bist), +63.8 ps (capture) | place-top-5, 301316b |
+| top global-route overflow after placement | 0 before routing | 7,457 (estimate) | place-top-5, 301316b |
 | store read to partition write | at most 6 cycles | 5 and 6 edges by construction | partition unit bench, 29739e1 |
 | partition result to east port | at most 5 cycles | 4 edges by construction | testbench, 9a70876 |
 | cells, gpm_part | planned 26,000 | 41,037 (corrected plan 41,000) | ci-1, 5970794 |

@@ -176,9 +176,20 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - not run
      - 
      - `top placement`_
+   * - route-part-1
+     - gpm_part
+     - clock tree and routing trial, scripts not landed
+     - SS -98.0 after the tree
+     - 
+     - FF -7.3, +8.9 after global-route repair
+     - 0 (global route)
+     - 2,201 router violations, unconverged
+     - 
+     - `routing trial`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
 .. _top placement: place_top.rst
 .. _function checks: function.rst
 .. _scan trial: scan_trial.rst
+.. _routing trial: route_trial.rst

@@ -411,8 +411,8 @@ module gpm_top
     .bist_fail  (part_bist_fail[7:0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:0]),
-    .scan_out   (scan_out[7:0])
+    .scan_in    (scan_in[0 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out   (scan_out[0 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
 
   gpm_part u_part1 (
@@ -441,8 +441,8 @@ module gpm_top
     .bist_fail  (part_bist_fail[15:8]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8])
+    .scan_in    (scan_in[1 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out   (scan_out[1 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
 
   gpm_part u_part2 (
@@ -471,8 +471,8 @@ module gpm_top
     .bist_fail  (part_bist_fail[23:16]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16])
+    .scan_in    (scan_in[2 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out   (scan_out[2 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
 
   gpm_part u_part3 (
@@ -501,8 +501,8 @@ module gpm_top
     .bist_fail  (part_bist_fail[31:24]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24])
+    .scan_in    (scan_in[3 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out   (scan_out[3 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
   // merge
   gpm_merge u_merge (

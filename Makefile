@@ -13,7 +13,7 @@ STAGE = $(PYTHON) flow/stage.py --level $(LEVEL) \
 	--env LEVEL=$(LEVEL) --env BUILD=$(OUT) --env PLATFORM_DIR=$(PLATFORM_DIR) \
 	--env THREADS=$(THREADS)
 
-.PHONY: synth synth-timing floorplan pdn gpl place abstract part-views ci-flow
+.PHONY: synth synth-timing floorplan pdn gpl place abstract part-views cts route final gds ci-flow
 
 # Synthesis
 RTL_FILES = $(shell $(PYTHON) flow/filelist.py $(LEVEL))
@@ -57,9 +57,11 @@ else
 FLOORPLAN_NEEDS = synth
 endif
 
-# The top reads the views of the placed partition.
+# The top reads the views of the placed partition. PART_VIEWS_FROM=gds builds it on
+# the views and GDS of the routed partition instead.
+PART_VIEWS_FROM ?= abstract
 part-views:
-	$(MAKE) abstract LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) $(PART_VIEWS_FROM) LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
 
 floorplan: $(FLOORPLAN_NEEDS)
 	$(STAGE) --name floorplan --log $(OUT)/logs/2_floorplan.log $(FAIL_ON) \
@@ -98,6 +100,47 @@ abstract: place
 		$(VIEWS)/gpm_part_typ.lib \
 		-- $(OPENROAD) flow/scripts/abstract.tcl
 
+# Clock tree, with setup and hold repair at SS and FF
+cts: place
+	$(STAGE) --name cts --log $(OUT)/logs/5_cts.log $(FAIL_ON) \
+		--inputs flow/scripts/cts.tcl $(SCRIPT_INPUTS) $(OUT)/4_place.odb \
+		--outputs $(OUT)/5_cts.odb \
+		-- $(OPENROAD) flow/scripts/cts.tcl
+
+# Global and detailed route
+route: cts
+	$(STAGE) --name route --log $(OUT)/logs/6_route.log $(FAIL_ON) \
+		--inputs flow/scripts/route.tcl $(SCRIPT_INPUTS) $(OUT)/5_cts.odb \
+		--outputs $(OUT)/6_route.odb \
+		-- $(OPENROAD) flow/scripts/route.tcl
+
+# Fill, netlist, DEF, SPEF and sign-off timing of every mode
+# The partition also writes its views for the top here, from the routed layout.
+MODE_SDC = $(wildcard constraints/$(LEVEL)/*.sdc)
+ifeq ($(LEVEL),gpm_part)
+FINAL_VIEWS = $(VIEWS)/gpm_part_slow.lib $(VIEWS)/gpm_part_fast.lib $(VIEWS)/gpm_part_typ.lib \
+	$(VIEWS)/gpm_part.lef
+endif
+
+final: route
+	$(STAGE) --name final --log $(OUT)/logs/6_final.log $(FAIL_ON) \
+		--inputs flow/scripts/final.tcl $(SCRIPT_INPUTS) $(MODE_SDC) $(OUT)/6_route.odb \
+		--outputs $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v \
+		$(OUT)/6_final_slow.spef $(OUT)/6_final_fast.spef $(OUT)/6_final_typ.spef $(FINAL_VIEWS) \
+		-- $(OPENROAD) flow/scripts/final.tcl
+
+# Stream the final DEF with the cell layouts
+ifeq ($(LEVEL),gpm_top)
+PART_GDS = $(BUILD)/gpm_part/6_final.gds
+endif
+
+gds: final
+	$(STAGE) --name gds --log $(OUT)/logs/6_gds.log --fail-on '^FAIL ' \
+		--inputs flow/scripts/gds.py flow/scripts/flow_settings.py flow/settings/$(LEVEL).tcl \
+		$(OUT)/6_final.def $(PART_INPUTS) $(PART_GDS) \
+		--outputs $(OUT)/6_final.gds \
+		-- klayout -b -r flow/scripts/gds.py
+
 # CI runs the partition through global placement
 ci-flow:
 	$(MAKE) gpl LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
@@ -121,9 +164,24 @@ ci-function:
 	$(SIGNOFF) signoff/gpm_top.toml --only lock,design,bench --out $(CI_OUT)/function_gpm_top
 
 ci-floorplan: ci-flow
-	openroad -python -exit flow/check_floorplan.py gpm_part $(BUILD)/gpm_part/4_1_gpl.odb
+	openroad -python -exit flow/check_floorplan.py gpm_part $(BUILD)/gpm_part/4_1_gpl.odb --chains
 
 ci-early: ci-flow
 	$(MAKE) synth LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS)
 	$(SIGNOFF) signoff/gpm_part.toml --early $(BUILD)/gpm_part/4_1_gpl.odb --out $(CI_OUT)/early_gpm_part
 	$(SIGNOFF) signoff/gpm_top.toml --early $(BUILD)/gpm_top/1_synth.v --out $(CI_OUT)/early_gpm_top
+
+# Scan chains
+# The top's description counts the partition chains from the partition's own description.
+.PHONY: chains scan-sim
+
+chains: place
+ifeq ($(LEVEL),gpm_top)
+	$(MAKE) chains LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
+endif
+	openroad -python -exit flow/scripts/scan_chains.py $(LEVEL) $(OUT)/4_place.odb $(OUT)/scan_chains.txt
+	openroad -python -exit flow/check_floorplan.py $(LEVEL) $(OUT)/4_place.odb --chains
+
+# Shift through every chain of the placed netlist
+scan-sim: chains
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/scan/run.sh $(LEVEL)

@@ -112,7 +112,7 @@ Each macro sits behind a wrapper whose input register feeds the macro through th
 
 Each partition and the top own a March engine with one comparator per macro. All 48 macros are tested at once. March C- over three backgrounds is 30 operations per word, 1,920 cycles for a 64-word macro and 3,840 for a 128-word bank. The store's masked-write element adds 12 operations per word, 1,536 cycles, so the top's engine sets the test time at about 5,400 cycles, well below the limit of 20,000.
 
-Full scan covers the ``clk`` and ``ring_clk`` domains. Chains hold about 1,000 flip-flops each, are ordered by placement and balanced within 5% of the longest, with a lockup latch (``DLLx1``) wherever a chain changes domain or enters or leaves a partition. Each partition has 8 chain ports and the top 4 chains of its own, so the top has 36 scan inputs and outputs. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
+Full scan covers the ``clk`` and ``ring_clk`` domains. Chains hold about 1,000 flip-flops each, are ordered by placement and balanced within 5% of the longest, with a lockup latch (``DLLx1``) wherever a chain changes domain or enters or leaves a partition. Each partition has 9 chains of about 830 flip-flops, each leaving through a lockup latch, and the top adds 3 chains of its own, so the top has 39 scan inputs and outputs and its longest chain is 858 flip-flops. With 8 partition chains the top's own chains would come out 8% shorter than the partition chains, outside the balance limit. The flow writes the chain description (chain, domain, length, ports, lockups and order) to ``scan_chains.txt`` with each level's build. Clock gates are ICG cells behind a wrapper, with their test enable on ``scan_en``.
 
 Floorplan
 ---------

@@ -10,6 +10,8 @@ import odb
 
 sys.path.insert(0, "flow/scripts")
 from flow_settings import Settings
+from scan import SCAN_FLOP, SCANNED_DOMAINS, SYNC_FIRST
+from scan_chains import ChainError, Tracer, last_flop, plain, read_description
 
 TARGET_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
@@ -20,6 +22,7 @@ SUPPLY_LAYERS = {"gpm_part": {"M6"}, "gpm_top": {"M8", "M9"}}
 MACRO_ORIENTS = {"fakeram7_64x256": {"R0", "MY"}, "fakeregfile_128x64": {"R0", "MY"},
                  "gpm_part": {"R0", "MX"}}
 TOP_PIN_EDGES = [("mc_*", "west"), ("res_*", "east"), ("*", "north")]
+CHAIN_BALANCE = 0.05
 
 failures = []
 
@@ -253,6 +256,99 @@ def wire_levels(wire):
             levels.append(layer.getRoutingLevel())
 
 
+# Check the scan chains
+def check_chains(design, db_file):
+    part_chains = {}
+    if design.level == "gpm_top":
+        description = Path(db_file).parent.parent / "gpm_part" / "scan_chains.txt"
+        if not description.is_file():
+            report(False, "scan chains", f"no partition description {description}")
+            return
+        part_chains = read_description(description)
+    tracer = Tracer(design.block, part_chains)
+    try:
+        chains = tracer.all_chains()
+    except ChainError as error:
+        report(False, "scan chains", str(error))
+        return
+    report(bool(chains), "scan chains", f"{len(chains)} chains traced from scan_in to scan_out")
+
+    # Pair the ports by number
+    crossed = [f"{chain.scan_in} to {chain.scan_out}" for chain in chains
+               if chain.scan_out.replace("scan_out", "scan_in") != chain.scan_in]
+    report(not crossed, "chain ports", "; ".join(crossed[:3]) if crossed else "each scan_in[k] ends at scan_out[k]")
+
+    # Find every scan flop in exactly one chain
+    scan_flops = {inst.getName() for inst in design.block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    in_chains = [element.name for chain in chains for element in chain.elements if element.kind == "flop"]
+    missing = scan_flops - set(in_chains)
+    report(not missing and len(in_chains) == len(scan_flops), "chain membership",
+           f"{len(in_chains)} of {len(scan_flops)} scan flops in chains"
+           + (f", first missing {plain(sorted(missing)[0])}" if missing else ""))
+
+    # Keep the TAP out
+    outside = [element.name for chain in chains for element in chain.elements
+               if element.kind == "flop" and (element.domain not in SCANNED_DOMAINS or element.name.startswith("u_tap."))]
+    report(not outside, "TAP out of chains",
+           f"{len(outside)} chain flops outside clk and ring_clk" + (f", first {plain(outside[0])}" if outside else ""))
+
+    # Balance the chains of this level
+    lengths = {chain.index: chain.length for chain in chains}
+    longest = max(lengths.values())
+    shortest = min(lengths.values())
+    report(shortest >= (1 - CHAIN_BALANCE) * longest, "chain balance",
+           f"{shortest} to {longest} flops, shortest {100 * (1 - shortest / longest):.1f} % under the longest")
+
+    # Put a lockup latch at every domain change, clocked by the launching domain
+    unlocked = []
+    for chain in chains:
+        previous = None
+        latch = None
+        for element in chain.elements:
+            if element.kind == "lockup":
+                latch = element
+                continue
+            if previous is not None and element.domain != previous.domain:
+                if latch is None or latch.domain != previous.domain:
+                    unlocked.append(f"chain {chain.index} at {plain(element.name)}")
+            previous = element
+            latch = None
+    resized = [f"{plain(latch.name)} ({latch.master})" for chain in chains for latch in chain.lockups
+               if not latch.master.startswith("DLLx1_")]
+    report(not resized, "lockup cells", "; ".join(resized[:3]) if resized else
+           f"{sum(len(chain.lockups) for chain in chains)} DLLx1 latches")
+    unpowered = [plain(latch.name) for chain in chains for latch in chain.lockups
+                 if any(iterm.getNet() is None for iterm in design.block.findInst(latch.name).getITerms()
+                        if iterm.getSigType() in ("POWER", "GROUND"))]
+    report(not unpowered, "lockup supplies",
+           f"unconnected on {', '.join(unpowered[:3])}" if unpowered else "every lockup on VDD and VSS")
+    changes = sum(len(chain.domains()) - 1 for chain in chains)
+    report(not unlocked, "lockups at domain changes",
+           f"{changes} changes" + (f", unlocked {'; '.join(unlocked[:3])}" if unlocked else ", each behind a lockup"))
+    several = [chain.index for chain in chains if len(chain.domains()) > 2]
+    report(not several, "domain changes per chain",
+           f"chains {several} change more than once" if several else "at most one in each chain")
+
+    # Retime every partition chain at its end
+    if design.level == "gpm_part":
+        ends = [chain.index for chain in chains
+                if not chain.elements or chain.elements[-1].kind != "lockup" or chain.elements[-1].domain != "clk"]
+    else:
+        ends = [f"{chain.index} ({element.name})" for chain in chains for element in chain.elements
+                if element.kind == "partition"
+                and (not part_chains[int(element.name.split("/")[1])].elements
+                     or part_chains[int(element.name.split("/")[1])].elements[-1].kind != "lockup")]
+    partition_chains = len(chains) if design.level == "gpm_part" else \
+        sum(element.kind == "partition" for chain in chains for element in chain.elements)
+    report(not ends, "lockups at partition chain ends",
+           f"{partition_chains} partition chains" + (f", without a lockup {ends[:3]}" if ends else ", each ends on a lockup"))
+
+    # End no chain on a synchronizer's first stage
+    first_stages = [f"chain {chain.index} on {last_flop(chain)}" for chain in chains
+                    if SYNC_FIRST.match(last_flop(chain))]
+    report(not first_stages, "chain ends", "; ".join(first_stages) if first_stages else "none on a synchronizer's first stage")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(TOP_LAYER))
@@ -269,7 +365,7 @@ def main():
     check_channels(design)
     check_layers(design)
     if args.chains:
-        report(False, "scan chains", "not yet stitched")
+        check_chains(design, args.db)
 
     if failures:
         print(f"FAIL check_floorplan {args.level}: {len(failures)} checks failed")

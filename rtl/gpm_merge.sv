@@ -47,8 +47,8 @@ module gpm_merge
   logic [5:0]           running_split;
   logic [1:0]           running_width;
   logic [4:0]           running_pair;
-  logic [2:0]           running_p0;
-  logic [2:0]           running_p1;
+  logic [2:0]           result_p0;
+  logic [2:0]           result_p1;
 
   logic                 error_stage;
   logic [1:0]           error_stage_cause;
@@ -119,10 +119,14 @@ module gpm_merge
       running_split <= winner_split;
       running_width <= winner_width;
       running_pair  <= winner_pair;
-      running_p0    <= pairs[6*winner_pair +: 3];
-      running_p1    <= pairs[6*winner_pair + 3 +: 3];
     end
   end
+
+  // The pair's predictions are looked up from the running best one edge later,
+  // at the output register, where the pair list still holds the CU's pairs as
+  // it holds its count.
+  assign result_p0 = pairs[6*running_pair +: 3];
+  assign result_p1 = pairs[6*running_pair + 3 +: 3];
 
   // An error result skips the compare stages, so that it is presented three
   // edges after its job starts.
@@ -149,7 +153,7 @@ module gpm_merge
 
       if (running_last) begin
         res_data        <= {sequence_number, 2'd0, 1'b0, count, tag, size,
-                            running_p1, running_p0, running_pair, running_width, running_split, running_cost};
+                            result_p1, result_p0, running_pair, running_width, running_split, running_cost};
         sequence_number <= sequence_number + 5'd1;
       end else if (error_stage) begin
         res_data        <= {sequence_number, error_stage_cause, 1'b1, count, tag, size, 39'd0};

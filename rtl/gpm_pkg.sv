@@ -2,8 +2,8 @@
 package gpm_pkg;
 
   // scan chain counts
-  localparam int SCAN_PART_CHAINS = 8;
-  localparam int SCAN_OWN_CHAINS = 4;
+  localparam int SCAN_PART_CHAINS = 9;
+  localparam int SCAN_OWN_CHAINS = 3;
   localparam int SCAN_TOP_CHAINS = 4 * SCAN_PART_CHAINS + SCAN_OWN_CHAINS;
 
   // sizes

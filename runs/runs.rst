@@ -186,6 +186,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 2,201 router violations, unconverged
      - 
      - `routing trial`_
+   * - place-scan-1
+     - both
+     - placement with scan stitched, working tree of the commit that adds this row
+     - part -3.8, top +1.7 (capture -40.1)
+     - part -7.3, top 0 (capture -1908.3)
+     - not run
+     - part 0, top 7,897
+     - not run
+     - part 6,379, top 2,963
+     - `scan placement`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -193,3 +203,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _function checks: function.rst
 .. _scan trial: scan_trial.rst
 .. _routing trial: route_trial.rst
+.. _scan placement: scan_place.rst

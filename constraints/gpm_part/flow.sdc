@@ -12,3 +12,9 @@ source constraints/gpm_part/ports.tcl
 # repair, and the mode files then split them by case analysis.
 set_input_delay {*}$clk_edge -max $port_budget [get_ports {test_mode scan_en}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {test_mode scan_en}]
+
+# test_mode and scan_en change only between test phases: every mode file holds
+# both by case analysis, and at speed neither launches data. Their setup paths
+# into the macro input multiplexers and the scan enables are therefore not
+# repaired here; hold stays timed.
+set_false_path -setup -from [get_ports {test_mode scan_en}]

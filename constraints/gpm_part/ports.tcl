@@ -40,5 +40,6 @@ set_output_delay {*}$clk_edge -min 0 $spine_outputs
 # 30% of the period, so the top's wire gets the remaining 20%.
 set_input_delay {*}$clk_edge -max $port_budget [get_ports scan_in*]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_edge -max $port_budget [get_ports scan_out*]
-set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
+# Every chain leaves through a lockup latch that opens on the falling edge of clk.
+set_output_delay {*}$clk_edge -clock_fall -max $port_budget [get_ports scan_out*]
+set_output_delay {*}$clk_edge -clock_fall -min 0 [get_ports scan_out*]

@@ -70,3 +70,17 @@ set_false_path -hold -from [get_clocks clk] -to $status_stages
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $status_copy
 # Qualified data, stable whenever the TAP copies it.
 set_false_path -hold -from [get_clocks clk] -to $status_copy
+
+# Scan paths between clk and ring_clk
+# The chain that holds the ring_clk flops starts at a scan_in port timed to
+# clk and changes to clk flops through a lockup latch on ring_clk. Both paths
+# shift only with scan_en high, where the two clocks run in phase.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
+# Held still outside shift, so without a hold relation to ring_clk.
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
+set scan_lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $scan_lockups]} {
+  set_max_delay $crossing_bound -ignore_clock_latency -through $scan_lockups -to [get_clocks clk]
+  # Shift data only, stable outside shift.
+  set_false_path -hold -through $scan_lockups -to [get_clocks clk]
+}

@@ -22,6 +22,12 @@ set_input_delay {*}$clk_edge -min 0 [get_ports {test_mode scan_en}]
 
 source constraints/gpm_top/crossings.tcl
 
+# test_mode and scan_en change only between test phases: every mode file holds
+# both by case analysis, and at speed neither launches data. Their setup paths
+# into the macro input multiplexers, the reset bypass and the scan enables are
+# therefore not repaired here; hold stays timed.
+set_false_path -setup -from [get_ports {test_mode scan_en}]
+
 # Both controls also reach ring_clk registers. They hold still during a
 # ring_clk capture, so those paths get the crossing bound instead of the
 # edge relation between clk and ring_clk.

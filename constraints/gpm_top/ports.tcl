@@ -57,8 +57,3 @@ set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 
-# Partition chain ends
-# The partition view is written before its chains are stitched, so its
-# scan_out pins are still tied low and the top's scan_out ports that they
-# drive carry no path. Hold them at that value until stitched views replace it.
-set_case_analysis 0 [get_pins u_part*/scan_out*]

@@ -119,6 +119,39 @@ class Floorplan:
         print(f"floorplan: {count} pins on the {edge} edge from "
               f"{self.to_um(start):.1f} to {self.to_um(end):.1f} um on {' '.join(layer_names[:layer_count])}")
 
+    # Offsets of a master's signal pins on a horizontal layer, from its origin
+    def pin_offsets(self, master, layer_name):
+        offsets = set()
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                for box in mpin.getGeometry():
+                    if box.getTechLayer().getName() == layer_name:
+                        offsets.add((box.yMin() + box.yMax()) // 2)
+        return offsets
+
+    # Highest macro origin at or below y_max that stands on a row edge and puts
+    # the master's signal pins on the tracks of their horizontal layer, so that
+    # the router reaches every pin on a track.
+    def on_pin_tracks(self, master, y_max, layer_name):
+        grid = self.block.findTrackGrid(self.tech.findLayer(layer_name))
+        origin, _, pitch = grid.getGridPatternY(0)
+        offsets = self.pin_offsets(master, layer_name)
+        if not offsets:
+            fail(f"{master.getName()} has no signal pins on {layer_name}")
+        phases = {offset % pitch for offset in offsets}
+        if len(phases) != 1:
+            fail(f"{master.getName()} pins on {layer_name} lie on {len(phases)} track phases")
+        phase = phases.pop()
+        row_height = self.block.getRows()[0].getSite().getHeight()
+        y = self.core.yMin() + ((y_max - self.core.yMin()) // row_height) * row_height
+        for _ in range(pitch):
+            if (y + phase - origin) % pitch == 0:
+                return y
+            y -= row_height
+        fail(f"no row edge puts {master.getName()} pins on {layer_name} tracks")
+
     # Refuse illegal macro placements
     def check_macros(self):
         grid = self.tech.getManufacturingGrid() if self.tech.hasManufacturingGrid() else 1
@@ -180,8 +213,8 @@ def plan_partition(plan):
                 core.xMin() + 2 * width + logic_width,
                 core.xMax() - width]
     column_orient = ["MY", "R0", "MY", "R0"]
-    upper_y = core.yMax() - height
-    lower_y = upper_y - height
+    upper_y = plan.on_pin_tracks(master, core.yMax() - height, settings.text("macro_pin_layer"))
+    lower_y = plan.on_pin_tracks(master, upper_y - height, settings.text("macro_pin_layer"))
     stacks = [line[0:2], line[2:4], prefix[0:2], prefix[2:4]]
     for column, stack in enumerate(stacks):
         plan.place(stack[0], column_x[column], upper_y, column_orient[column])
@@ -266,7 +299,10 @@ def plan_top(plan):
     if column_x[3] + regfile_width + halo > west_x:
         fail("store columns run into the partitions")
     middle_y = (spine_low + spine_high) // 2
-    stack_low = core.yMin() + snap_down(middle_y - per_column * regfile_height // 2 - core.yMin(), row_height)
+    stack_low = plan.on_pin_tracks(regfile, middle_y - per_column * regfile_height // 2,
+                                   settings.text("macro_pin_layer"))
+    if regfile_height % plan.block.findTrackGrid(plan.tech.findLayer(settings.text("macro_pin_layer"))).getGridPatternY(0)[2]:
+        fail("stacked regfiles would leave the pin tracks")
     for position, index in enumerate(order):
         column, level = divmod(position, per_column)
         plan.place(regfiles[index], column_x[column], stack_low + level * regfile_height,

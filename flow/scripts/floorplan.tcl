@@ -1,7 +1,23 @@
 # Floorplan stage
 
-set design_input 1_synth.v
+# A second session floorplans the scan netlist that the first one writes.
+if {[info exists ::env(SCAN_NETLIST)]} {
+  set design_input $::env(SCAN_NETLIST)
+} else {
+  set design_input 1_synth.v
+}
 source [file dirname [info script]]/common.tcl
+
+# Swap flops for scan flops
+if {$design_input eq "1_synth.v"} {
+  write_db $build_dir/2_0_synth.odb
+  exec [ord::get_exe_path] -python -exit $flow_dir/scripts/scan.py swap $level \
+    $build_dir/2_0_synth.odb $build_dir/2_0_scan.odb >@ stdout 2>@ stderr
+  set ::env(SCAN_NETLIST) 2_0_scan.odb
+  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  file delete $build_dir/2_0_synth.odb $build_dir/2_0_scan.odb
+  exit
+}
 
 # Check the constraints
 read_checked_sdc constraints/$level/flow.sdc

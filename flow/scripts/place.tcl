@@ -34,22 +34,35 @@ if {[info exists ::env(REPORT_MODE)]} {
   exit
 }
 
-# The gpl target stops after global placement (PLACE_STOP=gpl).
-set design_input 3_pdn.odb
+# A second session repairs the placement once the chains are stitched, and the gpl
+# target stops it there (PLACE_STOP=gpl).
+set stitched [info exists ::env(PLACE_STITCHED)]
+set design_input [expr {$stitched ? "4_1_gpl.odb" : "3_pdn.odb"}]
 source [file dirname [info script]]/common.tcl
 read_checked_sdc constraints/$level/flow.sdc
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
-# Buffer the ports
-buffer_ports
+if {!$stitched} {
 
-# Place globally
-global_placement -timing_driven -routability_driven -density $place_density
+  # Buffer the ports
+  buffer_ports
+
+  # Place globally
+  global_placement -timing_driven -routability_driven -density $place_density
+  write_db $build_dir/4_0_gpl.odb
+
+  # Stitch the chains by placement
+  exec [ord::get_exe_path] -python -exit $flow_dir/scripts/scan.py stitch $level \
+    $build_dir/4_0_gpl.odb $build_dir/4_1_gpl.odb >@ stdout 2>@ stderr
+  file delete $build_dir/4_0_gpl.odb
+  set ::env(PLACE_STITCHED) 1
+  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  exit
+}
 estimate_parasitics -placement
 check_constrained "$level placed"
-write_db $build_dir/4_1_gpl.odb
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {
   exit
 }

@@ -8,6 +8,8 @@ set macro_index_pattern {u_ram([0-9]+)}
 set line_macros {0 1 2 3}
 set prefix_macros {4 5 6 7}
 set macro_halo 2.16
+# The macros' signal pins lie on M4; the floorplan stands each macro so that they fall on M4 tracks.
+set macro_pin_layer M4
 set min_row_length 14.0
 set min_logic_column 20.0
 
@@ -67,7 +69,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pins {fakeram7_64x256 clk}
 set cts_repair_tns 100
 set cts_repair_passes 40
-set cts_hold_buffer_percent 20
+set cts_hold_buffer_percent 40
 set cts_report_corners {slow fast typ}
 
 # Flat timing at the top sees hold inside a partition some 5 ps worse than here.
@@ -81,7 +83,11 @@ set route_antenna_iterations 3
 set route_end_iteration 64
 
 # Final
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavor takes fillers of its own implant.
+set filler_cells {}
+foreach flavor {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 set spef_corners {slow fast typ}
 set final_report_corners {slow fast}
 set final_report_modes {func bist shift capture}

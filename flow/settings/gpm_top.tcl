@@ -19,6 +19,8 @@ set regfile_index_pattern {u_bank([0-9]+)}
 set regfile_columns 4
 set regfile_channel 19.44
 set macro_halo 1.08
+# The macros' signal pins lie on M4; the floorplan stands each macro so that they fall on M4 tracks.
+set macro_pin_layer M4
 set min_row_length 14.0
 
 # Pins
@@ -83,7 +85,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pins {fakeregfile_128x64 {wclk rclk}}
 set cts_repair_tns 100
 set cts_repair_passes 40
-set cts_hold_buffer_percent 20
+set cts_hold_buffer_percent 40
 set cts_report_corners {slow fast typ}
 set cts_hold_margin 10
 
@@ -94,7 +96,11 @@ set route_antenna_iterations 3
 set route_end_iteration 64
 
 # Final
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavor takes fillers of its own implant.
+set filler_cells {}
+foreach flavor {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 set spef_corners {slow fast typ}
 set final_report_corners {slow fast}
 set final_report_modes {func bist shift capture tap}

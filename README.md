@@ -2,11 +2,9 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_part after placement, run place-part-5](runs/gpm_part_place.png)
+![gpm_part after placement with scan, run place-scan-1](runs/gpm_part_place.png)
 
-The placements use the scan-ready flip-flops of synthesis; scan chains are not stitched yet.
-
-The design is not signed off. It has been taken through placement at both levels. Clock trees, routing, GDS and the sign-off runs are the next work.
+The design is not signed off. It has been taken through placement at both levels with its scan chains stitched. Clock trees, routing, GDS and the sign-off runs are the next work.
 
 ## Targets and results
 
@@ -15,9 +13,10 @@ The design is not signed off. It has been taken through placement at both levels
 | search throughput, 32x32 CU, N = 20 | at most 1,100 cycles a pair | 1,035 (`pair_cycles`) | ci-1, 5970794 |
 | March test of all 48 macros | under 20,000 cycles | 6,012 (`bist_cycles`, to the first status poll that shows done) | ci-1, 5970794 |
 | latency D(W, H, N) | exact, every result | 204 + 32 N max(W, H), checked on every result of 11 runs | ci-1, 5970794 |
-| placed setup slack at SS, gpm_part | WNS at least -47 ps | -7.1 ps (func, bist, capture) | place-top-5, 301316b |
-| placed setup slack at SS, gpm_top | WNS at least -47 ps | +71.2 ps (func, bist), +63.8 ps (capture) | place-top-5, 301316b |
-| top global-route overflow after placement | 0 before routing | 7,457 (estimate) | place-top-5, 301316b |
+| placed setup slack at SS with scan, gpm_part | WNS at least -47 ps | -3.8 ps (func, bist, capture) | place-scan-1, COMMIT |
+| placed setup slack at SS with scan, gpm_top | WNS at least -47 ps | +1.7 ps (func, bist), -40.1 ps (capture) | place-scan-1, COMMIT |
+| scan chains | balanced within 5%, lockups at every crossing | 9 x 829-830 (part), 39 at the top within 3.4%, 37 lockups; every chain shifts in simulation | place-scan-1, COMMIT |
+| top global-route overflow after placement | 0 before routing | 7,897 (estimate) | place-scan-1, COMMIT |
 | store read to partition write | at most 6 cycles | 5 and 6 edges by construction | partition unit bench, 29739e1 |
 | partition result to east port | at most 5 cycles | 4 edges by construction | testbench, 9a70876 |
 | cells, gpm_part | planned 26,000 | 41,037 (corrected plan 41,000) | ci-1, 5970794 |
@@ -28,9 +27,9 @@ The design is not signed off. It has been taken through placement at both levels
 
 ## What is closed and what is open
 
-Closed: placed setup timing at SS in func, bist and capture at both levels (-7.1 ps and +63.8 ps against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
+Closed: scan insertion, with chains stitched by placement, balanced and shifted in simulation at both levels; placed setup timing at SS with scan in func, bist and capture at both levels (-3.8 ps and -40.1 ps in the worst mode, against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
 
-Open: the top's global-route overflow estimate of 7,457 over the upper partitions; scan insertion, whose first trial (runs/scan_trial.rst) stitched balanced chains at both levels and shifted them in simulation but misses placed timing until the lockup latches are described in the constraints; clock trees, routing, GDS and every sign-off run; coverage; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open: the top's global-route overflow estimate of 7,897 over the upper partitions; shift-mode timing; clock trees, routing, GDS and every sign-off run; coverage; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 
@@ -48,6 +47,8 @@ make synth LEVEL=gpm_part          # synthesis, with per-unit cell counts in bui
 make place LEVEL=gpm_part          # floorplan, power grid and placement, reports in build/gpm_part/reports
 make abstract LEVEL=gpm_part       # LEF and Liberty views of the partition for the top
 make place LEVEL=gpm_top           # the top on the partition views
+make chains LEVEL=gpm_top          # chain description in build/<level>/scan_chains.txt, with the chain checks
+make scan-sim LEVEL=gpm_top        # shift simulation through every chain of the placed netlists
 make ci                            # the test command that CI runs
 ```
 

@@ -188,7 +188,7 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - `routing trial`_
    * - place-scan-1
      - both
-     - placement with scan stitched, working tree of the commit that adds this row
+     - placement with scan stitched, working tree of 39302de
      - part -3.8, top +1.7 (capture -40.1)
      - part -7.3, top 0 (capture -1908.3)
      - not run

@@ -13,10 +13,10 @@ The design is not signed off. It has been taken through placement at both levels
 | search throughput, 32x32 CU, N = 20 | at most 1,100 cycles a pair | 1,035 (`pair_cycles`) | ci-1, 5970794 |
 | March test of all 48 macros | under 20,000 cycles | 6,012 (`bist_cycles`, to the first status poll that shows done) | ci-1, 5970794 |
 | latency D(W, H, N) | exact, every result | 204 + 32 N max(W, H), checked on every result of 11 runs | ci-1, 5970794 |
-| placed setup slack at SS with scan, gpm_part | WNS at least -47 ps | -3.8 ps (func, bist, capture) | place-scan-1, COMMIT |
-| placed setup slack at SS with scan, gpm_top | WNS at least -47 ps | +1.7 ps (func, bist), -40.1 ps (capture) | place-scan-1, COMMIT |
-| scan chains | balanced within 5%, lockups at every crossing | 9 x 829-830 (part), 39 at the top within 3.4%, 37 lockups; every chain shifts in simulation | place-scan-1, COMMIT |
-| top global-route overflow after placement | 0 before routing | 7,897 (estimate) | place-scan-1, COMMIT |
+| placed setup slack at SS with scan, gpm_part | WNS at least -47 ps | -3.8 ps (func, bist, capture) | place-scan-1, 39302de |
+| placed setup slack at SS with scan, gpm_top | WNS at least -47 ps | +1.7 ps (func, bist), -40.1 ps (capture) | place-scan-1, 39302de |
+| scan chains | balanced within 5%, lockups at every crossing | 9 x 829-830 (part), 39 at the top within 3.4%, 37 lockups; every chain shifts in simulation | place-scan-1, 39302de |
+| top global-route overflow after placement | 0 before routing | 7,897 (estimate) | place-scan-1, 39302de |
 | store read to partition write | at most 6 cycles | 5 and 6 edges by construction | partition unit bench, 29739e1 |
 | partition result to east port | at most 5 cycles | 4 edges by construction | testbench, 9a70876 |
 | cells, gpm_part | planned 26,000 | 41,037 (corrected plan 41,000) | ci-1, 5970794 |

@@ -51,3 +51,31 @@ Run mutants-2
 Four directed CUs (records 36 to 39 of ``directed.vec``) are now won by splits whose bands lie past the line end on some lines, with line totals that take every bit both ways, and the generator checks in its own cost copy that a stuck bit 10 to 14 of either total changes their result. With ``prefix0[31]`` bit 10 forced to 1 in a scratch copy of the RTL, the directed run fails at record 36, where the old vectors passed. The partition's unit bench now checks that ``best_*`` hold between ``best_valid`` pulses, which fails on survivor 99 made by hand.
 
 ``signoff run signoff/gpm_part.toml --only lock,design,bench,mutants`` on that state (commit 0f53da3) caught 44 mutants and passed its bars. The draw no longer held the prefix mutant. Six survivors remain: 0, 12, 96 and 106 for the reasons above, 92 (an inverted ``compare_valid`` delays each split's compare by one cycle within the timer's 37 spare cycles, which no port can show), and 99, which only the partition's unit bench catches, because the sign-off command runs the top's bench.
+
+Coverage
+--------
+
+``signoff run --only coverage`` measured line and branch coverage over the 11 runs of the testbench at both levels (run cov-1, before any change, and cov-2, on the testbench of the commit that adds this section). Both levels already met the 90% bars before the change. Two new phases in existing runs took the top to every line and every branch but one. They come after the points where the figures are taken, so ``pair_cycles`` and ``bist_cycles`` are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines, cov-1
+     - branches, cov-1
+     - lines, cov-2
+     - branches, cov-2
+   * - gpm_part
+     - 100% (458)
+     - 100% (162)
+     - 100% (458)
+     - 100% (162)
+   * - gpm_top
+     - 99.7% (1,196 of 1,200)
+     - 96.7% (526 of 544)
+     - 100% (1,200)
+     - 99.8% (543 of 544)
+
+The ``bist`` run now also walks the TAP through Pause-IR, Pause-DR, both Exit2 states and the capture states left with ``tms`` high, checks a 64-bit IDCODE shift with two pauses, and checks that an empty BIST_CTRL scan starts no run and an empty IR scan loads BIST_STATUS. The ``resets`` run now checks that with ``test_mode`` high, ``rst_n`` drops ``mc_ready`` after one ``clk`` edge, which only the synchronizer bypass can do. Each phase was seen to fail on a copy of the RTL with a fault in the logic it covers.
+
+The one branch left is the ring node's wait for an earlier acknowledge to drop before a new commit (``gpm_ring_node``, the ``else`` of the ARM state). Only a ``ring_rst_n`` pulse of one cycle reaches it, which is shorter than the 4-cycle minimum in the interface specification, so it has no test and no exclusion. The mutant bars still pass at both levels with the new phases (gpm_part 28 of 30 and 16 of 20, gpm_top 29 of 30 and 18 of 20), and no extra mutant of the draw is caught by them.

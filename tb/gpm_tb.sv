@@ -1620,6 +1620,85 @@ module gpm_tb;
     return status;
   endfunction
 
+  // IR and DR scans through Pause and Exit2, and scans with an empty Shift
+  task automatic tap_pause_scans();
+    logic ignored;
+    logic [3:0] captured;
+    logic [63:0] pattern;
+    logic [63:0] value;
+    if (tap_state != RUN_TEST_IDLE) begin
+      fail("bench: pause scans outside Run-Test/Idle");
+    end
+
+    // load IDCODE with a pause after two bits
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, IR_IDCODE[0], captured[0]);
+    tap_step(1'b1, IR_IDCODE[1], captured[1]);
+    repeat (4) tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, IR_IDCODE[2], captured[2]);
+    tap_step(1'b1, IR_IDCODE[3], captured[3]);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    if (captured !== 4'b0101) begin
+      fail($sformatf("Capture-IR shifted out %b across Pause-IR, expected 0101", captured));
+    end
+
+    // Shift 64 bits through the 32-bit IDCODE register with two pauses. The IDCODE
+    // comes out first and then the first half of the pattern.
+    pattern = 64'h3c96_e1a5_c3a5_96e1;
+    value = '0;
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int i = 0; i < 64; i++) begin
+      tap_step(i == 12 || i == 40 || i == 63, pattern[i], value[i]);
+      if (i == 12 || i == 40) begin
+        repeat (5) tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+      end
+    end
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    if (value !== {pattern[31:0], IDCODE_VALUE}) begin
+      fail($sformatf("paused IDCODE scan shifted out %h, expected %h", value, {pattern[31:0], IDCODE_VALUE}));
+    end
+
+    // end Capture-DR in Exit1-DR, which updates BIST_CTRL with its captured 0 and must not start a run
+    tap_ir(IR_BIST_CTRL);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+
+    // end Capture-IR in Exit1-IR, which loads the captured 0101 (BIST_STATUS)
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    if (tap_state != RUN_TEST_IDLE) begin
+      fail("bench: pause scans did not end in Run-Test/Idle");
+    end
+
+    // check that no start has cleared the status
+    tap_dr(49, 64'h0, value);
+    if (value[48:0] !== expected_status()) begin
+      fail($sformatf("BIST_STATUS %h after an empty BIST_CTRL scan, expected %h", value[48:0], expected_status()));
+    end
+  endtask
+
   // reset helpers
   // wait until no result is due close to the next few edges
   task automatic wait_reset_window();
@@ -2290,6 +2369,29 @@ module gpm_tb;
       end
     end
     phase($sformatf("ring_rst_n sweep: %0d points kept the old set, %0d took the new one", old_count, new_count));
+
+    // Without the bypass the writer would hold mc_ready for two more edges, behind the synchronizer.
+    phase("rst_n with test_mode high acts at the next clk edge");
+    wait_reset_window();
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    if (mc_ready !== 1'b1) begin
+      fail("mc_ready low before rst_n with test_mode high");
+    end
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (mc_ready !== 1'b0) begin
+      fail("mc_ready still high one clk edge after rst_n with test_mode high");
+    end
+
+    // drop test_mode while rst_n is low, so that the release goes through the synchronizer
+    repeat (7) @(negedge clk);
+    test_mode = 1'b0;
+    @(negedge clk);
+    rst_released();
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
     phase($sformatf("%0d results checked", results_checked));
   endtask
 
@@ -2348,6 +2450,9 @@ module gpm_tb;
     end
     $display("FIGURE bist_cycles %0d", cycles);
     wait_limit = cycles + 4000;
+
+    phase("Pause-IR and Pause-DR scans, empty BIST_CTRL and IR scans");
+    tap_pause_scans();
 
     phase("rst_n alone after done");
     rst_pulse(8);

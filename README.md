@@ -23,13 +23,14 @@ The design is not signed off. It has been taken through placement at both levels
 | cells, gpm_top | planned 15,000 | 21,304 (corrected plan 21,300) | ci-1, 5970794 |
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | passed, 7 survivors listed | ci-1, 5970794 |
+| RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
 | clock trees, routing, GDS, sign-off | every mode at both levels | not run yet | |
 
 ## What is closed and what is open
 
-Closed: scan insertion, with chains stitched by placement, balanced and shifted in simulation at both levels; placed setup timing at SS with scan in func, bist and capture at both levels (-3.8 ps and -40.1 ps in the worst mode, against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
+Closed: scan insertion, with chains stitched by placement, balanced and shifted in simulation at both levels; placed setup timing at SS with scan in func, bist and capture at both levels (-3.8 ps and -40.1 ps in the worst mode, against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; RTL coverage at both levels; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
 
-Open: the top's global-route overflow estimate of 7,897 over the upper partitions; shift-mode timing; clock trees, routing, GDS and every sign-off run; coverage; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open: the top's global-route overflow estimate of 7,897 over the upper partitions; shift-mode timing; clock trees, routing, GDS and every sign-off run; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 

@@ -175,5 +175,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched into the placed design, and with scan_en low every scan flop takes its functional input."
 
+# Scan lockups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches hold each chain for half a cycle where it leaves the partition or changes clock domain, so that shift keeps its hold margin across the skew between the two sides."
+
 [power]
 workload = "test=workload"

@@ -185,3 +185,22 @@ endif
 # Shift through every chain of the placed netlist
 scan-sim: chains
 	BUILD=$(BUILD) THREADS=$(THREADS) tests/scan/run.sh $(LEVEL)
+
+# Simulation checks of the final netlists
+# The chains are traced again from the final databases. Nothing here reruns the flow.
+.PHONY: final-checks
+FINAL_PART = $(BUILD)/gpm_part/6_final.v
+FINAL_TOP = $(BUILD)/gpm_top/6_final.v
+
+final-checks:
+	openroad -python -exit flow/scripts/scan_chains.py gpm_part $(BUILD)/gpm_part/6_final.odb \
+		$(BUILD)/gpm_part/scan_chains.txt
+	openroad -python -exit flow/scripts/scan_chains.py gpm_top $(BUILD)/gpm_top/6_final.odb \
+		$(BUILD)/gpm_top/scan_chains.txt
+	BUILD=$(BUILD) THREADS=$(THREADS) checks/scan_sim.sh gpm_part $(FINAL_PART) $(BUILD)/gpm_part/scan_chains.txt
+	BUILD=$(BUILD) THREADS=$(THREADS) checks/scan_sim.sh gpm_top $(FINAL_TOP) $(BUILD)/gpm_top/scan_chains.txt \
+		$(FINAL_PART)
+	BUILD=$(BUILD) checks/four_state.sh rtl
+	BUILD=$(BUILD) checks/four_state.sh $(FINAL_TOP) $(FINAL_PART)
+	BUILD=$(BUILD) THREADS=$(THREADS) checks/latency.sh rtl
+	BUILD=$(BUILD) THREADS=$(THREADS) checks/latency.sh $(FINAL_TOP) $(FINAL_PART)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the requirement and the plan. Each finding below was shown with a failing case. The table gives the case, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (``test=bist`` is the run started with ``+test=bist``). Rows R15 to R19 come from a second reading of the plan and were settled in the specification before the RTL was written.
+The architecture plan was reviewed before design work by reviewers who had only the requirement and the plan. Each finding below was shown with a failing case. The table gives the case, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (``test=bist`` is the run started with ``+test=bist``). Rows R15 to R19 come from a second reading of the plan and were settled in the specification before the RTL was written. Row R20 was found by the four-state simulation of the placed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - medium
      - The specification gives integer weights at the sample centres in 1/32 (8 and 24 for h = 1), the rounding of the blend, and a boundary rounded to the sample edge independent of the fraction of the crossing.
      - reference model self-check (the h = 1 case), ``test=directed``
+   * - R20
+     - With both resets at their minimum lengths, ``rst_n`` ends after 8 ``clk`` cycles, before the ring reset has cleared ``cfg_req`` at the third ``ring_clk`` edge. A request flop that powers up high is then captured as a commit of unknown pairs, ``cfg_need`` falls, and the reset set is never sent.
+     - high
+     - The ``clk`` side watches ``ring_rst_n`` through its own two-stage synchronizer and takes no request while it is asserted. The ring reset's minimum of 4 ``ring_clk`` cycles outlasts the 3 edges that it needs to clear the request.
+     - four-state simulation of the placed netlists with the resets at their minimum lengths (``checks/four_state.sh``), which fails without the fix

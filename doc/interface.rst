@@ -500,7 +500,7 @@ Configuration commit
 
 Writes go to shadow registers, which reads return. A commit copies the shadow registers into the committed set and starts a four-phase handshake to ``clk``: the ring side raises a request and holds the committed set and the pending bit until the acknowledge has risen and fallen again. The ``clk`` side captures the committed set into staging registers when the request has been seen high for three cycles, raises the acknowledge and applies the staged set at the next job start. A commit written while pending is ignored and sets the overrun bit.
 
-After every ``rst_n`` the ``clk`` side has no active set. It asks the ring node for the committed set, which the node sends through the same handshake (pending is high meanwhile), and applies it as soon as it arrives. ``mc_ready`` stays low until then. At power-up, with both resets applied, this delivers the reset set.
+After every ``rst_n`` the ``clk`` side has no active set. It asks the ring node for the committed set, which the node sends through the same handshake (pending is high meanwhile), and applies it as soon as it arrives. ``mc_ready`` stays low until then. At power-up, with both resets applied, this delivers the reset set. While ``ring_rst_n`` is asserted, and for two ``clk`` cycles after it is released, the ``clk`` side takes no request, because ``rst_n`` can end before the ring reset has cleared the request, whose power-up value is unknown. The two resets can therefore be released in either order.
 
 Test access port
 ----------------

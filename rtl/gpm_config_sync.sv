@@ -4,6 +4,7 @@ module gpm_config_sync
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      ring_rst_n,
   input  logic                      cfg_req,
   input  logic [4:0]                cfg_count,
   input  logic [PAIR_LIST_BITS-1:0] cfg_pairs,
@@ -16,6 +17,7 @@ module gpm_config_sync
 );
 
   logic                      req_synced;
+  logic                      ring_running;
   logic [1:0]                high_cycles;
   logic                      capture;
   logic                      apply;
@@ -33,8 +35,17 @@ module gpm_config_sync
     .q   (req_synced)
   );
 
+  // Take no request while the ring reset port is asserted. At power-up rst_n
+  // can end before the ring reset has cleared cfg_req, whose power-up value
+  // would otherwise be captured as a request.
+  gpm_sync u_sync_ring_reset (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_running)
+  );
+
   // capture on the third cycle of a seen request
-  assign capture = rst_n & req_synced & (high_cycles == 2'd2) & ~cfg_ack;
+  assign capture = rst_n & ring_running & req_synced & (high_cycles == 2'd2) & ~cfg_ack;
 
   // Apply a staged set one edge after the job start, so that the late job
   // start drives one flop and not the enables of the active set. The job
@@ -47,7 +58,7 @@ module gpm_config_sync
 
   // count request cycles
   always_ff @(posedge clk) begin
-    if (!rst_n || !req_synced) begin
+    if (!rst_n || !ring_running || !req_synced) begin
       high_cycles <= 2'd0;
     end else if (high_cycles != 2'd2) begin
       high_cycles <= high_cycles + 2'd1;

@@ -173,6 +173,7 @@ module gpm_top
   gpm_config_sync u_config (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .ring_rst_n   (ring_rst_n),
     .cfg_req      (cfg_req),
     .cfg_count    (cfg_count),
     .cfg_pairs    (cfg_pairs),

@@ -204,3 +204,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _scan trial: scan_trial.rst
 .. _routing trial: route_trial.rst
 .. _scan placement: scan_place.rst
+.. _simulation checks: simulation_checks.rst

@@ -37,8 +37,10 @@ sdc = ["constraints/gpm_top/tap.sdc"]
 name = "scan_in*"
 input_pct = [0.0, 30.0]
 
+# The tester strobes the chain ends only while shifting.
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_pct = [0.0, 30.0]
 
 # The TAP reset is released like tms.

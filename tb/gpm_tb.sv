@@ -618,7 +618,9 @@ module gpm_tb;
   logic monitor_on = 1'b0;
   logic strict_ready = 1'b0;
   logic strict_after_accept = 1'b0;
-  logic [7:0] rst_history = '0;
+  // Reset histories start as released, so that a reset counts only once it
+  // has been sampled low for four cycles, as the design needs to apply it.
+  logic [7:0] rst_history = '1;
   logic after_narrow = 1'b0;
   logic bist_armed = 1'b0;
   int bist_update_cycle = 0;
@@ -1138,7 +1140,7 @@ module gpm_tb;
   int ring_finished = 0;
   int ring_cycle = 0;
   logic ring_checks_on = 1'b0;
-  logic [7:0] ring_rst_history = '0;
+  logic [7:0] ring_rst_history = '1;
   logic ring_noise = 1'b0;
   int words_sent = 0;
 

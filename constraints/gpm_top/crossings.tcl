@@ -16,6 +16,14 @@ set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n
 # An asynchronous input has no hold relation to ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage
 
+# The configuration side also watches ring_rst_n through a two-stage
+# synchronizer of its own, to hold off captures while the ring is in reset.
+set ring_reset_watch [register_pins u_config.u_sync_ring_reset.stage1*/D]
+# Like the ring's own first stage, it sees the port within one ring_clk period.
+set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_watch
+# An asynchronous input has no hold relation to clk.
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_watch
+
 # Every bound from here on is one clk period (943 ps) from launch to capture,
 # without clock latency, in every mode. The clk side then sees each crossing
 # within the synchronizer latency that the handshakes count on.
@@ -74,13 +82,16 @@ set_false_path -hold -from [get_clocks clk] -to $status_copy
 # Scan paths between clk and ring_clk
 # The chain that holds the ring_clk flops starts at a scan_in port timed to
 # clk and changes to clk flops through a lockup latch on ring_clk. Both paths
-# shift only with scan_en high, where the two clocks run in phase.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
-# Held still outside shift, so without a hold relation to ring_clk.
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
-set scan_lockups [get_pins -quiet scan_lockup_*/Q]
-if {[llength $scan_lockups]} {
-  set_max_delay $crossing_bound -ignore_clock_latency -through $scan_lockups -to [get_clocks clk]
-  # Shift data only, stable outside shift.
-  set_false_path -hold -through $scan_lockups -to [get_clocks clk]
+# shift only with scan_en high, where the two clocks run in phase, so shift
+# times them as synchronous paths and the other modes bound them here.
+if {!$scan_shift} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
+  # Held still outside shift, so without a hold relation to ring_clk.
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
+  set scan_lockups [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $scan_lockups]} {
+    set_max_delay $crossing_bound -ignore_clock_latency -through $scan_lockups -to [get_clocks clk]
+    # Shift data only, stable outside shift.
+    set_false_path -hold -through $scan_lockups -to [get_clocks clk]
+  }
 }

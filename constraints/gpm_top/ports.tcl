@@ -56,4 +56,9 @@ set_input_delay {*}$clk_edge -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
+# The tester strobes scan_out only while shifting, so the chain ends carry no
+# timed data in the other modes.
+if {!$scan_shift} {
+  set_false_path -to [get_ports scan_out*]
+}
 

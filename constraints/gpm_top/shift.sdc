@@ -7,6 +7,9 @@ set clk_period 10000
 set ring_clk_period 10000
 set tck_period 20000
 
+# Chains shift only in the shift mode
+set scan_shift 1
+
 # Set the tester budget of the resets
 set reset_budget_pct 30
 

@@ -5,6 +5,9 @@ set clk_period 943
 set ring_clk_period 5000
 set tck_period 20000
 
+# Chains shift only in the shift mode
+set scan_shift 0
+
 # Set the tester budget of the resets
 set reset_budget_pct 0
 

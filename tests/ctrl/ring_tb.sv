@@ -92,6 +92,7 @@ module ring_tb;
     gpm_config_sync u_config (
       .clk          (clk),
       .rst_n        (rst_n),
+      .ring_rst_n   (ring_rst_n_port),
       .cfg_req      (cfg_req[n]),
       .cfg_count    (cfg_count[n]),
       .cfg_pairs    (cfg_pairs[n]),

@@ -38,6 +38,7 @@ Open: the top's global-route overflow estimate of 7,897 over the upper partition
 - `doc/interface.rst`: every port and register, the algorithm, the result format, the latency and the reset behaviour, written to verify from.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `runs/`: the runs table and a record of each run that decided something.
+- `checks/README.rst`: the simulation checks of the netlists (scan shift, four-state reset and the two fixed latencies).
 
 ## Building
 

@@ -186,21 +186,56 @@ endif
 scan-sim: chains
 	BUILD=$(BUILD) THREADS=$(THREADS) tests/scan/run.sh $(LEVEL)
 
-# Simulation checks of the final netlists
-# The chains are traced again from the final databases. Nothing here reruns the flow.
-.PHONY: final-checks
+# Sign-off
+# Each level is built to GDS and judged by signoff, then by the project's own checks.
+# The partition goes first, because the top reads its views, GDS and chains.
+.PHONY: signoff signoff-level checks checks-flat-timing checks-netlist-share checks-power-case \
+	checks-chains checks-scan-sim checks-four-state checks-latency
+
+signoff:
+	$(MAKE) signoff-level LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) signoff-level LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS)
+
+signoff-level: gds chains
+	$(SIGNOFF) signoff/$(LEVEL).toml -D build=$(BUILD) --out $(BUILD)/signoff_$(LEVEL)
+	$(MAKE) checks LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS)
+
+LEVEL_CHECKS = checks-netlist-share checks-chains checks-scan-sim
+ifeq ($(LEVEL),gpm_top)
+LEVEL_CHECKS += checks-four-state checks-latency checks-flat-timing checks-power-case
+endif
+
+checks: $(LEVEL_CHECKS)
+
+# A missing input stops each check here, since make has no rule for it.
 FINAL_PART = $(BUILD)/gpm_part/6_final.v
 FINAL_TOP = $(BUILD)/gpm_top/6_final.v
+FINAL_SPEF = $(foreach corner,slow fast typ,$(BUILD)/gpm_top/6_final_$(corner).spef \
+	$(BUILD)/gpm_part/6_final_$(corner).spef)
+ifeq ($(LEVEL),gpm_top)
+SCAN_SIM_PART = $(FINAL_PART)
+endif
 
-final-checks:
-	openroad -python -exit flow/scripts/scan_chains.py gpm_part $(BUILD)/gpm_part/6_final.odb \
-		$(BUILD)/gpm_part/scan_chains.txt
-	openroad -python -exit flow/scripts/scan_chains.py gpm_top $(BUILD)/gpm_top/6_final.odb \
-		$(BUILD)/gpm_top/scan_chains.txt
-	BUILD=$(BUILD) THREADS=$(THREADS) checks/scan_sim.sh gpm_part $(FINAL_PART) $(BUILD)/gpm_part/scan_chains.txt
-	BUILD=$(BUILD) THREADS=$(THREADS) checks/scan_sim.sh gpm_top $(FINAL_TOP) $(BUILD)/gpm_top/scan_chains.txt \
-		$(FINAL_PART)
+checks-flat-timing: $(FINAL_TOP) $(FINAL_PART) $(FINAL_SPEF)
+	$(PYTHON) checks/flat_timing.py --build $(BUILD) --threads $(THREADS)
+
+checks-netlist-share: $(OUT)/6_final.v $(OUT)/6_final.odb
+	openroad -python -exit checks/netlist_share.py $(LEVEL) --build $(BUILD)
+
+checks-power-case: $(FINAL_TOP) $(FINAL_PART) $(FINAL_SPEF) $(BUILD)/gpm_part/views/gpm_part_typ.lib
+	$(PYTHON) checks/power_case.py --build $(BUILD) --threads $(THREADS)
+
+checks-chains: $(OUT)/6_final.odb $(OUT)/scan_chains.txt $(BUILD)/gpm_part/scan_chains.txt
+	openroad -python -exit checks/chains.py $(LEVEL) --build $(BUILD)
+
+checks-scan-sim: $(OUT)/6_final.v $(OUT)/scan_chains.txt $(SCAN_SIM_PART)
+	BUILD=$(BUILD) THREADS=$(THREADS) checks/scan_sim.sh $(LEVEL) $(OUT)/6_final.v $(OUT)/scan_chains.txt \
+		$(SCAN_SIM_PART)
+
+checks-four-state: $(FINAL_TOP) $(FINAL_PART)
 	BUILD=$(BUILD) checks/four_state.sh rtl
 	BUILD=$(BUILD) checks/four_state.sh $(FINAL_TOP) $(FINAL_PART)
+
+checks-latency: $(FINAL_TOP) $(FINAL_PART)
 	BUILD=$(BUILD) THREADS=$(THREADS) checks/latency.sh rtl
 	BUILD=$(BUILD) THREADS=$(THREADS) checks/latency.sh $(FINAL_TOP) $(FINAL_PART)

@@ -7,7 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/gpm_part/1_synth.v"
-odb = "$build/gpm_part/4_place.odb"
+odb = "$build/gpm_part/6_final.odb"
+gds = "$build/gpm_part/6_final.gds"
 
 # Modes, the first is the main one
 [[mode]]

@@ -8,7 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/gpm_top/1_synth.v"
-odb = "$build/gpm_top/4_place.odb"
+odb = "$build/gpm_top/6_final.odb"
+gds = "$build/gpm_top/6_final.gds"
 
 # Modes, the first is the main one
 [[mode]]
@@ -183,5 +184,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches hold each chain for half a cycle where it leaves the partition or changes clock domain, so that shift keeps its hold margin across the skew between the two sides."
 
+# The BIST run's March test draws more at the top than the search, so power and
+# drop are taken over that test alone, the spell in which mc_ready is low.
 [power]
-workload = "test=workload"
+workload = "test=bist"
+mode = "bist"
+from_ns = 3017.9
+to_ns = 8097.9

@@ -160,8 +160,8 @@ ci-model:
 	$(PYTHON) model/test_model.py --vectors tests/cases
 
 ci-function:
-	$(SIGNOFF) signoff/gpm_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_gpm_part
-	$(SIGNOFF) signoff/gpm_top.toml --only lock,design,bench --out $(CI_OUT)/function_gpm_top
+	$(SIGNOFF) signoff/gpm_part.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_gpm_part
+	$(SIGNOFF) signoff/gpm_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/function_gpm_top
 
 ci-floorplan: ci-flow
 	openroad -python -exit flow/check_floorplan.py gpm_part $(BUILD)/gpm_part/4_1_gpl.odb --chains

@@ -130,3 +130,8 @@ Sizes
 -----
 
 The plan counted about 32,000 cells for the partition and 17,000 for the top, against the requirement's estimate of 26,000 and 15,000. The first synthesis sets the planned sizes, and the runs table records each unit's share.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 06d2fe6, after the coverage, mutant and four-state runs and the placed timing with scan. From there on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason. Coverage of lines and branches is part of continuous integration from the freeze on.

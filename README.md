@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after placement with scan, run place-scan-1](runs/gpm_part_place.png)
 
-The design is not signed off. It has been taken through placement at both levels with its scan chains stitched. Clock trees, routing, GDS and the sign-off runs are the next work.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is not signed off. It has been taken through placement at both levels with its scan chains stitched. Clock trees, routing, GDS and the sign-off runs are the next work.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ make scan-sim LEVEL=gpm_top        # shift simulation through every chain of the
 make ci                            # the test command that CI runs
 ```
 
-`make ci` runs the reference model's self-check, `signoff run --only lock,design,bench,mutants` on `gpm_part` and `lock,design,bench` on `gpm_top`, the partition through global placement with its floorplan check, and `signoff run --early` on both levels. CI calls it from `.ci/run`.
+`make ci` runs the reference model's self-check, `signoff run --only lock,design,bench,mutants,coverage` on `gpm_part` and `lock,design,bench,coverage` on `gpm_top`, the partition through global placement with its floorplan and chain checks, and `signoff run --early` on both levels. CI calls it from `.ci/run`.
 
 The testbench alone builds with Verilator:
 

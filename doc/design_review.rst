@@ -111,4 +111,4 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - With both resets at their minimum lengths, ``rst_n`` ends after 8 ``clk`` cycles, before the ring reset has cleared ``cfg_req`` at the third ``ring_clk`` edge. A request flop that powers up high is then captured as a commit of unknown pairs, ``cfg_need`` falls, and the reset set is never sent.
      - high
      - The ``clk`` side watches ``ring_rst_n`` through its own two-stage synchronizer and takes no request while it is asserted. The ring reset's minimum of 4 ``ring_clk`` cycles outlasts the 3 edges that it needs to clear the request.
-     - four-state simulation of the placed netlists with the resets at their minimum lengths (``checks/four_state.sh``), which fails without the fix
+     - ``test=resets`` (both resets at minimum length while a commit request is high), four-state simulation of the placed netlists (``checks/four_state.sh``); both fail without the fix

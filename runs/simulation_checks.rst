@@ -36,7 +36,7 @@ Reset order at power-up
 
 The four-state run of the placed netlist left ``u_config.cfg_need`` and ``mc_ready`` unknown after the resets. With both resets at their minimum lengths, ``rst_n`` ends after 8 ``clk`` cycles, while the ring reset reaches ``cfg_req`` only at the third ``ring_clk`` edge, after its synchronizer. For a few cycles the ``clk`` side runs with an unknown request. A scratch RTL run with ``cfg_req`` forced high at power-up showed the consequence: the ``clk`` side captured a set of unknown pairs, dropped ``cfg_need``, and ``mc_ready`` rose with that set active, so the reset set was never fetched. The RTL four-state run passed because an ``if`` on an unknown condition takes its ``else`` branch, and the testbench released ``ring_rst_n`` before ``rst_n``.
 
-The ``clk`` side now watches ``ring_rst_n`` through its own two-stage synchronizer and takes no request while the ring is in reset (review finding R20). The ring reset's minimum of 4 ``ring_clk`` cycles outlasts the 3 edges that it needs to clear the request. The crossing check passes with the new synchronizer, and the testbench passes all 11 runs.
+The ``clk`` side now watches ``ring_rst_n`` through its own two-stage synchronizer and takes no request while the ring is in reset (review finding R20). The ring reset's minimum of 4 ``ring_clk`` cycles outlasts the 3 edges that it needs to clear the request. The crossing check passes with the new synchronizer, and the testbench passes all 11 runs. The ``resets`` run now also asserts both resets at their minimum lengths just after the ring node raises a commit request. On the RTL before the fix it fails with ``BENCH FAIL: mc_ready high 15 cycles after both resets fell, with ring_rst_n still asserted``, and the CU that follows is searched with the second committed set instead of the reset set. With the fix, ``mc_ready`` rises 28 cycles after ``ring_rst_n`` is released and the CU is searched with the reset set.
 
 Testbench reset monitor
 -----------------------

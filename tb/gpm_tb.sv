@@ -2214,6 +2214,9 @@ module gpm_tb;
     pair_set_t set_a;
     pair_set_t set_b;
     pair_set_t target;
+    int reset_cycle;
+    int ring_release_cycle;
+    int ready_cycle;
 
     small_cu = find_record(4'b0000, 0);
     large_cu = find_record(4'b0101, 0);
@@ -2371,6 +2374,79 @@ module gpm_tb;
       end
     end
     phase($sformatf("ring_rst_n sweep: %0d points kept the old set, %0d took the new one", old_count, new_count));
+
+    // The node raises its request at the second ring_clk edge after the one that samples the commit word.
+    // Both resets start in the first clk cycle after that, before the clk side can capture the request, so
+    // rst_n ends while the request is still high and the ring reset has not yet cleared it.
+    phase("rst_n and ring_rst_n together at minimum length while a commit request is high");
+    target = same_set(set_table[staged_id], set_a) ? set_b : set_a;
+    commit_set(target);
+    queue_record(small_cu, 0, record_beats[small_cu]);
+    wait_results();
+    if (last_match_set != add_set(target)) begin
+      fail("bench: the first commit was not the one checked");
+    end
+
+    // start the second commit
+    target = same_set(target, set_a) ? set_b : set_a;
+    wait_pending_clear();
+    sent_before = words_sent;
+    post_commit(target, 16'(target.count), ticket);
+    wait_word_on_wire(sent_before + int'(target.count) + 1);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    @(negedge clk);
+
+    // assert both resets
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_model_reset();
+    reset_cycle = cycle;
+    ring_release_cycle = -1;
+    fork
+      begin
+        repeat (8) @(negedge clk);
+        rst_released();
+      end
+      // hold ring_rst_n for four ring_clk periods
+      begin
+        #20.0;
+        ring_rst_n = 1'b1;
+        ring_release_cycle = cycle;
+      end
+
+      // The clk side takes no request until two cycles after ring_rst_n is released and needs three
+      // more to capture one, so mc_ready must stay low for five cycles after the release.
+      begin
+        repeat (3) @(negedge clk);
+        queue_record(small_cu, 0, record_beats[small_cu]);
+        while (ring_release_cycle < 0 || cycle < ring_release_cycle + 5) begin
+          @(negedge clk);
+          if (mc_ready !== 1'b0) begin
+            fail_soon($sformatf("mc_ready high %0d cycles after both resets fell, %s", cycle - reset_cycle,
+                                ring_release_cycle < 0 ? "with ring_rst_n still asserted" :
+                                $sformatf("%0d cycles after ring_rst_n was released", cycle - ring_release_cycle)));
+          end
+        end
+      end
+    join
+
+    // Stop here after a failure above, so that the port log runs to its end before the bench fails.
+    while (failure != "") begin
+      @(negedge clk);
+    end
+
+    // check the first CU against the reset set
+    while (mc_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    ready_cycle = cycle;
+    wait_results();
+    if (last_match_set != add_set(reset_set())) begin
+      fail("bench: the reset set was not the one checked after both resets during a commit");
+    end
+    phase($sformatf("mc_ready rose %0d cycles after both resets fell and %0d after ring_rst_n was released",
+                    ready_cycle - reset_cycle, ready_cycle - ring_release_cycle));
 
     // Without the bypass the writer would hold mc_ready for two more edges, behind the synchronizer.
     phase("rst_n with test_mode high acts at the next clk edge");

@@ -196,6 +196,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - not run
      - part 6,379, top 2,963
      - `scan placement`_
+   * - place-scan-2
+     - gpm_top
+     - placement with scan, the R20 fix and shift-only chain-end timing, 06d2fe6
+     - +41.5 (capture +30.9)
+     - 0
+     - not run
+     - 9,790
+     - not run
+     - 
+     - `scan placement`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

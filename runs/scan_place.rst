@@ -62,3 +62,5 @@ The partition's worst paths are the load unit's prefix adder (``segment_data[170
 Both levels pass the floorplan check with chains (``check_floorplan.py --chains``). The partition has 43,056 cells (6,379 um2 of cells, 53.1% of the free area) on a die of 233.3 x 108.0 um. The top has 22,866 cells on 573.0 x 258.2 um.
 
 Not run: shift-mode timing, hold on the shift paths and routing. The top's global-route overflow estimate over the upper partitions is still open.
+
+Run place-scan-2 placed the top again at commit 06d2fe6, with the configuration side's ring-reset synchronizer (review finding R20) and with the top's ``scan_out`` timed only in shift, where the tester strobes it. WNS at SS is +41.5 ps in func and bist and +30.9 ps in capture, where ``rst_n`` to the merge is still the worst path. The overflow estimate is 9,790, again over the upper partitions.

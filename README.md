@@ -14,9 +14,9 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | March test of all 48 macros | under 20,000 cycles | 6,012 (`bist_cycles`, to the first status poll that shows done) | ci-1, 5970794 |
 | latency D(W, H, N) | exact, every result | 204 + 32 N max(W, H), checked on every result of 11 runs | ci-1, 5970794 |
 | placed setup slack at SS with scan, gpm_part | WNS at least -47 ps | -3.8 ps (func, bist, capture) | place-scan-1, 39302de |
-| placed setup slack at SS with scan, gpm_top | WNS at least -47 ps | +1.7 ps (func, bist), -40.1 ps (capture) | place-scan-1, 39302de |
+| placed setup slack at SS with scan, gpm_top | WNS at least -47 ps | +41.5 ps (func, bist), +30.9 ps (capture) | place-scan-2, 06d2fe6 |
 | scan chains | balanced within 5%, lockups at every crossing | 9 x 829-830 (part), 39 at the top within 3.4%, 37 lockups; every chain shifts in simulation | place-scan-1, 39302de |
-| top global-route overflow after placement | 0 before routing | 7,897 (estimate) | place-scan-1, 39302de |
+| top global-route overflow after placement | 0 before routing | 9,790 (estimate) | place-scan-2, 06d2fe6 |
 | store read to partition write | at most 6 cycles | 5 and 6 edges by construction | partition unit bench, 29739e1 |
 | partition result to east port | at most 5 cycles | 4 edges by construction | testbench, 9a70876 |
 | cells, gpm_part | planned 26,000 | 41,037 (corrected plan 41,000) | ci-1, 5970794 |
@@ -28,9 +28,9 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 
 ## What is closed and what is open
 
-Closed: scan insertion, with chains stitched by placement, balanced and shifted in simulation at both levels; placed setup timing at SS with scan in func, bist and capture at both levels (-3.8 ps and -40.1 ps in the worst mode, against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; RTL coverage at both levels; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
+Closed: scan insertion, with chains stitched by placement, balanced and shifted in simulation at both levels; placed setup timing at SS with scan in func, bist and capture at both levels (-3.8 ps and +30.9 ps in the worst mode, against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; RTL coverage at both levels; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
 
-Open: the top's global-route overflow estimate of 7,897 over the upper partitions; shift-mode timing; clock trees, routing, GDS and every sign-off run; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open: the top's global-route overflow estimate of 9,790 over the upper partitions; shift-mode timing; clock trees, routing, GDS and every sign-off run; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 

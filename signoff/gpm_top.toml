@@ -49,16 +49,18 @@ output_pct = [0.0, 30.0]
 name = "trst_n"
 input_pct = [0.0, 45.0]
 
-# With test_mode high the tester drives the resets as data inputs.
+# With test_mode high the tester drives the resets as data inputs. It changes
+# them only between patterns, with the edge accuracy of scan_en, so they take
+# 10% of the period.
 [[timing.port]]
 name = "rst_n"
 modes = ["shift", "capture"]
-input_pct = [0.0, 30.0]
+input_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["shift", "capture"]
-input_pct = [0.0, 30.0]
+input_pct = [0.0, 10.0]
 
 # Shift keeps the functional budgets on the slow clocks.
 [[timing.port]]

@@ -9,7 +9,7 @@ set tck_period 20000
 set scan_shift 0
 
 # Set the tester budget of the resets
-set reset_budget_pct 30
+set reset_budget_pct 10
 
 source constraints/gpm_top/pins.tcl
 source constraints/gpm_top/clocks.tcl

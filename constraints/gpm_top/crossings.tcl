@@ -2,17 +2,18 @@
 
 # Resets
 # Each reset reaches its first synchronizer stage within one period of its
-# own clock, input delay included.
+# own clock, input delay included. The input delays count from the mean
+# register arrival, so these bounds keep the clock latency on both sides.
 set core_reset_stage [register_pins u_rst_sync.u_sync.stage1*/D]
 set ring_reset_stage [register_pins u_ring_rst_sync.u_sync.stage1*/D]
 
 # rst_n is asynchronous to clk and enters through a two-stage synchronizer.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
+set_max_delay $clk_period -from [get_ports rst_n] -to $core_reset_stage
 # An asynchronous input has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 
 # ring_rst_n is asynchronous to ring_clk and enters through a two-stage synchronizer.
-set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage
+set_max_delay $ring_clk_period -from [get_ports ring_rst_n] -to $ring_reset_stage
 # An asynchronous input has no hold relation to ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage
 
@@ -20,7 +21,7 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage
 # synchronizer of its own, to hold off captures while the ring is in reset.
 set ring_reset_watch [register_pins u_config.u_sync_ring_reset.stage1*/D]
 # Like the ring's own first stage, it sees the port within one ring_clk period.
-set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_watch
+set_max_delay $ring_clk_period -from [get_ports ring_rst_n] -to $ring_reset_watch
 # An asynchronous input has no hold relation to clk.
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_watch
 
@@ -82,16 +83,14 @@ set_false_path -hold -from [get_clocks clk] -to $status_copy
 # Scan paths between clk and ring_clk
 # The chain that holds the ring_clk flops starts at a scan_in port timed to
 # clk and changes to clk flops through a lockup latch on ring_clk. Both paths
-# shift only with scan_en high, where the two clocks run in phase, so shift
-# times them as synchronous paths and the other modes bound them here.
+# carry data only with scan_en high, where the tester runs the two clocks in
+# phase, so shift times them as synchronous paths. In the other modes scan_en
+# is low, no scan input is selected, and the paths between the two
+# asynchronous clocks carry nothing.
 if {!$scan_shift} {
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
-  # Held still outside shift, so without a hold relation to ring_clk.
-  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
+  set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
   set scan_lockups [get_pins -quiet scan_lockup_*/Q]
   if {[llength $scan_lockups]} {
-    set_max_delay $crossing_bound -ignore_clock_latency -through $scan_lockups -to [get_clocks clk]
-    # Shift data only, stable outside shift.
-    set_false_path -hold -through $scan_lockups -to [get_clocks clk]
+    set_false_path -through $scan_lockups -to [get_clocks clk]
   }
 }

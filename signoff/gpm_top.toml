@@ -33,9 +33,11 @@ name = "tap"
 sdc = ["constraints/gpm_top/tap.sdc"]
 
 # Port budgets that the specification leaves to the project
-# The tester drives and strobes the chain ends with 30% of the period.
+# The tester drives and strobes the chain ends with 30% of the period, and only
+# while shifting.
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_pct = [0.0, 30.0]
 
 # The tester strobes the chain ends only while shifting.

@@ -288,6 +288,7 @@ module gpm_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [SCAN_TOP_CHAINS-1:0] scan_in = '0;
+  logic [63:0] scan_noise = 64'h9e3779b97f4a7c15;
   wire [SCAN_TOP_CHAINS-1:0] scan_out;
 
   gpm_top dut (
@@ -317,6 +318,17 @@ module gpm_tb;
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
+
+  // Toggle the scan inputs
+  // With scan_en low no flip-flop takes its scan input, so the chain inputs
+  // carry noise in every run and each result must still be exact. An LFSR
+  // keeps the random streams of the other stimulus unchanged.
+  always @(negedge clk) begin
+    scan_noise <= {scan_noise[62:0], scan_noise[63] ^ scan_noise[62] ^ scan_noise[60] ^ scan_noise[59]};
+    if (!scan_en) begin
+      scan_in <= scan_noise[SCAN_TOP_CHAINS-1:0];
+    end
+  end
 
   // run settings
   string test_name = "workload";

@@ -49,16 +49,18 @@ set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
 
 # Scan chain ends, north
 # The tester drives and strobes the chain ends with 30% of the clk period
-# each way. Every mode gets the budget because the SI pins stay timed with
-# scan_en low.
+# each way.
 set scan_budget [expr {0.30 * $clk_period}]
 set_input_delay {*}$clk_edge -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 # The tester strobes scan_out only while shifting, so the chain ends carry no
-# timed data in the other modes.
+# timed data in the other modes. With scan_en low no flip-flop takes its scan
+# input, so scan_in reaches no data pin either. The testbench drives noise on
+# scan_in in every run, which the gate-level runs of the final netlist check.
 if {!$scan_shift} {
   set_false_path -to [get_ports scan_out*]
+  set_false_path -from [get_ports scan_in*]
 }
 

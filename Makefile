@@ -13,7 +13,7 @@ STAGE = $(PYTHON) flow/stage.py --level $(LEVEL) \
 	--env LEVEL=$(LEVEL) --env BUILD=$(OUT) --env PLATFORM_DIR=$(PLATFORM_DIR) \
 	--env THREADS=$(THREADS)
 
-.PHONY: synth synth-timing floorplan pdn gpl place abstract part-views cts route final gds ci-flow
+.PHONY: synth synth-timing floorplan pdn gpl place abstract part-views cts route eco final gds ci-flow
 
 # Synthesis
 RTL_FILES = $(shell $(PYTHON) flow/filelist.py $(LEVEL))
@@ -46,8 +46,12 @@ FAIL_ON = --fail-on '^FAIL ' --fail-on 'unconstrained endpoint' \
 	--fail-on '^\[ERROR ' --fail-on 'Unconnected (node|instance)'
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-SCRIPT_INPUTS = flow/scripts/common.tcl $(wildcard flow/scripts/*.py) flow/settings/$(LEVEL).tcl \
-	$(CONSTRAINTS)
+SCRIPT_INPUTS = flow/scripts/common.tcl flow/scripts/flow_settings.py flow/scripts/floorplan.py \
+	flow/scripts/scan.py flow/scripts/bumps.py flow/settings/$(LEVEL).tcl $(CONSTRAINTS)
+
+# The clock tree and later stages also read settings of their own, which leave the stages before them alone.
+ROUTE_INPUTS = $(SCRIPT_INPUTS) flow/settings/route_$(LEVEL).tcl
+FINAL_INPUTS = $(SCRIPT_INPUTS) flow/settings/final_$(LEVEL).tcl
 
 ifeq ($(LEVEL),gpm_top)
 PART_INPUTS = $(VIEWS)/gpm_part.lef $(VIEWS)/gpm_part_slow.lib $(VIEWS)/gpm_part_fast.lib \
@@ -103,28 +107,35 @@ abstract: place
 # Clock tree, with setup and hold repair at SS and FF
 cts: place
 	$(STAGE) --name cts --log $(OUT)/logs/5_cts.log $(FAIL_ON) \
-		--inputs flow/scripts/cts.tcl $(SCRIPT_INPUTS) $(OUT)/4_place.odb \
+		--inputs flow/scripts/cts.tcl $(ROUTE_INPUTS) $(OUT)/4_place.odb \
 		--outputs $(OUT)/5_cts.odb \
 		-- $(OPENROAD) flow/scripts/cts.tcl
 
 # Global and detailed route
 route: cts
 	$(STAGE) --name route --log $(OUT)/logs/6_route.log $(FAIL_ON) \
-		--inputs flow/scripts/route.tcl $(SCRIPT_INPUTS) $(OUT)/5_cts.odb \
+		--inputs flow/scripts/route.tcl $(ROUTE_INPUTS) $(OUT)/5_cts.odb \
 		--outputs $(OUT)/6_route.odb \
 		-- $(OPENROAD) flow/scripts/route.tcl
 
-# Fill, netlist, DEF, SPEF and sign-off timing of every mode
-# The partition also writes its views for the top here, from the routed layout.
-MODE_SDC = $(wildcard constraints/$(LEVEL)/*.sdc)
-ifeq ($(LEVEL),gpm_part)
-FINAL_VIEWS = $(VIEWS)/gpm_part_slow.lib $(VIEWS)/gpm_part_fast.lib $(VIEWS)/gpm_part_typ.lib \
-	$(VIEWS)/gpm_part.lef
-endif
+# Setup and hold repair on the extracted wires, with the changed nets routed again
+eco: route
+	$(STAGE) --name eco --log $(OUT)/logs/6_eco.log $(FAIL_ON) \
+		--inputs flow/scripts/eco.tcl $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl $(OUT)/6_route.odb \
+		--outputs $(OUT)/6_eco.odb \
+		-- $(OPENROAD) flow/scripts/eco.tcl
 
-final: route
+# Fill, netlist, DEF, SPEF, sign-off timing of every mode, and the views
+# Each level writes its LEF, its Liberty per corner and its constraints per mode
+# from the routed layout; the top reads those of the partition.
+MODE_SDC = $(wildcard constraints/$(LEVEL)/*.sdc)
+MODES = $(filter-out flow,$(basename $(notdir $(MODE_SDC))))
+FINAL_VIEWS = $(foreach corner,slow fast typ,$(OUT)/views/$(LEVEL)_$(corner).lib) $(OUT)/views/$(LEVEL).lef \
+	$(foreach mode,$(MODES),$(OUT)/views/$(LEVEL)_$(mode).sdc)
+
+final: eco
 	$(STAGE) --name final --log $(OUT)/logs/6_final.log $(FAIL_ON) \
-		--inputs flow/scripts/final.tcl $(SCRIPT_INPUTS) $(MODE_SDC) $(OUT)/6_route.odb \
+		--inputs flow/scripts/final.tcl $(FINAL_INPUTS) $(MODE_SDC) $(OUT)/6_eco.odb \
 		--outputs $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v \
 		$(OUT)/6_final_slow.spef $(OUT)/6_final_fast.spef $(OUT)/6_final_typ.spef $(FINAL_VIEWS) \
 		-- $(OPENROAD) flow/scripts/final.tcl
@@ -136,7 +147,7 @@ endif
 
 gds: final
 	$(STAGE) --name gds --log $(OUT)/logs/6_gds.log --fail-on '^FAIL ' \
-		--inputs flow/scripts/gds.py flow/scripts/flow_settings.py flow/settings/$(LEVEL).tcl \
+		--inputs flow/scripts/gds.py flow/scripts/flow_settings.py flow/settings/final_$(LEVEL).tcl \
 		$(OUT)/6_final.def $(PART_INPUTS) $(PART_GDS) \
 		--outputs $(OUT)/6_final.gds \
 		-- klayout -b -r flow/scripts/gds.py
@@ -239,3 +250,14 @@ checks-four-state: $(FINAL_TOP) $(FINAL_PART)
 checks-latency: $(FINAL_TOP) $(FINAL_PART)
 	BUILD=$(BUILD) THREADS=$(THREADS) checks/latency.sh rtl
 	BUILD=$(BUILD) THREADS=$(THREADS) checks/latency.sh $(FINAL_TOP) $(FINAL_PART)
+
+# Hand-off views
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of a level.
+.PHONY: handoff
+HANDOFF = $(BUILD)/handoff/$(LEVEL)
+
+handoff: gds chains
+	mkdir -p $(HANDOFF)
+	cp $(OUT)/6_final.gds $(OUT)/6_final.v $(OUT)/6_final_slow.spef $(OUT)/6_final_fast.spef \
+		$(OUT)/6_final_typ.spef $(FINAL_VIEWS) $(OUT)/scan_chains.txt $(HANDOFF)/
+	@ls $(HANDOFF)

@@ -81,6 +81,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Bar cells from repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
 
+# Hold the scan lockups at DLLx1, which the chain check expects. They are the only
+# latches, and are left free otherwise because the tree builder and the detailed
+# placer both stop on a dont_touch cell.
+set_dont_use {DLLx2_* DLLx3_*}
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_low TIELOx1_ASAP7_75t_L/L
 set tie_high TIEHIx1_ASAP7_75t_L/H

@@ -16,7 +16,7 @@ if {$level eq "gpm_part"} {
   add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $m5_strap_pitch -offset 0.3
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
   add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_strap_pitch -offset 0.513 -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
@@ -25,7 +25,7 @@ if {$level eq "gpm_part"} {
 
   # Join the macro straps
   define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $grid_macro_halo]
   add_pdn_connect -grid macros -layers {M4 M5}
 }
 

@@ -44,6 +44,13 @@ read_checked_sdc constraints/$level/flow.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
+# Close the ceiling layer to the global router
+if {[info exists global_route_ceiling_layer]} {
+  set_routing_layers -signal $min_routing_layer-$global_route_ceiling_layer \
+    -clock $min_clock_layer-$global_route_ceiling_layer
+  set_global_routing_layer_adjustment $global_route_ceiling_layer 1.0
+}
+
 if {!$stitched} {
 
   # Buffer the ports

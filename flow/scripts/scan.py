@@ -287,12 +287,10 @@ class Stitcher:
         latch.findITerm("D").connect(self.design.output_net(launch, "QN"))
         output = self.design.output_net(latch, "Q")
 
-        # Keep the latch from repair, which would size it for the functional port budgets.
-        # global_connect skips a cell marked so, which therefore gets its supplies here.
+        # Connect the supplies
         for iterm in latch.getITerms():
             if iterm.getSigType() in self.supplies:
                 iterm.connect(self.supplies[iterm.getSigType()])
-        latch.setDoNotTouch(True)
         self.lockups += 1
         return output
 

@@ -43,10 +43,20 @@ set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+
+# At 3.6 um every rail of the two logic columns ends within about 1.1 um of a strap pair.
+# At 5.4 um they ran up to 4.2 um past their last strap towards the macros.
+# The offset keeps the VSS strap off the seam between u_ram2 and u_ram4, where pdngen finds no room for its vias to u_ram2.
+set m5_strap_pitch 3.6
+set m5_strap_offset 0.204
+
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
+
+# Keep the grid's macro halo half a row inside the placement halo.
+# The rail under each lower macro lies on the placement halo's edge, and pdngen sets no vias on it when the two halos are equal.
+set grid_macro_halo [expr {$macro_halo - 0.135}]
 
 # Placement
 set place_density 0.62
@@ -61,37 +71,3 @@ set detail_max_displacement 60
 
 # Timing reports
 set report_modes {func bist capture}
-
-# Clock tree
-set repair_corners {slow fast}
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set macro_clock_pins {fakeram7_64x256 clk}
-set cts_repair_tns 100
-set cts_repair_passes 40
-set cts_hold_buffer_percent 40
-set cts_report_corners {slow fast typ}
-
-# Flat timing at the top sees hold inside a partition some 5 ps worse than here.
-set cts_hold_margin 10
-
-# Routing
-# M2 carries most of the cell pin access, so it keeps more spare tracks than the upper layers.
-set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
-set route_congestion_iterations 30
-set route_antenna_iterations 3
-set route_end_iteration 64
-
-# Final
-# Each threshold flavor takes fillers of its own implant.
-set filler_cells {}
-foreach flavor {L R SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-set spef_corners {slow fast typ}
-set final_report_corners {slow fast}
-set final_report_modes {func bist shift capture}
-
-# GDS
-# The fakeram views come without layout, so their cells stay empty in the stream.
-set gds_allow_empty {fakeram7_.*}

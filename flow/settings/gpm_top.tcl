@@ -41,6 +41,12 @@ set max_routing_layer M7
 set min_clock_layer M4
 set layer_adjustment 0.25
 
+# With M7 as its top layer, the global router takes M7 over a partition as closed,
+# since the partition's obstruction covers M6 and nothing lies above M7, and north
+# nets then ran through the partitions on layers they block. It is given M8 as well,
+# without capacity, so that M7 stays open there. The detailed router stops at M7.
+set global_route_ceiling_layer M8
+
 # Power grid
 set supply_top_layer M9
 set rail_width 0.018
@@ -77,34 +83,3 @@ set detail_max_displacement 120
 
 # Timing reports
 set report_modes {func bist capture}
-
-# Clock tree
-set repair_corners {slow fast}
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set macro_clock_pins {fakeregfile_128x64 {wclk rclk}}
-set cts_repair_tns 100
-set cts_repair_passes 40
-set cts_hold_buffer_percent 40
-set cts_report_corners {slow fast typ}
-set cts_hold_margin 10
-
-# Routing
-set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-set route_congestion_iterations 30
-set route_antenna_iterations 3
-set route_end_iteration 64
-
-# Final
-# Each threshold flavor takes fillers of its own implant.
-set filler_cells {}
-foreach flavor {L R SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-set spef_corners {slow fast typ}
-set final_report_corners {slow fast}
-set final_report_modes {func bist shift capture tap}
-
-# GDS
-# The fakeram and fakeregfile views come without layout, so their cells stay empty in the stream.
-set gds_allow_empty {fakeram7_.* fakeregfile_.*}

@@ -1,0 +1,333 @@
+# Clock tree stage
+
+source flow/settings/route_$::env(LEVEL).tcl
+
+# Read the clock pin to register latency of a partition view
+proc view_clock_latency {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  set arc [string first max_clock_tree_path $text $start]
+  if {$start < 0 || $arc < 0
+      || ![regexp -start $arc {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> latency]} {
+    puts "FAIL [file tail $lib_file]: no max_clock_tree_path on pin clk"
+    exit 1
+  }
+  return $latency
+}
+
+# A report session measures the tree and times the design at one corner.
+if {[info exists ::env(REPORT_CORNER)]} {
+  set corners [list $::env(REPORT_CORNER)]
+  set design_input 5_cts.odb
+  source [file dirname [info script]]/common.tcl
+  set corner $corners
+  set ::clock_tree_built 1
+  read_checked_sdc constraints/$level/flow.sdc
+  estimate_parasitics -placement
+
+  # Collect register clock pins
+  set register_pins [all_registers -clock_pins]
+  set slew_worst 0.0
+  set slew_pin ""
+  foreach pin $register_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_worst} {
+      set slew_worst $slew
+      set slew_pin [get_full_name $pin]
+    }
+  }
+
+  # Compare macro clock pins with the registers
+  set file [open $report_dir/cts_clock_$corner.txt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $file [format "clock %s mean register arrival %.1f ps" $name [mean_clock_arrival $name]]
+  }
+  puts $file [format "worst register clock pin slew %.1f ps at %s" $slew_worst $slew_pin]
+  puts $file [format "%-40s %12s %10s" macro_clock_pin arrival_ps slew_ps]
+  foreach {master pin_names} $macro_clock_pins {
+    foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
+      foreach pin_name $pin_names {
+        set pin [get_pins [get_full_name $inst]/$pin_name]
+        puts $file [format "%-40s %12.1f %10.1f" [get_full_name $pin] \
+          [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+      }
+    }
+  }
+
+  # Add each partition's own latency to its clock pin arrival
+  if {[info exists partition_master]} {
+    set latency [view_clock_latency $part_views/gpm_part_$corner.lib]
+    set mean [mean_clock_arrival clk]
+    puts $file [format "%-40s %12s %12s %12s %12s" partition_clock_pin arrival_ps latency_ps registers_ps offset_ps]
+    foreach inst [get_cells -filter "ref_name == $partition_master"] {
+      set pin [get_pins [get_full_name $inst]/clk]
+      set arrival [get_property $pin arrival_max_rise]
+      set registers [expr {$arrival + $latency}]
+      puts $file [format "%-40s %12.1f %12.1f %12.1f %12.1f" [get_full_name $pin] $arrival $latency \
+        $registers [expr {$registers - $mean}]]
+    }
+  }
+  close $file
+  report_clock_latency -digits 1 >> $report_dir/cts_clock_$corner.txt
+  report_clock_skew -setup -digits 1 >> $report_dir/cts_clock_$corner.txt
+  report_clock_skew -hold -digits 1 >> $report_dir/cts_clock_$corner.txt
+
+  # Time setup and hold
+  set file $report_dir/cts_timing_$corner.txt
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_checks -path_delay max -fields {fanout slew cap} -digits 1 >> $file
+  report_checks -path_delay min -fields {fanout slew cap} -digits 1 >> $file
+  puts "cts $corner: [join [split [exec head -4 $file] \n] {, }]"
+  puts "cts $corner: [join [lrange [split [exec cat $report_dir/cts_clock_$corner.txt] \n] 0 1] {, }]"
+  exit
+}
+
+# Load both repair corners
+# The FF release of the RVT SIMPLE library groups a few XOR and half-adder arcs
+# apart from the SS release, and linking both corners warns once for each arc.
+suppress_message STA 1111
+set corners $repair_corners
+set design_input 4_place.odb
+source [file dirname [info script]]/common.tcl
+read_checked_sdc constraints/$level/flow.sdc
+set block [ord::get_db_block]
+
+# Refuse partition views without a clock tree
+# The tree builder balances each partition clock pin by the view's clock tree path.
+# A placed partition has no tree, and its view then gives the delay of one unbuffered
+# net (about 3 ns), which no top tree can meet.
+if {[info exists partition_master]} {
+  set period [get_property [get_clocks clk] period]
+  foreach corner $corners {
+    set latency [view_clock_latency $part_views/gpm_part_$corner.lib]
+    puts "cts: partition clock latency $latency ps at $corner"
+    if {$latency > $period} {
+      puts "FAIL $level tree: the $corner partition view gives $latency ps of clock latency, over the $period ps period"
+      exit 1
+    }
+  }
+}
+
+# Take the macro clock pins off the clock net
+# The tree builder gives macros a tree of their own, which clocks them well
+# apart from the registers, so they join the tree after it is built.
+set macro_clock_iterms {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $macro_clock_pins $master]} {
+    continue
+  }
+  foreach pin_name [dict get $macro_clock_pins $master] {
+    set iterm [$inst findITerm $pin_name]
+    lappend macro_clock_iterms $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_iterms] macro clock pins held off the tree"
+
+# Build the trees
+repair_clock_inverters
+set macro_clustering {}
+if {[info exists cts_macro_cluster_diameter]} {
+  set macro_clustering [list -macro_clustering_max_diameter $cts_macro_cluster_diameter]
+}
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  {*}$macro_clustering
+set ::clock_tree_built 1
+
+# Split clock leaves that straddle the macros
+# Some gated groups hold registers in both logic columns, and the tree builder
+# drove such a leaf across the middle macros (190 ps of clock slew at TT). The
+# registers beyond the widest gap get a buffer of their own beside them, fed
+# from the leaf buffer's input so that the number of levels stays the same.
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set split_gap [ord::microns_to_dbu $clock_split_gap]
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf 0
+      break
+    }
+    set pin_box [$iterm getBBox]
+    lappend sinks [list [$pin_box xCenter] [$pin_box yCenter] $iterm]
+  }
+  if {!$leaf || [llength $sinks] < 2} {
+    continue
+  }
+
+  # Find the widest gap across the sinks
+  set sinks [lsort -integer -index 0 $sinks]
+  set gap 0
+  set cut 0
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set width [expr {[lindex $sinks $i 0] - [lindex $sinks [expr {$i - 1}] 0]}]
+    if {$width > $gap} {
+      set gap $width
+      set cut $i
+    }
+  }
+  if {$gap < $split_gap} {
+    continue
+  }
+
+  # Drive the far side from a new buffer
+  set middle_x [expr {([lindex $sinks $cut 0] + [lindex $sinks [expr {$cut - 1}] 0]) / 2}]
+  set driver_box [$inst getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set far [expr {$driver_x < $middle_x ? [lrange $sinks $cut end] : [lrange $sinks 0 [expr {$cut - 1}]]}]
+  set x_sum 0
+  set y_sum 0
+  foreach sink $far {
+    incr x_sum [lindex $sink 0]
+    incr y_sum [lindex $sink 1]
+  }
+  set name clkbuf_split_$split_count
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block clknet_split_$split_count]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach sink $far {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts [format "cts: %s drives %d of the %d sinks of %s, beyond a gap of %.1f um" $name [llength $far] \
+    [llength $sinks] [$net getName] [ord::dbu_to_microns $gap]]
+  incr split_count
+}
+
+# Find the clock gate behind a register, through buffers alone
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Hang each macro clock pin on the branch of the registers that drive it
+# Those registers mostly sit behind a clock gate, and at FF that branch arrives
+# up to 80 ps before the nearest free register leaf, while the macro inputs
+# need 50 ps of hold. The net that feeds the gate clocks the macro one gate
+# and a few buffers ahead of its registers, which meets hold and costs only
+# setup slack that the short paths into the macro have spare. Registers
+# without a gate give their own leaf net instead.
+set macro_buffer_count 0
+foreach iterm $macro_clock_iterms {
+  set inst_name [[$iterm getInst] getName]
+  set inputs [get_pins $inst_name/* -filter "direction == input"]
+  set votes [dict create]
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set driver [sta::sta_to_db_inst $cell]
+    if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set gate [clock_gate_of $driver]
+    if {$gate ne ""} {
+      dict incr votes [[[$gate findITerm CLK] getNet] getName]
+    } else {
+      dict incr votes [[[$driver findITerm CLK] getNet] getName]
+    }
+  }
+  set chosen ""
+  dict for {net_name count} $votes {
+    if {$chosen eq "" || $count > [dict get $votes $chosen]} {
+      set chosen $net_name
+    }
+  }
+  if {$chosen eq ""} {
+    puts "FAIL $level tree: no register drives $inst_name"
+    exit 1
+  }
+
+  # Drive the pin from a buffer beside it
+  # Hung straight on the net, the macro clock pins saw up to 150 ps of slew at SS.
+  set pin_box [$iterm getBBox]
+  set name clkbuf_macro_$macro_buffer_count
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffer_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $chosen]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr macro_buffer_count
+  puts "cts: $inst_name/[[$iterm getMTerm] getName] by $name from $chosen for [dict get $votes $chosen] of its registers"
+}
+global_connect
+
+# Count the tree
+set clock_buffer_count 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr clock_buffer_count
+  }
+}
+puts "cts: $clock_buffer_count clock buffers and dummy loads"
+
+# Budget the ports from the built tree
+read_checked_sdc constraints/$level/flow.sdc
+estimate_parasitics -placement
+check_constrained "$level tree"
+
+# Legalize the tree
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+
+# Legalize the repairs
+detailed_placement -max_displacement $detail_max_displacement
+if {[catch {check_placement -verbose} message]} {
+  puts "FAIL $level tree placement: $message"
+  exit 1
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $build_dir/5_cts.odb
+
+# Measure each corner
+foreach corner $cts_report_corners {
+  set ::env(REPORT_CORNER) $corner
+  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+}

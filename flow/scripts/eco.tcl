@@ -1,0 +1,169 @@
+# Post-route repair stage
+
+source flow/settings/route_$::env(LEVEL).tcl
+source flow/settings/final_$::env(LEVEL).tcl
+
+# An extraction session writes the parasitics of the routed wires.
+# Extraction drops the router's patches from the database, so the repair runs in
+# a session of its own that never extracts.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  set design_input 6_route.odb
+  source [file dirname [info script]]/common.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_1_eco.spef
+  file delete -force $level.totCap
+  exit
+}
+
+# Extract the routed wires
+set ::env(ECO_EXTRACT) 1
+exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
+# Load both repair corners
+set corners $repair_corners
+suppress_message STA 1111
+set design_input 6_route.odb
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+read_checked_sdc constraints/$level/flow.sdc
+
+# Read the parasitics
+# The platform has one set of extraction rules, which both corners read.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_1_eco.spef
+}
+file delete $build_dir/6_1_eco.spef
+puts "eco: timing of the routed wires"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Swap cells on late paths to SLVT
+# repair_timing on a routed database read from disk stops in the global router
+# (RSZ-0074, or a crash in grt::GlobalRouter::addDirtyNet on a cell swap). The
+# three threshold flavors share one layout, so a swap of flavor needs no new
+# wires and the routing stays as it is.
+set swapped 0
+for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $eco_setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master_name [[$inst getMaster] getName]
+      if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
+          || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster ne "NULL"} {
+        dict set candidates [$inst getName] [list $inst $faster]
+      }
+    }
+  }
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  dict for {name candidate} $candidates {
+    [lindex $candidate 0] swapMaster [lindex $candidate 1]
+  }
+  incr swapped [dict size $candidates]
+  puts "eco: pass $pass swapped [dict size $candidates] cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
+}
+puts "eco: $swapped cells swapped to SLVT"
+
+# Swap drivers of slow edges to SLVT
+# A net over the Liberty slew limit on its routed wires gets the faster flavor of its driver.
+set sped 0
+for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set candidates [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
+          || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster ne "NULL"} {
+        dict set candidates [$inst getName] [list $inst $faster]
+      }
+    }
+  }
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  dict for {name candidate} $candidates {
+    [lindex $candidate 0] swapMaster [lindex $candidate 1]
+  }
+  incr sped [dict size $candidates]
+  puts "eco: pass $pass swapped [dict size $candidates] slow-edge drivers to SLVT"
+}
+puts "eco: $sped drivers swapped to SLVT for slew"
+report_check_types -max_slew -violators
+
+# Swap cells on early paths to a slower flavor
+# Hold is kept with a margin inside the block, because flat timing at the top sees it
+# some 5 ps worse. A swap that costs setup below its margin is taken back.
+set slower [dict create SL L L R]
+set slowed 0
+for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $eco_hold_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master_name [[$inst getMaster] getName]
+      if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
+          || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $stem[dict get $slower $flavor]]
+      if {$master ne "NULL"} {
+        dict set candidates [$inst getName] [list $inst [$inst getMaster] $master]
+      }
+    }
+  }
+  set count 0
+  dict for {name candidate} $candidates {
+    lassign $candidate inst kept master
+    $inst swapMaster $master
+    if {[worst_slack -max] < $eco_setup_margin} {
+      $inst swapMaster $kept
+    } else {
+      incr count
+    }
+  }
+  if {$count == 0} {
+    break
+  }
+  incr slowed $count
+  puts "eco: pass $pass slowed $count cells, hold [format %.1f [worst_slack -min]] ps"
+}
+puts "eco: $slowed cells slowed for hold"
+
+# Report the repaired timing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+write_db $build_dir/6_eco.odb

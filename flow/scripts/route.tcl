@@ -1,0 +1,138 @@
+# Routing stage
+
+# Load both repair corners
+source flow/settings/route_$::env(LEVEL).tcl
+set corners $repair_corners
+suppress_message STA 1111
+set design_input 5_cts.odb
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+read_checked_sdc constraints/$level/flow.sdc
+
+# Set layers and adjustments
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Close the ceiling layer to the global router
+if {[info exists global_route_ceiling_layer]} {
+  set_routing_layers -signal $min_routing_layer-$global_route_ceiling_layer \
+    -clock $min_clock_layer-$global_route_ceiling_layer
+  set_global_routing_layer_adjustment $global_route_ceiling_layer 1.0
+}
+
+# Keep the congestion table of a global route and fail on overflow
+proc check_overflow {route_log table_file} {
+  global level build_dir
+  set table [string range $route_log [string first "Final congestion report" $route_log] end]
+  set table [string range $table 0 [string first "\n\n" $table]]
+  set file [open $table_file w]
+  puts $file $table
+  close $file
+  puts $table
+  if {![regexp -line {^Total\s+.*\s(\d+)\s*$} $table -> overflow]} {
+    puts "FAIL $level global route: no congestion total in the router log"
+    exit 1
+  }
+  puts "route: global route overflow $overflow"
+  if {$overflow > 0} {
+    write_db $build_dir/5_1_grt_failed.odb
+    puts "FAIL $level global route: total overflow $overflow, see [file tail $table_file]"
+    exit 1
+  }
+}
+
+# Find pin access points
+pin_access
+
+# Route globally
+# Congestion is allowed here so that an overflow is reported and kept for
+# inspection rather than ending the run without a map.
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $report_dir/route_congestion.rpt
+check_overflow [utl::teeStringEnd] $report_dir/route_congestion.txt
+
+# Draw the congestion map
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list {Heat Maps/Routing Congestion} true] $report_dir/route_congestion.png
+
+# Time the global routes
+estimate_parasitics -global_routing
+set file $report_dir/route_grt_timing.txt
+report_worst_slack -max -digits 1 > $file
+report_tns -max -digits 1 >> $file
+report_worst_slack -min -digits 1 >> $file
+report_tns -min -digits 1 >> $file
+report_checks -path_delay max -fields {fanout slew cap} -digits 1 >> $file
+report_checks -path_delay min -fields {fanout slew cap} -digits 1 >> $file
+puts "route: global route [join [split [exec head -4 $file] \n] {, }]"
+
+# Repair setup, then hold on the global routes
+# Wire parasitics cost some 25 ps of hold at FF against the placement estimate.
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+detailed_placement -max_displacement $detail_max_displacement
+utl::teeStringBegin
+global_route -end_incremental -verbose -congestion_report_file $report_dir/route_congestion_repair.rpt
+check_overflow [utl::teeStringEnd] $report_dir/route_congestion_repair.txt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair antennas
+check_antennas -report_file $report_dir/route_grt_antennas.txt
+repair_antennas -iterations $route_antenna_iterations
+if {[catch {check_placement -verbose} message]} {
+  puts "FAIL $level antenna placement: $message"
+  exit 1
+}
+write_db $build_dir/5_1_grt.odb
+
+# ROUTE_STOP=grt ends the run here, for trials of the global route.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
+  exit
+}
+
+# Route in detail
+if {[info exists global_route_ceiling_layer]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+}
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration \
+  -drc_report_iter_step 10 -verbose 1
+write_db $build_dir/6_route.odb
+
+# Count router violations by type
+set violations [dict create]
+if {[file exists $report_dir/route_drc.rpt]} {
+  set file [open $report_dir/route_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {violation type:\s*(.+)$} $line -> type]} {
+      dict incr violations [string trim $type]
+    }
+  }
+  close $file
+}
+set total 0
+set file [open $report_dir/route_violations.txt w]
+dict for {type count} $violations {
+  puts $file [format "%-40s %d" $type $count]
+  incr total $count
+}
+puts $file [format "%-40s %d" total $total]
+close $file
+puts "route: $total router violations"
+
+# Check antennas and opens
+check_antennas -report_file $report_dir/route_antennas.txt
+if {![design_is_routed -verbose]} {
+  puts "FAIL $level route: some nets are not routed"
+  exit 1
+}
+if {$total > 0} {
+  puts "FAIL $level route: $total router violations, see route_violations.txt"
+  exit 1
+}

@@ -1,0 +1,24 @@
+# Partition clock tree and routing settings
+
+# Clock tree
+set repair_corners {slow fast}
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pins {fakeram7_64x256 clk}
+set cts_repair_tns 100
+set cts_repair_passes 40
+set cts_hold_buffer_percent 40
+set cts_report_corners {slow fast typ}
+
+# A clock leaf whose registers lie farther apart than this is split in two.
+set clock_split_gap 30.0
+
+# Flat timing at the top sees hold inside a partition some 5 ps worse than here.
+set cts_hold_margin 10
+
+# Routing
+# M2 carries most of the cell pin access, so it keeps more spare tracks than the upper layers.
+set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+set route_congestion_iterations 30
+set route_antenna_iterations 3
+set route_end_iteration 64

@@ -206,6 +206,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - not run
      - 
      - `scan placement`_
+   * - route-top-2
+     - gpm_top
+     - clock tree and global route, detailed routing killed in iteration 1 (out of memory)
+     - SS -663.6 after the tree (port paths only)
+     - -23,878.5
+     - FF +5.3 after the tree, -10.5 at global route
+     - 0 (global route)
+     - 8,704 after iteration 0, unfinished
+     - 
+     - `top routing`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -215,3 +225,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _routing trial: route_trial.rst
 .. _scan placement: scan_place.rst
 .. _simulation checks: simulation_checks.rst
+.. _top routing: route_top.rst

@@ -172,8 +172,18 @@ module gpm_sequencer
   assign load_p1   = pairs[6*load_index + 3 +: 3];
 
   // schedule check
+  // The check starts at the first reset, because a simulation from a random
+  // start state holds no schedule before it.
+  logic schedule_known = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      schedule_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && schedule_known) begin
       assert (res_valid == result_due);
     end
   end

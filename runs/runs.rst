@@ -216,6 +216,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 8,704 after iteration 0, unfinished
      - 
      - `top routing`_
+   * - route-part-3 to gds-8, so-part-4
+     - gpm_part
+     - routed, repaired by flavor swaps and signed off, working tree of 87b0158 with the 5.4 um grid
+     - +5.3 (SS, every mode)
+     - 0
+     - FF +6.1
+     - 0 (global route)
+     - 0 router violations; sign-off DRC and LVS pass
+     - 
+     - `partition routing`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -226,3 +236,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _scan placement: scan_place.rst
 .. _simulation checks: simulation_checks.rst
 .. _top routing: route_top.rst
+.. _partition routing: route_part.rst

@@ -61,9 +61,10 @@ else
 FLOORPLAN_NEEDS = synth
 endif
 
-# The top reads the views of the placed partition. PART_VIEWS_FROM=gds builds it on
-# the views and GDS of the routed partition instead.
-PART_VIEWS_FROM ?= abstract
+# The top reads the views and GDS of the routed partition. PART_VIEWS_FROM=abstract
+# builds it on views of the placed partition instead, for early trials; those views
+# take the same file names, so the routed partition's final stage writes them again.
+PART_VIEWS_FROM ?= gds
 part-views:
 	$(MAKE) $(PART_VIEWS_FROM) LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
 

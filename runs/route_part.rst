@@ -96,3 +96,58 @@ so-part-4 (``signoff run signoff/gpm_part.toml`` on gds-8): 22 checks pass, amon
 - record: no run was recorded.
 
 Port skew passed by 0.24 ps (46.9 against 47.2 ps) in so-part-4 and failed by 1.7 ps in so-part-1 on the same tree, because the end lockups hang on whatever leaf clocks their launching flip-flop.
+
+Run flow-part-1
+---------------
+
+``make gds LEVEL=gpm_part THREADS=6`` rebuilt the partition from synthesis at commit 87b0158, with the new grid (M5 straps at 3.6 um and the grid halo half a row inside the placement halo), in 88 minutes: placement 7 minutes, clock tree 9, routing 62, post-route repair 1.5 and final 9. The extra M5 straps slowed detailed routing only a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 17,726
+     - 2,653
+     - 2,270
+     - 53
+     - 7
+     - 5
+     - 5
+     - 0
+
+.. list-table:: Final timing of flow-part-1 (ps)
+   :header-rows: 1
+
+   * - mode
+     - SS setup WNS / TNS
+     - SS hold
+     - FF setup
+     - FF hold
+   * - func, bist, capture
+     - +7.8 / 0
+     - +13.9
+     - +219.0
+     - +6.2
+   * - shift
+     - +2,744.4
+     - +13.9
+     - +3,635.6
+     - +6.2
+
+The clock tree put the mean register arrival at 428.5 ps at SS, 308.8 ps at TT and 242.5 ps at FF, with the worst register clock-pin slew 49.8 ps at TT (limit 60). The post-route repair swapped 258 cells to SLVT for setup, 6 drivers for slew and 17 cells to slower flavors for hold. The final netlist holds 7.1% SLVT cells, and standard cells take 66.8% of the core less the macros and their halos (``checks/netlist_share.py``). The chain check on the final database and the shift simulation of the final netlist pass (9 chains, 2,705 bits).
+
+Sign-off run so-part-5 (``signoff run signoff/gpm_part.toml --record`` on flow-part-1) passed every check that judges the layout except electrical: slack (73 items), IR drop on both rails with the new grid, routing, DRC, LVS, parasitics, clocks, equivalence, RTL comparison, crossings, structure, power (52.3 mW), macros, coverage and mutants. The other failures were pending rows under which nothing fails any longer, and the pending list has been cut to what still fails. Still failing:
+
+- electrical: 54 pins over the 320 ps slew limit at SS, the worst on the ``scan_en`` tree at the clock gates' SE pins (``u_load.u_stage_gate.u_icg/SE``, 368 ps). Placement repairs slew, but the hold buffers and setup repair that follow are never checked for it again. The route stage now runs ``repair_design`` on the global routes ahead of the setup repair. That change has not been run.
+- gatesim: 20 of 22 items pass. The ``bist_fault`` run misses its planted fault on the synthesized and final netlists (``BIST_STATUS 0000000000001, expected 0004000000001``), because the RAM model looked for the plusarg's instance path in the escaped name that the netlist gives a flattened instance. The models now strip the escapes; this has not been run at gate level.
+
+The recorded figures are in ``runs/signoff.csv``: setup slack 7.8 ps, hold slack 6.2 ps, 66,761 timed endpoints, 7,037 um2 of cells, 396,326 um of wire.

@@ -97,3 +97,31 @@ Routing
 Global routing had no overflow. On its parasitics hold fell to -69.5 ps, and 715 buffers took it to -10.5 ps (RSZ-0064). Detailed routing left 8,704 violations after iteration 0 (24 minutes, 17.8 GB). Iteration 1 was at 1,283 after 90% of its work when the machine ran out of memory and the run was killed, so no routed database exists and convergence is not known. The violations lie mostly on M2 and M3 (end-of-line keep-out, shorts, spacing), and 250 um of wire and about 160 violations sit on M8 although the router was set to M2 to M7.
 
 Not run: routed timing, extraction, the final and GDS stages, sign-off, and the views of a routed partition.
+
+Run flow-top-1
+--------------
+
+The top was then routed to GDS once more, as a trial (``make gds LEVEL=gpm_top`` at 6 threads from a working tree on commit 7e06543 with the stage scripts as they stood at the time, which landed in 87b0158). It was built on the views and GDS of the partition's routing trial (route-part-3 with the first post-route repair), not on those of run flow-part-1, and with 6 threads the out-of-memory stop of route-top-2 did not recur. Global routing had no overflow, and detailed routing converged in 4 iterations (8,108, 935, 1, 0 violations). The post-route repair swapped 209 cells to SLVT.
+
+.. list-table:: Final timing of flow-top-1 (ps)
+   :header-rows: 1
+
+   * - mode
+     - SS setup WNS / TNS
+     - SS hold WNS / TNS
+     - FF setup
+     - FF hold WNS / TNS
+   * - func, bist, capture, tap
+     - -51.0 / -70.3
+     - -105.7 / -894.6
+     - +204.2
+     - -100.4 / -1,536.5
+   * - shift
+     - +544.5
+     - -94.7 / -762.4
+     - +715.2
+     - -88.5 / -1,133.3
+
+The hold misses are on port paths into the writer, for example ``mc_tag[0]`` to ``u_writer.pending_tag[0]_reg``: the input's minimum delay of 0 counts from the mean clk arrival, and the writer's registers are clocked later than that mean. Hold repair on the global routes stopped short of them, and the post-route repair can only swap flavors.
+
+Sign-off run so-top-1 judged this layout with the constraints of commit b389bd6. Passed: design, size, structure, equivalence, bench, coverage, placement, power, RTL comparison, grid, macros, corners, IR drop and parasitics. Failed or open: slack (hold above, 12 to 47 endpoints), electrical (85 pins over 320 ps at SS, worst 585 ps at the ``scan_out`` output buffers), LVS (3 M2 wires of the database missing from the GDS, the dropped router patches that the partition's post-route repair has since avoided), crossings (``scan_in`` outside shift, now listed), and gatesim (the partition's edge-unit assertion fires at cycle 0 from a random start). DRC and the later checks had not finished when this record was written.

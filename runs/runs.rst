@@ -226,6 +226,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 0 router violations; sign-off DRC and LVS pass
      - 
      - `partition routing`_
+   * - flow-part-1, so-part-5
+     - gpm_part
+     - make gds at 87b0158 with the 3.6 um grid, full sign-off
+     - +7.8 (SS, every mode)
+     - 0
+     - FF +6.2
+     - 0 (global route)
+     - 0 router violations; sign-off DRC and LVS pass
+     - 
+     - `partition routing`_
+   * - flow-top-1, so-top-1
+     - gpm_top
+     - routed trial on the partition of route-part-3, full sign-off
+     - SS -51.0
+     - -70.3
+     - SS -105.7, FF -100.4 (port paths)
+     - 0 (global route)
+     - 0 router violations; 3 wires missing from the GDS
+     - 
+     - `top routing`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

@@ -169,6 +169,13 @@ scheme = "qualified"
 from = ["u_bist.status_fail*"]
 reason = "The fail bits change only at the end of a run, before done rises, and the TAP copies them once it sees done with the tag of its latest start."
 
+# Chain inputs outside shift
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func", "bist", "capture", "tap"]
+reason = "scan_en is low outside shift, so no flip-flop takes its scan input and the chain inputs carry no data into clk; the constraints time them only in shift."
+
 # Static test control
 [[crossing]]
 scheme = "static"

@@ -70,9 +70,12 @@ report_checks -path_delay max -fields {fanout slew cap} -digits 1 >> $file
 report_checks -path_delay min -fields {fanout slew cap} -digits 1 >> $file
 puts "route: global route [join [split [exec head -4 $file] \n] {, }]"
 
-# Repair setup, then hold on the global routes
+# Repair slew, setup, then hold on the global routes
 # Wire parasitics cost some 25 ps of hold at FF against the placement estimate.
+# Slew is repaired here as well, because the scan enable tree and a few wide
+# nets passed the 320 ps limit on the extracted wires after placement's repair.
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement -max_displacement $detail_max_displacement

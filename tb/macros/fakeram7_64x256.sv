@@ -17,6 +17,17 @@ module fakeram7_64x256 (
   string fault_inst;
   string path;
 
+  // Remove the escape characters of a netlist path
+  function automatic string strip_escapes(string text);
+    string plain = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") begin
+        plain = {plain, string'(text[i])};
+      end
+    end
+    return plain;
+  endfunction
+
   // arm the stuck cell when the instance path contains +fault_inst
   initial begin
     fault_on = 1'b0;
@@ -24,6 +35,9 @@ module fakeram7_64x256 (
     fault_bit = 0;
     fault_value = 0;
     path = $sformatf("%m");
+    // A netlist escapes flattened names, so its path holds backslashes and spaces
+    // that the plusarg leaves out.
+    path = strip_escapes(path);
     if ($value$plusargs("fault_inst=%s", fault_inst)) begin
       for (int i = 0; i + fault_inst.len() <= path.len(); i++) begin
         if (path.substr(i, i + fault_inst.len() - 1) == fault_inst) begin

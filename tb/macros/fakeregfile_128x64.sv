@@ -36,6 +36,17 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // Remove the escape characters of a netlist path
+  function automatic string strip_escapes(string text);
+    string plain = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") begin
+        plain = {plain, string'(text[i])};
+      end
+    end
+    return plain;
+  endfunction
+
   // read the fault plusargs once
   initial begin
     stuck_mask  = '0;
@@ -43,6 +54,9 @@ module fakeregfile_128x64 (
     forced_mask = '0;
     fault_addr  = -1;
     name        = $sformatf("%m");
+    // A netlist escapes flattened names, so its path holds backslashes and spaces
+    // that the plusarg leaves out.
+    name = strip_escapes(name);
 
     if ($value$plusargs("fault_inst=%s", fault_inst) && has_substring(name, fault_inst)) begin
       if ($value$plusargs("fault_addr=%d", fault_addr)

@@ -2,9 +2,9 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_part after placement with scan, run place-scan-1](runs/gpm_part_place.png)
+![gpm_part after routing, run flow-part-1](runs/gpm_part_final.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is not signed off. It has been taken through placement at both levels with its scan chains stitched. Clock trees, routing, GDS and the sign-off runs are the next work.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is not signed off. The partition is routed, streamed and judged by a full sign-off run, which it fails on slew at about 50 pins. The top has been routed once, in a trial on an earlier partition, and its full sign-off run is open.
 
 ## Targets and results
 
@@ -16,21 +16,28 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | placed setup slack at SS with scan, gpm_part | WNS at least -47 ps | -3.8 ps (func, bist, capture) | place-scan-1, 39302de |
 | placed setup slack at SS with scan, gpm_top | WNS at least -47 ps | +41.5 ps (func, bist), +30.9 ps (capture) | place-scan-2, 06d2fe6 |
 | scan chains | balanced within 5%, lockups at every crossing | 9 x 829-830 (part), 39 at the top within 3.4%, 37 lockups; every chain shifts in simulation | place-scan-1, 39302de |
-| top global-route overflow after placement | 0 before routing | 9,790 (estimate) | place-scan-2, 06d2fe6 |
-| store read to partition write | at most 6 cycles | 5 and 6 edges by construction | partition unit bench, 29739e1 |
-| partition result to east port | at most 5 cycles | 4 edges by construction | testbench, 9a70876 |
+| store read to partition write | at most 6 cycles | 6 edges (first segment), 5 (last), measured on the RTL and the placed netlists | simcheck-1, 06d2fe6 |
+| partition result to east port | at most 5 cycles | 4 edges, measured on the RTL and the placed netlists | simcheck-1, 06d2fe6 |
 | cells, gpm_part | planned 26,000 | 41,037 (corrected plan 41,000) | ci-1, 5970794 |
 | cells, gpm_top | planned 15,000 | 21,304 (corrected plan 21,300) | ci-1, 5970794 |
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | passed, 7 survivors listed | ci-1, 5970794 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| clock trees, routing, GDS, sign-off | every mode at both levels | not run yet | |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | SS setup +7.8 ps, FF hold +6.2 ps (func, bist, capture); shift +2,744 ps | flow-part-1, 87b0158 |
+| detailed routing, gpm_part | 0 violations | 0 after 8 iterations | flow-part-1, 87b0158 |
+| static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-5, 87b0158 |
+| partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
+| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-1, 87b0158 |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: electrical alone (slew at 54 pins, worst 368 ps against 320); gatesim open; every other check passes | so-part-5, 87b0158 |
+| top global route | 0 overflow | 0 (M8 given to the global router without capacity) | route-top-2 |
+| routed top, trial on an earlier partition | every mode at SS and FF | detailed routing 0 violations; SS setup -51.0 ps, hold -105.7 ps on port paths | flow-top-1 |
+| sign-off, gpm_top | SIGNOFF PASS | trial layout fails slack (hold), electrical, LVS (3 wires), crossings and gatesim | so-top-1 |
 
 ## What is closed and what is open
 
-Closed: scan insertion, with chains stitched by placement, balanced and shifted in simulation at both levels; placed setup timing at SS with scan in func, bist and capture at both levels (-3.8 ps and +30.9 ps in the worst mode, against -47 ps); the specification, the interface and the review table (R1 to R19); the bit-exact reference model and its vectors; the full-size RTL of both levels; the testbench, which passes all 11 runs on the RTL; mutants on the partition draw; RTL coverage at both levels; constraints for every mode at both levels, which pass the early checks; synthesis, floorplan, power grid and placement at both levels; and CI.
+Closed: the partition's physical design from synthesis to GDS (clock tree, routing with no violations, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and passes every sign-off check that judges its layout but slew; the partition's power grid, whose IR drop now passes; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed and final netlists; the top's global-route overflow; the project's own sign-off checks (`make signoff`, `checks/`); the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
-Open: the top's global-route overflow estimate of 9,790 over the upper partitions; shift-mode timing; clock trees, routing, GDS and every sign-off run; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open: slew at 54 pins of the partition (the route stage's new slew repair has not been run); the gate-level bist_fault run (model fix not run at gate level); the top from the committed flow on the routed partition, whose trial (flow-top-1) misses hold by up to 106 ps on port paths into the writer and has slew misses at its scan_out buffers; the path from `mc_first` into the job clock gate; the top's full sign-off; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 
@@ -47,10 +54,14 @@ The flow is the project's own Yosys and OpenROAD scripts under make. `build/` ho
 ```
 make synth LEVEL=gpm_part          # synthesis, with per-unit cell counts in build/gpm_part/1_synth.stat
 make place LEVEL=gpm_part          # floorplan, power grid and placement, reports in build/gpm_part/reports
-make abstract LEVEL=gpm_part       # LEF and Liberty views of the partition for the top
-make place LEVEL=gpm_top           # the top on the partition views
+make abstract LEVEL=gpm_part       # LEF and Liberty views of the placed partition, for early top trials
+make place LEVEL=gpm_top           # the top on the routed partition's views (PART_VIEWS_FROM=abstract: on the placed partition's)
 make chains LEVEL=gpm_top          # chain description in build/<level>/scan_chains.txt, with the chain checks
 make scan-sim LEVEL=gpm_top        # shift simulation through every chain of the placed netlists
+make gds LEVEL=gpm_part            # clock tree, route, post-route repair, final and GDS; views in build/gpm_part/views
+make gds LEVEL=gpm_top             # the top to GDS on the routed partition
+make handoff LEVEL=gpm_part        # GDS, LEF, Liberty, netlist, SPEF, SDC and chain description in build/handoff
+make signoff                       # both levels to GDS, signoff run, then the checks in checks/
 make ci                            # the test command that CI runs
 ```
 

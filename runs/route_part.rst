@@ -148,6 +148,6 @@ The clock tree put the mean register arrival at 428.5 ps at SS, 308.8 ps at TT a
 Sign-off run so-part-5 (``signoff run signoff/gpm_part.toml --record`` on flow-part-1) passed every check that judges the layout except electrical: slack (73 items), IR drop on both rails with the new grid, routing, DRC, LVS, parasitics, clocks, equivalence, RTL comparison, crossings, structure, power (52.3 mW), macros, coverage and mutants. The other failures were pending rows under which nothing fails any longer, and the pending list has been cut to what still fails. Still failing:
 
 - electrical: 54 pins over the 320 ps slew limit at SS, the worst on the ``scan_en`` tree at the clock gates' SE pins (``u_load.u_stage_gate.u_icg/SE``, 368 ps). Placement repairs slew, but the hold buffers and setup repair that follow are never checked for it again. The route stage now runs ``repair_design`` on the global routes ahead of the setup repair. That change has not been run.
-- gatesim: 20 of 22 items pass. The ``bist_fault`` run misses its planted fault on the synthesized and final netlists (``BIST_STATUS 0000000000001, expected 0004000000001``), because the RAM model looked for the plusarg's instance path in the escaped name that the netlist gives a flattened instance. The models now strip the escapes; this has not been run at gate level.
+- gatesim: 20 of 22 items passed. The ``bist_fault`` run missed its planted fault on the synthesized and final netlists (``BIST_STATUS 0000000000001, expected 0004000000001``), because the RAM model looked for the plusarg's instance path as one string, while the flattened netlist names the instance ``\u_u_ram5.u_macro``. The models now look for each level of the path in order. ``signoff run --only gatesim`` on the same layout then passed all 22 items (run so-part-6).
 
 The recorded figures are in ``runs/signoff.csv``: setup slack 7.8 ps, hold slack 6.2 ps, 66,761 timed endpoints, 7,037 um2 of cells, 396,326 um of wire.

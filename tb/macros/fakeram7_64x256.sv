@@ -17,33 +17,46 @@ module fakeram7_64x256 (
   string fault_inst;
   string path;
 
-  // Remove the escape characters of a netlist path
-  function automatic string strip_escapes(string text);
+  // Tell whether a path holds every level of an instance name in order
+  // A netlist escapes flattened names, and a flattening tool can prefix them,
+  // so each level is looked for as a name ending in a dot, after a backslash
+  // and spaces are removed.
+  function automatic bit holds_levels(string text, string inst);
     string plain = "";
+    string level = "";
+    int from = 0;
     for (int i = 0; i < text.len(); i++) begin
       if (text[i] != "\\" && text[i] != " ") begin
         plain = {plain, string'(text[i])};
       end
     end
-    return plain;
+    plain = {plain, "."};
+    inst = {inst, "."};
+    for (int i = 0; i < inst.len(); i++) begin
+      level = {level, string'(inst[i])};
+      if (inst[i] == ".") begin
+        while (from + level.len() <= plain.len() && plain.substr(from, from + level.len() - 1) != level) begin
+          from++;
+        end
+        if (from + level.len() > plain.len()) begin
+          return 1'b0;
+        end
+        from += level.len();
+        level = "";
+      end
+    end
+    return 1'b1;
   endfunction
 
-  // arm the stuck cell when the instance path contains +fault_inst
+  // arm the stuck cell when the instance path holds +fault_inst
   initial begin
     fault_on = 1'b0;
     fault_addr = 0;
     fault_bit = 0;
     fault_value = 0;
     path = $sformatf("%m");
-    // A netlist escapes flattened names, so its path holds backslashes and spaces
-    // that the plusarg leaves out.
-    path = strip_escapes(path);
     if ($value$plusargs("fault_inst=%s", fault_inst)) begin
-      for (int i = 0; i + fault_inst.len() <= path.len(); i++) begin
-        if (path.substr(i, i + fault_inst.len() - 1) == fault_inst) begin
-          fault_on = 1'b1;
-        end
-      end
+      fault_on = holds_levels(path, fault_inst);
     end
     if (fault_on) begin
       void'($value$plusargs("fault_addr=%d", fault_addr));

@@ -22,29 +22,35 @@ module fakeregfile_128x64 (
   string       fault_inst;
   string       name;
 
-  function automatic bit has_substring(string text, string part);
-    if (part.len() == 0 || part.len() > text.len()) begin
-      return 1'b0;
-    end
-
-    for (int start = 0; start + part.len() <= text.len(); start++) begin
-      if (text.substr(start, start + part.len() - 1) == part) begin
-        return 1'b1;
-      end
-    end
-
-    return 1'b0;
-  endfunction
-
-  // Remove the escape characters of a netlist path
-  function automatic string strip_escapes(string text);
+  // Tell whether a path holds every level of an instance name in order
+  // A netlist escapes flattened names, and a flattening tool can prefix them,
+  // so each level is looked for as a name ending in a dot, after a backslash
+  // and spaces are removed.
+  function automatic bit holds_levels(string text, string inst);
     string plain = "";
+    string level = "";
+    int from = 0;
     for (int i = 0; i < text.len(); i++) begin
       if (text[i] != "\\" && text[i] != " ") begin
         plain = {plain, string'(text[i])};
       end
     end
-    return plain;
+    plain = {plain, "."};
+    inst = {inst, "."};
+    for (int i = 0; i < inst.len(); i++) begin
+      level = {level, string'(inst[i])};
+      if (inst[i] == ".") begin
+        while (from + level.len() <= plain.len() && plain.substr(from, from + level.len() - 1) != level) begin
+          from++;
+        end
+        if (from + level.len() > plain.len()) begin
+          return 1'b0;
+        end
+        from += level.len();
+        level = "";
+      end
+    end
+    return 1'b1;
   endfunction
 
   // read the fault plusargs once
@@ -54,11 +60,8 @@ module fakeregfile_128x64 (
     forced_mask = '0;
     fault_addr  = -1;
     name        = $sformatf("%m");
-    // A netlist escapes flattened names, so its path holds backslashes and spaces
-    // that the plusarg leaves out.
-    name = strip_escapes(name);
 
-    if ($value$plusargs("fault_inst=%s", fault_inst) && has_substring(name, fault_inst)) begin
+    if ($value$plusargs("fault_inst=%s", fault_inst) && holds_levels(name, fault_inst)) begin
       if ($value$plusargs("fault_addr=%d", fault_addr)
           && $value$plusargs("fault_bit=%d", fault_bit)
           && $value$plusargs("fault_value=%d", fault_value)) begin

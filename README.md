@@ -28,16 +28,16 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-5, 87b0158 |
 | partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-1, 87b0158 |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: electrical alone (slew at 54 pins, worst 368 ps against 320); gatesim passes after a model fix (so-part-6); every other check passes | so-part-5, 87b0158 |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: electrical alone (slew at 54 pins, worst 368 ps against 320); every other check passes; gatesim 22 of 22 with the testbench models of b5a01b3 (so-part-6) | so-part-5, 87b0158 |
 | top global route | 0 overflow | 0 (M8 given to the global router without capacity) | route-top-2 |
 | routed top, trial on an earlier partition | every mode at SS and FF | detailed routing 0 violations; SS setup -51.0 ps, hold -105.7 ps on port paths | flow-top-1 |
 | sign-off, gpm_top | SIGNOFF PASS | trial layout fails slack (hold), electrical, LVS (3 wires), crossings and gatesim | so-top-1 |
 
 ## What is closed and what is open
 
-Closed: the partition's physical design from synthesis to GDS (clock tree, routing with no violations, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and passes every sign-off check that judges its layout but slew; the partition's power grid, whose IR drop now passes; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed and final netlists; the top's global-route overflow; the project's own sign-off checks (`make signoff`, `checks/`); the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
+Closed: the partition's physical design from synthesis to GDS (clock tree, routing with no violations, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and passes every sign-off check that judges its layout but slew; the partition's power grid, whose IR drop now passes; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed netlists of both levels and on the partition's final netlist; the top's global-route overflow; the project's own sign-off checks in `checks/`, each run on the layouts that exist and seen to fail on a bad input; the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
-Open: slew at 54 pins of the partition (the route stage's new slew repair has not been run); the top from the committed flow on the routed partition, whose trial (flow-top-1) misses hold by up to 106 ps on port paths into the writer and has slew misses at its scan_out buffers; the path from `mc_first` into the job clock gate; the top's full sign-off; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open: slew at 54 pins of the partition (the route stage's new slew repair has not been run); the top from the committed flow on the routed partition, whose trial (flow-top-1) misses hold by up to 106 ps on port paths into the writer and has slew misses at its scan_out buffers; the path from `mc_first` into the job clock gate; the top's full sign-off; a run of `make signoff` from end to end; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 

@@ -124,4 +124,4 @@ The top was then routed to GDS once more, as a trial (``make gds LEVEL=gpm_top``
 
 The hold misses are on port paths into the writer, for example ``mc_tag[0]`` to ``u_writer.pending_tag[0]_reg``: the input's minimum delay of 0 counts from the mean clk arrival, and the writer's registers are clocked later than that mean. Hold repair on the global routes stopped short of them, and the post-route repair can only swap flavors.
 
-Sign-off run so-top-1 judged this layout with the constraints of commit b389bd6. Passed: design, size, structure, equivalence, bench, coverage, placement, power, RTL comparison, grid, macros, corners, IR drop and parasitics. Failed or open: slack (hold above, 12 to 47 endpoints), electrical (85 pins over 320 ps at SS, worst 585 ps at the ``scan_out`` output buffers), LVS (3 M2 wires of the database missing from the GDS, the dropped router patches that the partition's post-route repair has since avoided), crossings (``scan_in`` outside shift, now listed), and gatesim (the partition's edge-unit assertion fires at cycle 0 from a random start). DRC and the later checks had not finished when this record was written.
+Sign-off run so-top-1 judged this layout with the constraints of commit b389bd6. Passed: design, size, structure, equivalence, bench, coverage, placement, power, RTL comparison, grid, macros, corners, IR drop and parasitics. Failed or open: slack (hold above, 12 to 47 endpoints), electrical (85 pins over 320 ps at SS, worst 585 ps at the ``scan_out`` output buffers), LVS (3 M2 wires of the database missing from the GDS, the dropped router patches that the partition's post-route repair has since avoided), crossings (``scan_in`` outside shift, now listed), and gatesim (the partition's edge-unit assertion fires at cycle 0 from a random start). The run ended ``SIGNOFF FAIL gpm_top (not signed off): 18 passed``. The later checks added: DRC and routing found corner-spacing violations that the detailed router had not reported (M2.S.6 217 and M3.S.6 1,521 in the GDS; 223, 1,771 and 567 on M2 to M4 in the database), clocks failed port skew (77.4 ps at SS against 47.2 ps, 45 of 306 port registers, first ``u_writer.cu_tag[0]_reg``) and clock-pin slew (90.3 ps at TT on 27 pins), and constrained found the scan paths between ``clk`` and ``ring_clk`` without a bound outside shift (for example into ``u_ring.cfg_pairs[97]_reg/SI``), which the constraints of b389bd6 make false paths where the check wants a bound.

@@ -81,14 +81,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $
 set_false_path -hold -from [get_clocks clk] -to $status_copy
 
 # Scan paths between clk and ring_clk
-# The chain that holds the ring_clk flops starts at a scan_in port timed to
-# clk and changes to clk flops through a lockup latch on ring_clk. Both paths
-# carry data only with scan_en high, where the tester runs the two clocks in
-# phase, so shift times them as synchronous paths. In the other modes scan_en
-# is low, no scan input is selected, and the paths between the two
-# asynchronous clocks carry nothing.
+# The chain that holds the ring_clk flops changes to clk flops through a
+# lockup latch on ring_clk. That path carries data only with scan_en high,
+# where the tester runs the two clocks in phase, so shift times it as a
+# synchronous path. In the other modes scan_en is low, no scan input is
+# selected, and the path between the two asynchronous clocks carries nothing.
+# The scan_in ports, which start the chain, are left out of those modes with
+# the other chain ends in ports.tcl.
 if {!$scan_shift} {
-  set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
   set scan_lockups [get_pins -quiet scan_lockup_*/Q]
   if {[llength $scan_lockups]} {
     set_false_path -through $scan_lockups -to [get_clocks clk]

@@ -40,6 +40,20 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
+# Find the SLVT twin of an LVT or RVT cell
+# Clock tree and delay cells keep their flavor. An empty result means no swap.
+proc slvt_twin {inst} {
+  if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
+      || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    return ""
+  }
+  return $faster
+}
+
 # Swap cells on late paths to SLVT
 # repair_timing on a routed database read from disk stops in the global router
 # (RSZ-0074, or a crash in grt::GlobalRouter::addDirtyNet on a cell swap). The
@@ -55,13 +69,8 @@ for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
         continue
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set master_name [[$inst getMaster] getName]
-      if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
-          || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
-        continue
-      }
-      set faster [[ord::get_db] findMaster ${stem}SL]
-      if {$faster ne "NULL"} {
+      set faster [slvt_twin $inst]
+      if {$faster ne ""} {
         dict set candidates [$inst getName] [list $inst $faster]
       }
     }
@@ -95,12 +104,8 @@ for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
-          || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
-        continue
-      }
-      set faster [[ord::get_db] findMaster ${stem}SL]
-      if {$faster ne "NULL"} {
+      set faster [slvt_twin $inst]
+      if {$faster ne ""} {
         dict set candidates [$inst getName] [list $inst $faster]
       }
     }

@@ -91,8 +91,8 @@ gpl: pdn
 
 place: pdn
 	$(STAGE) --name place --log $(OUT)/logs/4_place.log $(FAIL_ON) \
-		--inputs flow/scripts/place.tcl $(SCRIPT_INPUTS) $(wildcard constraints/$(LEVEL)/*.sdc) \
-		$(OUT)/3_pdn.odb \
+		--inputs flow/scripts/place.tcl flow/scripts/untimed.tcl $(SCRIPT_INPUTS) \
+		$(wildcard constraints/$(LEVEL)/*.sdc) $(OUT)/3_pdn.odb \
 		--outputs $(OUT)/4_place.odb $(OUT)/4_1_gpl.odb \
 		-- $(OPENROAD) flow/scripts/place.tcl
 
@@ -136,7 +136,7 @@ FINAL_VIEWS = $(foreach corner,slow fast typ,$(OUT)/views/$(LEVEL)_$(corner).lib
 
 final: eco
 	$(STAGE) --name final --log $(OUT)/logs/6_final.log $(FAIL_ON) \
-		--inputs flow/scripts/final.tcl $(FINAL_INPUTS) $(MODE_SDC) $(OUT)/6_eco.odb \
+		--inputs flow/scripts/final.tcl flow/scripts/untimed.tcl $(FINAL_INPUTS) $(MODE_SDC) $(OUT)/6_eco.odb \
 		--outputs $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v \
 		$(OUT)/6_final_slow.spef $(OUT)/6_final_fast.spef $(OUT)/6_final_typ.spef $(FINAL_VIEWS) \
 		-- $(OPENROAD) flow/scripts/final.tcl

@@ -84,13 +84,15 @@ set_false_path -hold -from [get_clocks clk] -to $status_copy
 # The chain that holds the ring_clk flops changes to clk flops through a
 # lockup latch on ring_clk. That path carries data only with scan_en high,
 # where the tester runs the two clocks in phase, so shift times it as a
-# synchronous path. In the other modes scan_en is low, no scan input is
-# selected, and the path between the two asynchronous clocks carries nothing.
+# synchronous path. In the other modes scan_en is low and no scan input is
+# selected, so nothing crosses there; the path still gets the crossing bound,
+# like every other path between the two clocks, and no hold relation.
 # The scan_in ports, which start the chain, are left out of those modes with
 # the other chain ends in ports.tcl.
 if {!$scan_shift} {
   set scan_lockups [get_pins -quiet scan_lockup_*/Q]
   if {[llength $scan_lockups]} {
-    set_false_path -through $scan_lockups -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -through $scan_lockups -to [get_clocks clk]
+    set_false_path -hold -through $scan_lockups -to [get_clocks clk]
   }
 }

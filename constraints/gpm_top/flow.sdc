@@ -7,6 +7,8 @@ set tck_period 20000
 
 # Chains shift only in the shift mode
 set scan_shift 0
+# The chain ends are timed for hold all the same (see ports.tcl)
+set scan_ends_timed 1
 
 # Set the tester budget of the resets
 set reset_budget_pct 10

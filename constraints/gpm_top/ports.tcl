@@ -59,8 +59,18 @@ set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 # timed data in the other modes. With scan_en low no flip-flop takes its scan
 # input, so scan_in reaches no data pin either. The testbench drives noise on
 # scan_in in every run, which the gate-level runs of the final netlist check.
+# The implementation constraints keep the chain ends timed for hold
+# (scan_ends_timed), so that repair buffers them for hold, and before the
+# chains are stitched the partitions' scan inputs, which the ports drive, stay
+# constrained endpoints. Their setup is left to shift, whose period is ten times
+# longer: at the clk period a partition's scan_out, launched on the falling edge,
+# cannot reach its port within the budget, and nothing needs it to.
 if {!$scan_shift} {
-  set_false_path -to [get_ports scan_out*]
-  set_false_path -from [get_ports scan_in*]
+  if {[info exists scan_ends_timed] && $scan_ends_timed} {
+    set_false_path -setup -to [get_ports scan_out*]
+    set_false_path -setup -from [get_ports scan_in*]
+  } else {
+    set_false_path -to [get_ports scan_out*]
+    set_false_path -from [get_ports scan_in*]
+  }
 }
-

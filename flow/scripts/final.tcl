@@ -32,7 +32,8 @@ if {[info exists ::env(REPORT_MODE)]} {
 
   # Read the parasitics again, since the loads that the SDC sets are timed wrongly until then.
   read_spef $build_dir/6_final_$corner.spef
-  check_constrained "$level $mode $corner"
+  source [file dirname [info script]]/untimed.tcl
+  list_unconstrained "$level $mode $corner" $report_dir/final_untimed_${mode}_$corner.txt
 
   set file $report_dir/final_timing_${mode}_$corner.txt
   report_worst_slack -max -digits 1 > $file

@@ -6,7 +6,8 @@ if {[info exists ::env(REPORT_MODE)]} {
   source [file dirname [info script]]/common.tcl
   set mode $::env(REPORT_MODE)
   read_checked_sdc constraints/$level/$mode.sdc
-  check_constrained "$level $mode"
+  source [file dirname [info script]]/untimed.tcl
+  list_unconstrained "$level $mode" $report_dir/place_untimed_$mode.txt
   estimate_parasitics -placement
 
   # List the worst endpoints

@@ -145,6 +145,98 @@ clock_tree_synthesis \
   {*}$macro_clustering
 set ::clock_tree_built 1
 
+# Hang far leaves on the nearest branch of their tree
+# At the top the registers lie in the store region at the west and along the
+# spine, and the tree builder fed two leaves at the west edge from a branch
+# 330 um east of them, through two wire repeaters (160 ps later than the mean
+# at FF, and hold misses that repair could not mend). A leaf whose branch buffer
+# lies more than clock_rehang_distance away takes the nearest branch buffer of
+# the same tree and level instead; repeaters left without a load are removed.
+if {[info exists clock_rehang_distance]} {
+  set rehang_limit [ord::microns_to_dbu $clock_rehang_distance]
+
+  # The buffer that drives a leaf, through repeaters
+  proc tree_parent {inst} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match wire* [[$driver getInst] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    return [$driver getInst]
+  }
+  proc inst_distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+
+  # Leaves and their branch buffers, by tree
+  set leaves {}
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+      continue
+    }
+    set parent [tree_parent $inst]
+    if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
+      continue
+    }
+    lappend leaves [list $inst $parent $tree]
+    dict set branches $tree [$parent getName] $parent
+  }
+  set rehung 0
+  foreach entry $leaves {
+    lassign $entry inst parent tree
+    set distance [inst_distance $inst $parent]
+    if {$distance <= $rehang_limit} {
+      continue
+    }
+    set nearest $parent
+    set nearest_distance $distance
+    dict for {name branch} [dict get $branches $tree] {
+      set d [inst_distance $inst $branch]
+      if {$d < $nearest_distance} {
+        set nearest $branch
+        set nearest_distance $d
+      }
+    }
+    if {$nearest eq $parent} {
+      continue
+    }
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [[$nearest findITerm Y] getNet]
+    puts [format "cts: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$parent getName] \
+      [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+    incr rehung
+  }
+
+  # Remove repeaters that drive nothing now
+  set removed 1
+  set removed_count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match wire* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+      incr removed_count
+    }
+  }
+  puts "cts: $rehung leaves hung on a nearer branch, $removed_count repeaters removed"
+}
+
 # Split clock leaves that straddle the macros
 # Some gated groups hold registers in both logic columns, and the tree builder
 # drove such a leaf across the middle macros (190 ps of clock slew at TT). The
@@ -175,26 +267,33 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Find the widest gap across the sinks
-  set sinks [lsort -integer -index 0 $sinks]
+  # Find the widest gap across the sinks, in x and, where the settings ask, in y
   set gap 0
   set cut 0
-  for {set i 1} {$i < [llength $sinks]} {incr i} {
-    set width [expr {[lindex $sinks $i 0] - [lindex $sinks [expr {$i - 1}] 0]}]
-    if {$width > $gap} {
-      set gap $width
-      set cut $i
+  set axis 0
+  set axes [expr {[info exists clock_split_axes] ? $clock_split_axes : {x}}]
+  foreach name $axes {
+    set index [expr {$name eq "x" ? 0 : 1}]
+    set sorted [lsort -integer -index $index $sinks]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set width [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if {$width > $gap} {
+        set gap $width
+        set cut $i
+        set axis $index
+      }
     }
   }
   if {$gap < $split_gap} {
     continue
   }
+  set sinks [lsort -integer -index $axis $sinks]
 
   # Drive the far side from a new buffer
-  set middle_x [expr {([lindex $sinks $cut 0] + [lindex $sinks [expr {$cut - 1}] 0]) / 2}]
+  set middle [expr {([lindex $sinks $cut $axis] + [lindex $sinks [expr {$cut - 1}] $axis]) / 2}]
   set driver_box [$inst getBBox]
-  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-  set far [expr {$driver_x < $middle_x ? [lrange $sinks $cut end] : [lrange $sinks 0 [expr {$cut - 1}]]}]
+  set driver_at [expr {$axis == 0 ? ([$driver_box xMin] + [$driver_box xMax]) / 2 : ([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set far [expr {$driver_at < $middle ? [lrange $sinks $cut end] : [lrange $sinks 0 [expr {$cut - 1}]]}]
   set x_sum 0
   set y_sum 0
   foreach sink $far {
@@ -238,6 +337,85 @@ proc clock_gate_of {inst} {
     set net [[$inst findITerm A] getNet]
   }
   return ""
+}
+
+# Balance the gated branches against the mean register arrival
+# The tree builder balances a clock gate's branch against the free registers
+# only coarsely. At the top, the 505 registers behind the spine's broadcast gate
+# came 70 ps before the free registers at SS, and scan paths from them broke hold
+# by up to 130 ps at FF; some store banks' gates came 45 ps late. A gate whose
+# registers lie more than clock_gate_balance ps early on average is fed through
+# clock buffers (about clock_buffer_delay ps each at SS); one that lies as much late
+# takes the net one level up its branch. Arrivals are the late ones at SS.
+if {[info exists clock_gate_balance]} {
+  read_checked_sdc constraints/$level/flow.sdc
+  estimate_parasitics -placement
+  set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+  set delay_count 0
+  for {set round 1} {$round <= 3} {incr round} {
+    # Mean arrival of all registers, and of those behind each gate
+    set sum 0.0
+    set count 0
+    set gated [dict create]
+    foreach pin [all_registers -clock_pins -clock clk] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set sum [expr {$sum + $arrival}]
+      incr count
+      set gate [clock_gate_of $inst]
+      if {$gate ne ""} {
+        dict lappend gated [$gate getName] $arrival
+      }
+    }
+    set mean [expr {$sum / $count}]
+    set changed 0
+    dict for {name arrivals} $gated {
+      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      set gate [$block findInst $name]
+      set clock_pin [$gate findITerm CLK]
+      if {$offset < -$clock_gate_balance} {
+        # Feed the gate through a chain of buffers beside it
+        set stages [expr {int(round(-$offset / $clock_buffer_delay))}]
+        set net [$clock_pin getNet]
+        $clock_pin disconnect
+        lassign [$gate getLocation] x y
+        for {set i 0} {$i < $stages} {incr i} {
+          set buffer [odb::dbInst_create $block $delay_master clkbuf_gate_delay_$delay_count]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          set next [odb::dbNet_create $block clknet_gate_delay_$delay_count]
+          $next setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $next
+          set net $next
+          incr delay_count
+        }
+        $clock_pin connect $net
+        puts [format "cts: %s registers %.1f ps early, fed through %d buffers" $name [expr {-$offset}] $stages]
+        incr changed
+      } elseif {$offset > $clock_gate_balance} {
+        # Take the net one level up the branch
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+          continue
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        puts [format "cts: %s registers %.1f ps late, moved from %s to %s" $name $offset \
+          [[$driver getInst] getName] [$upper getName]]
+        incr changed
+      }
+    }
+    puts [format "cts: gate balance round %d, mean %.1f ps, %d gates changed" $round $mean $changed]
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
 }
 
 # Hang each macro clock pin on the branch of the registers that drive it
@@ -291,6 +469,122 @@ foreach iterm $macro_clock_iterms {
   puts "cts: $inst_name/[[$iterm getMTerm] getName] by $name from $chosen for [dict get $votes $chosen] of its registers"
 }
 global_connect
+
+# Pull late port registers toward the mean arrival
+# Registers at the ports must be clocked near the mean register arrival, since the
+# port budgets count from it. At the top, the tree's west leaves, which clock the
+# writer's input registers beside the mc_* pins, came some 135 ps after the mean at
+# SS (the register tree roots at the middle of the die). A leaf that clocks a port
+# register too late is hung on an earlier net of its own branch, one level at a time,
+# until its latest port register lies within port_skew_target of the mean. Arrivals
+# are the late ones of the slow corner, as the repair sessions time them.
+if {[info exists port_skew_ports]} {
+  read_checked_sdc constraints/$level/flow.sdc
+  estimate_parasitics -placement
+
+  # Register clock pins of clk, without clock gates and macros
+  proc clk_register_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -clock clk] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend pins $pin
+    }
+    return $pins
+  }
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+
+  # Port registers: those that a port's input reaches, or that drive an output
+  set port_cells [dict create]
+  foreach pin [get_fanout -from [get_ports -quiet $port_skew_ports -filter "direction == input"] -endpoints_only -flat] {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [get_ports -quiet $port_skew_ports -filter "direction == output"] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set register_pins [clk_register_pins]
+  set port_pins {}
+  foreach pin $register_pins {
+    if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend port_pins $pin
+    }
+  }
+  puts "cts: [llength $port_pins] port registers on clk"
+
+  for {set round 1} {$round <= 4} {incr round} {
+    set mean [mean_arrival $register_pins]
+
+    # The latest port register of each leaf buffer's net
+    set late [dict create]
+    set worst 0.0
+    foreach pin $port_pins {
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      if {$offset <= $port_skew_target} {
+        continue
+      }
+      set leaf [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+      set driver [[$leaf getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+      }
+      set name [[$driver getInst] getName]
+      if {![dict exists $late $name] || [dict get $late $name] < $offset} {
+        dict set late $name $offset
+      }
+    }
+    puts [format "cts: port skew round %d, mean %.1f ps, worst port register %.1f ps from it, %d late leaves" \
+      $round $mean $worst [dict size $late]]
+    if {[dict size $late] == 0} {
+      break
+    }
+
+    # Hang each late leaf one or more levels higher
+    set block [ord::get_db_block]
+    dict for {name offset} $late {
+      set buffer [$block findInst $name]
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      set gain 0.0
+      set target $net
+      # Walk up through clock buffers while the leaf is still late
+      while {$offset - $gain > $port_skew_target} {
+        set parent_driver [$target getFirstOutput]
+        if {$parent_driver eq "NULL"} {
+          break
+        }
+        set parent [$parent_driver getInst]
+        if {![string match clkbuf* [$parent getName]]} {
+          break
+        }
+        set parent_input [[$parent findITerm A] getNet]
+        if {$parent_input eq "NULL" || [$parent_input getFirstOutput] eq "NULL"} {
+          break
+        }
+        set step [expr {[get_property [get_pins [$parent getName]/Y] arrival_max_rise] \
+          - [get_property [get_pins [[[$parent_input getFirstOutput] getInst] getName]/[[[$parent_input getFirstOutput] getMTerm] getName]] arrival_max_rise]}]
+        set gain [expr {$gain + $step}]
+        set target $parent_input
+      }
+      if {$target ne $net} {
+        $input disconnect
+        $input connect $target
+        puts [format "cts: %s from %s to %s, %.1f ps late, about %.1f ps earlier" $name [$net getName] [$target getName] $offset $gain]
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
 
 # Count the tree
 set clock_buffer_count 0

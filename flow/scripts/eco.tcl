@@ -124,7 +124,8 @@ report_check_types -max_slew -violators
 
 # Swap cells on early paths to a slower flavor
 # Hold is kept with a margin inside the block, because flat timing at the top sees it
-# some 5 ps worse. A swap that costs setup below its margin is taken back.
+# some 5 ps worse. A swap that costs setup below its margin, or that adds a pin over
+# the slew limit, is taken back.
 set slower [dict create SL L L R]
 set slowed 0
 for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
@@ -150,8 +151,9 @@ for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
   set count 0
   dict for {name candidate} $candidates {
     lassign $candidate inst kept master
+    set slew_misses [sta::max_slew_violation_count]
     $inst swapMaster $master
-    if {[worst_slack -max] < $eco_setup_margin} {
+    if {[worst_slack -max] < $eco_setup_margin || [sta::max_slew_violation_count] > $slew_misses} {
       $inst swapMaster $kept
     } else {
       incr count

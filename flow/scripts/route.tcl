@@ -74,8 +74,11 @@ puts "route: global route [join [split [exec head -4 $file] \n] {, }]"
 # Wire parasitics cost some 25 ps of hold at FF against the placement estimate.
 # Slew is repaired here as well, because the scan enable tree and a few wide
 # nets passed the 320 ps limit on the extracted wires after placement's repair.
+# The global routes read slews some 15% below the extracted wires (2 nets over
+# here became 100 pins at up to 364 ps after detailed routing), so the repair
+# keeps a margin below the limit.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement -max_displacement $detail_max_displacement
@@ -101,11 +104,16 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
 }
 
 # Route in detail
+# The detailed router follows the guides, whatever set_routing_layers says, and with
+# the ceiling layer open to the global router it routed 29 nets on M8 in a trial.
+# It is held to the signal layers.
+set detail_layers {}
 if {[info exists global_route_ceiling_layer]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set detail_layers [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 }
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1 {*}$detail_layers
 write_db $build_dir/6_route.odb
 
 # Count router violations by type

@@ -17,6 +17,9 @@ set clock_split_gap 30.0
 set cts_hold_margin 10
 
 # Routing
+# Slew and capacitance margins (percent) of the repair on the global routes
+set route_slew_margin 20
+set route_cap_margin 10
 # M2 carries most of the cell pin access, so it keeps more spare tracks than the upper layers.
 set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
 set route_congestion_iterations 30

@@ -10,9 +10,21 @@ set cts_repair_passes 40
 set cts_hold_buffer_percent 40
 set cts_report_corners {slow fast typ}
 set clock_split_gap 30.0
+# A leaf farther than this from its branch buffer takes the nearest branch (um)
+set clock_rehang_distance 100.0
+# Gated branches more than this early or late against the mean register arrival
+# are moved (ps at SS), by buffers of about clock_buffer_delay ps
+set clock_gate_balance 20.0
+set clock_buffer_delay 24.0
+# Two partition clock pins that face each other across the spine shared one leaf
+# (61 ps of clock slew at TT), with no gap in x between them.
+set clock_split_axes {x y}
 set cts_hold_margin 10
 
 # Routing
+# Slew and capacitance margins (percent) of the repair on the global routes
+set route_slew_margin 20
+set route_cap_margin 10
 set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 30
 set route_antenna_iterations 3
@@ -21,3 +33,8 @@ set route_end_iteration 64
 # The tree builder's default macro cluster spans 467 um here, and one leaf buffer drove
 # all four partition clock pins over 238 um of wire (650 ps of slew at SS).
 set cts_macro_cluster_diameter 50
+
+# Port registers within this much of the mean register arrival (ps, late arrival at SS).
+# Sign-off allows 47.2 ps at the nominal arrival; the margin covers routing.
+set port_skew_ports {mc_* res_*}
+set port_skew_target 30

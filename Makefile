@@ -46,8 +46,9 @@ FAIL_ON = --fail-on '^FAIL ' --fail-on 'unconstrained endpoint' \
 	--fail-on '^\[ERROR ' --fail-on 'Unconnected (node|instance)'
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+# Every stage of the top times against the partition's views, so they count among its inputs.
 SCRIPT_INPUTS = flow/scripts/common.tcl flow/scripts/flow_settings.py flow/scripts/floorplan.py \
-	flow/scripts/scan.py flow/scripts/bumps.py flow/settings/$(LEVEL).tcl $(CONSTRAINTS)
+	flow/scripts/scan.py flow/scripts/bumps.py flow/settings/$(LEVEL).tcl $(CONSTRAINTS) $(PART_INPUTS)
 
 # The clock tree and later stages also read settings of their own, which leave the stages before them alone.
 ROUTE_INPUTS = $(SCRIPT_INPUTS) flow/settings/route_$(LEVEL).tcl

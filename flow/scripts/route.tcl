@@ -77,10 +77,16 @@ puts "route: global route [join [split [exec head -4 $file] \n] {, }]"
 # The global routes read slews some 15% below the extracted wires (2 nets over
 # here became 100 pins at up to 364 ps after detailed routing), so the repair
 # keeps a margin below the limit.
+# At the top the global routes read setup some 100 ps worse than the extracted
+# layout (trial flow-top-1: -151.2 against -43.6 ps at SS), while the tree stage's
+# estimate came within 9 ps of it; there route_repair_timing is 0, and timing is
+# repaired at the tree stage and after routing.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+if {![info exists route_repair_timing] || $route_repair_timing} {
+  repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+}
 detailed_placement -max_displacement $detail_max_displacement
 utl::teeStringBegin
 global_route -end_incremental -verbose -congestion_report_file $report_dir/route_congestion_repair.rpt

@@ -186,6 +186,14 @@ if {[info exists clock_rehang_distance]} {
     lappend leaves [list $inst $parent $tree]
     dict set branches $tree [$parent getName] $parent
   }
+  # Loads of each branch buffer; a branch takes leaves only up to clock_rehang_max_loads,
+  # since a trial without that bound gave one branch 27 loads and its leaves came 60 ps late.
+  set branch_loads [dict create]
+  dict for {tree named} $branches {
+    dict for {name branch} $named {
+      dict set branch_loads $name [expr {[llength [[[$branch findITerm Y] getNet] getITerms]] - 1}]
+    }
+  }
   set rehung 0
   foreach entry $leaves {
     lassign $entry inst parent tree
@@ -197,7 +205,7 @@ if {[info exists clock_rehang_distance]} {
     set nearest_distance $distance
     dict for {name branch} [dict get $branches $tree] {
       set d [inst_distance $inst $branch]
-      if {$d < $nearest_distance} {
+      if {$d < $nearest_distance && [dict get $branch_loads $name] < $clock_rehang_max_loads} {
         set nearest $branch
         set nearest_distance $d
       }
@@ -208,6 +216,8 @@ if {[info exists clock_rehang_distance]} {
     set input [$inst findITerm A]
     $input disconnect
     $input connect [[$nearest findITerm Y] getNet]
+    dict incr branch_loads [$nearest getName]
+    dict incr branch_loads [$parent getName] -1
     puts [format "cts: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$parent getName] \
       [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
     incr rehung
@@ -573,6 +583,10 @@ if {[info exists port_skew_ports]} {
         }
         set step [expr {[get_property [get_pins [$parent getName]/Y] arrival_max_rise] \
           - [get_property [get_pins [[[$parent_input getFirstOutput] getInst] getName]/[[[$parent_input getFirstOutput] getMTerm] getName]] arrival_max_rise]}]
+        # Stop before the leaf would come more than port_skew_window before the mean
+        if {$offset - $gain - $step < -$port_skew_window} {
+          break
+        }
         set gain [expr {$gain + $step}]
         set target $parent_input
       }
@@ -607,6 +621,13 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+# At the top the hold repair stopped after 24 buffers on an endpoint it could not
+# mend, with 1,400 endpoints still failing; called again, it went on with the rest.
+if {[info exists cts_hold_rounds]} {
+  for {set round 2} {$round <= $cts_hold_rounds && [worst_slack -min] < 0} {incr round} {
+    repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  }
+}
 
 # Legalize the repairs
 detailed_placement -max_displacement $detail_max_displacement

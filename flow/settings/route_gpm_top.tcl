@@ -12,6 +12,7 @@ set cts_report_corners {slow fast typ}
 set clock_split_gap 30.0
 # A leaf farther than this from its branch buffer takes the nearest branch (um)
 set clock_rehang_distance 100.0
+set clock_rehang_max_loads 16
 # Gated branches more than this early or late against the mean register arrival
 # are moved (ps at SS), by buffers of about clock_buffer_delay ps
 set clock_gate_balance 20.0
@@ -20,6 +21,8 @@ set clock_buffer_delay 24.0
 # (61 ps of clock slew at TT), with no gap in x between them.
 set clock_split_axes {x y}
 set cts_hold_margin 10
+# Calls of the hold repair at the tree stage, while hold still fails (cts.tcl)
+set cts_hold_rounds 4
 
 # Routing
 # Slew and capacitance margins (percent) of the repair on the global routes
@@ -36,7 +39,12 @@ set route_end_iteration 64
 # all four partition clock pins over 238 um of wire (650 ps of slew at SS).
 set cts_macro_cluster_diameter 50
 
-# Port registers within this much of the mean register arrival (ps, late arrival at SS).
-# Sign-off allows 47.2 ps at the nominal arrival; the margin covers routing.
+# Port registers no later than this after the mean register arrival (ps, late arrival
+# at SS). Sign-off allows 47.2 ps either way at the nominal arrival. Inputs have a
+# minimum delay of 0 from the mean, so a late port register needs hold delay on
+# paths that setup also times: with 30 ps here, hold repair stopped at -52 ps at FF
+# on mc_tag and mc_size into the writer.
 set port_skew_ports {mc_* res_*}
-set port_skew_target 30
+set port_skew_target 10
+# and a leaf is pulled no further than this before the mean (ps); one level is 40 to 55 ps
+set port_skew_window 35

@@ -2,7 +2,7 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_part after routing, run flow-part-1](runs/gpm_part_final.png)
+![gpm_part after routing, run flow-part-2](runs/gpm_part_final.png)
 
 The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is not signed off. The partition is routed, streamed and judged by a full sign-off run, which it fails on slew at about 50 pins. The top has been routed once, in a trial on an earlier partition, and its full sign-off run is open.
 
@@ -23,12 +23,12 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | passed, 7 survivors listed | ci-1, 5970794 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | SS setup +7.8 ps, FF hold +6.2 ps (func, bist, capture); shift +2,744 ps | flow-part-1, 87b0158 |
-| detailed routing, gpm_part | 0 violations | 0 after 8 iterations | flow-part-1, 87b0158 |
-| static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-5, 87b0158 |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | SS setup +5.9 ps, FF hold +6.1 ps (func, bist, capture); shift +2,762 ps | flow-part-2, 27c33f4 |
+| detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check finds 1 corner-spacing marker on M4 | flow-part-2, 27c33f4; so-part-7 |
+| static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 27c33f4 |
 | partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
-| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-1, 87b0158 |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: electrical alone (slew at 54 pins, worst 368 ps against 320); every other check passes; gatesim 22 of 22 with the testbench models of b5a01b3 (so-part-6) | so-part-5, 87b0158 |
+| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 27c33f4 |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: routing alone (1 corner-spacing marker on M4); slew now passes, and every other check passes, gatesim 22 of 22 among them | so-part-7, 27c33f4 |
 | top global route | 0 overflow | 0 (M8 given to the global router without capacity) | route-top-2 |
 | routed top, trial on an earlier partition | every mode at SS and FF | detailed routing 0 violations; SS setup -51.0 ps, hold -105.7 ps on port paths | flow-top-1 |
 | sign-off, gpm_top | SIGNOFF PASS | trial layout fails slack (hold), electrical, LVS (3 wires), crossings and gatesim | so-top-1 |

@@ -79,13 +79,22 @@ puts "route: global route [join [split [exec head -4 $file] \n] {, }]"
 # keeps a margin below the limit.
 # At the top the global routes read setup some 100 ps worse than the extracted
 # layout (trial flow-top-1: -151.2 against -43.6 ps at SS), while the tree stage's
-# estimate came within 9 ps of it; there route_repair_timing is 0, and timing is
-# repaired at the tree stage and after routing.
+# estimate came within 9 ps of it; there route_repair_setup is 0, and setup is
+# repaired at the tree stage and after routing. Hold read -86.6 ps on the global
+# routes of run flow-top-2 and -75.7 ps extracted, so it is repaired here.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-if {![info exists route_repair_timing] || $route_repair_timing} {
+if {![info exists route_repair_setup] || $route_repair_setup} {
   repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+}
+if {![info exists route_repair_hold] || $route_repair_hold} {
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  # The top's hold repair can stop on one endpoint with many still failing (cts.tcl).
+  if {[info exists cts_hold_rounds]} {
+    for {set round 2} {$round <= $cts_hold_rounds && [worst_slack -min] < 0} {incr round} {
+      repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+    }
+  }
 }
 detailed_placement -max_displacement $detail_max_displacement
 utl::teeStringBegin

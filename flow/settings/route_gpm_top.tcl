@@ -28,8 +28,10 @@ set cts_hold_rounds 4
 # Slew and capacitance margins (percent) of the repair on the global routes
 set route_slew_margin 20
 set route_cap_margin 10
-# No timing repair on the global routes, whose estimate is too pessimistic here (route.tcl)
-set route_repair_timing 0
+# No setup repair on the global routes, whose setup estimate is too pessimistic here;
+# hold is repaired there (route.tcl)
+set route_repair_setup 0
+set route_repair_hold 1
 set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 30
 set route_antenna_iterations 3

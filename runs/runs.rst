@@ -246,6 +246,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 0 router violations; 3 wires missing from the GDS
      - 
      - `top routing`_
+   * - flow-part-2, so-part-7
+     - gpm_part
+     - rebuilt from the tree stage with slew margin on the global routes (scripts of 27c33f4), full sign-off
+     - +5.9 (SS, every mode)
+     - 0
+     - FF +6.1
+     - 0 (global route)
+     - 0 router violations; sign-off DRC and LVS pass, routing check 1 corner-spacing marker
+     - 7,042
+     - `second pass`_
+   * - flow-top-2, so-top-2
+     - gpm_top
+     - make gds at 8749f1f on flow-part-2, no timing repair on the global routes, full sign-off
+     - SS -34.4
+     - -85.2
+     - SS -68.2, FF -75.7 (into the regfiles)
+     - 0 (global route)
+     - 0 router violations; sign-off DRC and LVS pass, 27 nets on M8
+     - 3,398
+     - `second pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -257,3 +277,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _simulation checks: simulation_checks.rst
 .. _top routing: route_top.rst
 .. _partition routing: route_part.rst
+.. _second pass: second_pass.rst

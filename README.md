@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after routing, run flow-part-2](runs/gpm_part_final.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is not signed off. The partition is routed, streamed and judged by a full sign-off run, which it fails on slew at about 50 pins. The top has been routed once, in a trial on an earlier partition, and its full sign-off run is open.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is not signed off. Both levels are routed and streamed by the committed flow and judged by a full sign-off run in every mode: the partition fails only on one corner-spacing marker (run so-part-7), and the top (run so-top-2) on hold, port skew, clock slew, 27 nets on M8, the gate-level runs and the partition's own verdict.
 
 ## Targets and results
 
@@ -29,15 +29,16 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 27c33f4 |
 | sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: routing alone (1 corner-spacing marker on M4); slew now passes, and every other check passes, gatesim 22 of 22 among them | so-part-7, 27c33f4 |
-| top global route | 0 overflow | 0 (M8 given to the global router without capacity) | route-top-2 |
-| routed top, trial on an earlier partition | every mode at SS and FF | detailed routing 0 violations; SS setup -51.0 ps, hold -105.7 ps on port paths | flow-top-1 |
-| sign-off, gpm_top | SIGNOFF PASS | trial layout fails slack (hold), electrical, LVS (3 wires), crossings and gatesim | so-top-1 |
+| top global route | 0 overflow | 0, no net with guides on M8 (M8 given to the global router without capacity) | flow-top-2, 19777d5 |
+| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | tree stage: 47.2 ps at a partition clock pin, port registers within 37.9 ps (late arrival at SS); extracted: 82.7 ps on 28 pins, port skew 56.9 ps | flow-top-2, 8749f1f; so-top-2 |
+| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | 0 router violations after 5 passes; SS setup -34.4 ps (3 endpoints), hold -68.2 ps at SS and -75.7 ps at FF, mostly into the regfiles | flow-top-2, 8749f1f |
+| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 18 checks passed, DRC, LVS, IR drop, parasitics, electrical, crossings and power (333 mW) among them; open: slack, clocks, routing (27 nets on M8), gatesim, constrained, levels | so-top-2, 8749f1f |
 
 ## What is closed and what is open
 
-Closed: the partition's physical design from synthesis to GDS (clock tree, routing with no violations, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and passes every sign-off check that judges its layout but slew; the partition's power grid, whose IR drop now passes; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed netlists of both levels and on the partition's final netlist; the top's global-route overflow; the project's own sign-off checks in `checks/`, each run on the layouts that exist and seen to fail on a bad input; the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
+Closed: the partition's physical design from synthesis to GDS (clock tree, routing with no router violation, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and now passes slew, so that every sign-off check that judges its layout passes but one routing marker; the top from synthesis to GDS by the committed flow on the routed partition, with a tree stage that hangs far leaves on near branches, balances gated branches and pulls late port registers towards the mean, and whose sign-off passes DRC, LVS, IR drop, parasitics, electrical, crossings and power; the partition's power grid; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed netlists of both levels and on the partition's final netlist; the project's own sign-off checks in `checks/`; the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
-Open: slew at 54 pins of the partition (the route stage's new slew repair has not been run); the top from the committed flow on the routed partition, whose trial (flow-top-1) misses hold by up to 106 ps on port paths into the writer and has slew misses at its scan_out buffers; the path from `mc_first` into the job clock gate; the top's full sign-off; a run of `make signoff` from end to end; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open: the top's hold (-75.7 ps at FF, into the store regfiles), which its global routes did not repair in flow-top-2 and do again since commit 5fd0529 (run flow-top-3 was routing at this writing); its setup (-34.4 ps at SS on 3 endpoints) and the path from `mc_size` into the writer's beat clock gate, whose clock pin runs 220 ps ahead of its registers; the top's port skew (56.9 ps against 47.2) and clock-pin slew (82.7 ps against 60 on 28 pins) on the extracted layout; 27 top nets that the detailed router put on M8; the gate-level runs of the top, stopped by an assertion in the partition's RTL before reset, whose guard changes the partition's netlist and so waits for a partition rebuild; the partition's one corner-spacing marker and, with it, the top's `levels` check; a run of `make signoff` from end to end; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 

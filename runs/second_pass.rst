@@ -106,7 +106,7 @@ Open or failed:
 - clocks: port skew 56.9 ps at SS against 47.2 (8 of 306 port registers; ``u_merge.res_data[34]_reg`` 57 ps before the mean); clock-pin slew 82.7 ps at TT against 60 on 28 pins (``u_store_bist.expect_check[62]_reg``). The tree stage's estimate had put the port registers within 37.9 ps and the slew at 47.2 ps.
 - routing: 27 nets with wires on M8, above the top signal layer M7, though the global router had given no net a guide there; ``set_routing_layers`` before ``detailed_route`` does not hold the detailed router to M7 in this build.
 - gatesim: 0 of 22; every run stops at cycle 0 on the partition's edge-unit assertion (``gpm_part_edge.sv``, line 169) before any reset, in the partition RTL that the top's netlist runs take as the partition's model. A reset guard (as a port of the edge unit, or with the check moved up to the partition level) changes the partition's synthesized netlist: the synthesized netlists differ byte for byte, while synthesis of the committed RTL reproduces the built one exactly, so the guard waits for a rebuild of the partition.
-- constrained: ``scan_in`` into the ring_clk flip-flops at the head of the first chain had a false path and no bound outside shift. The mode constraints now bound it with the 10 ns shift period.
+- constrained: ``scan_in`` into the ring_clk flip-flops at the head of the first chain had a false path and no bound outside shift. The mode constraints now bound it with the 10 ns shift period, and ``signoff run --only constrained,exceptions,sdc`` on the same layout (run so-top-2b) passes all three checks (40, 3 and 49 items; 36 exceptions, 2,154 excepted endpoints).
 - levels: the partition's own run so-part-7 ended SIGNOFF FAIL.
 
 The recorded figures of the top (``runs/signoff.csv``): setup slack -34.4 ps, hold slack -75.7 ps, 49,493 timed endpoints, 3,398 um2 of cells outside the partitions, 579,140 um of wire, 333.0 mW.

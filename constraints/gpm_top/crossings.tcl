@@ -96,3 +96,14 @@ if {!$scan_shift} {
     set_false_path -hold -through $scan_lockups -to [get_clocks clk]
   }
 }
+
+# The first chain starts with the ring_clk flip-flops, so scan_in, whose budget
+# counts on clk, also reaches ring_clk. Outside shift that path carries nothing
+# (scan_en is low) and is bounded by the tester's shift period of 10 ns, the
+# period that shift times it at, with no hold relation. The implementation
+# constraints time the chain ends for hold instead (ports.tcl).
+if {!$scan_shift && !([info exists scan_ends_timed] && $scan_ends_timed)} {
+  set scan_shift_period 10000
+  set_max_delay $scan_shift_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
+}

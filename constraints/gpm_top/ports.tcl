@@ -71,6 +71,7 @@ if {!$scan_shift} {
     set_false_path -setup -from [get_ports scan_in*]
   } else {
     set_false_path -to [get_ports scan_out*]
-    set_false_path -from [get_ports scan_in*]
+    # To ring_clk the chain inputs are a crossing, bounded in crossings.tcl.
+    set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
   }
 }

@@ -32,7 +32,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | top global route | 0 overflow | 0, no net with guides on M8 (M8 given to the global router without capacity) | flow-top-2, 19777d5 |
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | tree stage: 47.2 ps at a partition clock pin, port registers within 37.9 ps (late arrival at SS); extracted: 82.7 ps on 28 pins, port skew 56.9 ps | flow-top-2, 8749f1f; so-top-2 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | 0 router violations after 5 passes; SS setup -34.4 ps (3 endpoints), hold -68.2 ps at SS and -75.7 ps at FF, mostly into the regfiles | flow-top-2, 8749f1f |
-| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 18 checks passed, DRC, LVS, IR drop, parasitics, electrical, crossings and power (333 mW) among them; open: slack, clocks, routing (27 nets on M8), gatesim, constrained, levels | so-top-2, 8749f1f |
+| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 18 checks passed, DRC, LVS, IR drop, parasitics, electrical, crossings and power (333 mW) among them; open: slack, clocks, routing (27 nets on M8), gatesim, levels; constrained failed there and passes with the constraints of the next commit (so-top-2b) | so-top-2, 8749f1f |
 
 ## What is closed and what is open
 

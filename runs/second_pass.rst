@@ -13,7 +13,7 @@ Sign-off run so-part-5 had failed slew at 54 pins (worst 368 ps at SS against 32
 Two things happened to this run's bookkeeping, and neither changed a database:
 
 - ``route.tcl`` was edited while the route stage ran (the detailed router's layer lines that landed in commit 27c33f4). Tcl read the changed file, and the stage stopped on a closed file handle after it had written ``6_route.odb`` and its violation count (0). The stage's remaining checks (every net routed; antennas) were run by hand on that database and passed, and the stage's record was written for the committed ``route.tcl``, whose later changes run only where the top's settings ask for them.
-- The placement and clock tree stages ran again after ``place.tcl`` and ``cts.tcl`` changed in code that the partition does not run, and gave byte-identical databases (``cmp``), so the stages after them stood. After the last changes of this pass to ``cts.tcl`` and ``route.tcl`` (commits 8749f1f and 19777d5, again only in code that the top's settings switch on), the partition's tree stage was run once more in a scratch folder and again gave a byte-identical database, and the records of the tree and route stages were rewritten for the committed scripts, so that ``make`` does not rebuild the partition for them.
+- The placement and clock tree stages ran again after ``place.tcl`` and ``cts.tcl`` changed in code that the partition does not run, and gave byte-identical databases (``cmp``), so the stages after them stood. After the last changes of this pass to ``cts.tcl`` and ``route.tcl`` (commits 8749f1f, 19777d5 and 5fd0529, again only in code that the top's settings switch on), the partition's tree stage was run once more in a scratch folder and again gave a byte-identical database, and the records of the tree and route stages were rewritten for the committed scripts, so that ``make`` does not rebuild the partition for them.
 
 .. list-table:: Final timing of flow-part-2 (ps)
    :header-rows: 1

@@ -248,7 +248,7 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - `top routing`_
    * - flow-part-2, so-part-7
      - gpm_part
-     - rebuilt from the tree stage with slew margin on the global routes (scripts of 27c33f4), full sign-off
+     - rebuilt from the tree stage with slew margin on the global routes (scripts of 683c28d), full sign-off
      - +5.9 (SS, every mode)
      - 0
      - FF +6.1

@@ -6,13 +6,13 @@ This record covers run flow-part-2 and sign-off run so-part-7 of the partition, 
 Partition, flow-part-2
 ----------------------
 
-Sign-off run so-part-5 had failed slew at 54 pins (worst 368 ps at SS against 320). The route stage's ``repair_design`` on the global routes had found only 2 nets over the limit there, and after detailed routing and extraction 100 pins stood over it at up to 364 ps: the global routes read slews about 15% below the extracted wires. Commit 27c33f4 gives that repair a margin of 20% on slew and 10% on capacitance, and has the post-route hold swaps taken back where they add a pin over the slew limit.
+Sign-off run so-part-5 had failed slew at 54 pins (worst 368 ps at SS against 320). The route stage's ``repair_design`` on the global routes had found only 2 nets over the limit there, and after detailed routing and extraction 100 pins stood over it at up to 364 ps: the global routes read slews about 15% below the extracted wires. Commit 683c28d gives that repair a margin of 20% on slew and 10% on capacitance, and has the post-route hold swaps taken back where they add a pin over the slew limit.
 
 ``make gds LEVEL=gpm_part THREADS=6`` then rebuilt the partition from the clock tree stage with those scripts. Detailed routing ended with 0 violations and no antenna violation, after 58 minutes for the whole route stage. The post-route repair swapped 219 cells to SLVT for setup, needed no driver swap for slew, and slowed 18 cells for hold.
 
 Two things happened to this run's bookkeeping, and neither changed a database:
 
-- ``route.tcl`` was edited while the route stage ran (the detailed router's layer lines that landed in commit 27c33f4). Tcl read the changed file, and the stage stopped on a closed file handle after it had written ``6_route.odb`` and its violation count (0). The stage's remaining checks (every net routed; antennas) were run by hand on that database and passed, and the stage's record was written for the committed ``route.tcl``, whose later changes run only where the top's settings ask for them.
+- ``route.tcl`` was edited while the route stage ran (the detailed router's layer lines that landed in commit 683c28d). Tcl read the changed file, and the stage stopped on a closed file handle after it had written ``6_route.odb`` and its violation count (0). The stage's remaining checks (every net routed; antennas) were run by hand on that database and passed, and the stage's record was written for the committed ``route.tcl``, whose later changes run only where the top's settings ask for them.
 - The placement and clock tree stages ran again after ``place.tcl`` and ``cts.tcl`` changed in code that the partition does not run, and gave byte-identical databases (``cmp``), so the stages after them stood. After the last changes of this pass to ``cts.tcl`` and ``route.tcl`` (commits 8749f1f, 19777d5 and 5fd0529, again only in code that the top's settings switch on), the partition's tree stage was run once more in a scratch folder and again gave a byte-identical database, and the records of the tree and route stages were rewritten for the committed scripts, so that ``make`` does not rebuild the partition for them.
 
 .. list-table:: Final timing of flow-part-2 (ps)
@@ -52,7 +52,7 @@ The top's tree stage was run six times (``make cts LEVEL=gpm_top PART_VIEWS_FROM
 
 - cts-top-3: setup -611.9 ps on ``scan_in[36]`` into a ring_clk flip-flop, a path timed at the clk period with no common period between the clocks. The implementation constraints now time the chain ends for hold alone (commit c653af5). The writer's input registers beside the ``mc_*`` pins came 135 ps after the mean.
 - cts-top-4: the hold repair stopped at -81 ps at FF after 2 buffers. Two leaves at the west edge hung on a branch 330 um east of them, through two wire repeaters, 160 ps after the mean at FF, and the 505 registers behind the spine's broadcast clock gate came 70 ps before the free registers.
-- cts-top-5 and cts-top-6: with far leaves hung on the nearest branch of their tree, early gates fed through clock buffers and late ones moved a level up, and late port leaves pulled up their branch (commit 27c33f4), hold met at every corner (+10.1, +10.3 and +2.5 ps at SS, TT and FF) with 2,000 hold buffers, setup was -28.7 ps, and the worst port register lay 35 ps from the mean.
+- cts-top-5 and cts-top-6: with far leaves hung on the nearest branch of their tree, early gates fed through clock buffers and late ones moved a level up, and late port leaves pulled up their branch (commit 683c28d), hold met at every corner (+10.1, +10.3 and +2.5 ps at SS, TT and FF) with 2,000 hold buffers, setup was -28.7 ps, and the worst port register lay 35 ps from the mean.
 - A global-route probe of cts-top-6 read setup -392.8 ps, most of it from a leaf whose stage took 208 ps on the global routes against 84 ps on the placement estimate. The trial flow-top-1 had shown the same pessimism against its extracted layout (-151.2 at global route, -43.6 extracted), so the top's global routes no longer get setup repair (commit 230b797).
 - cts-top-7 (flow-part-2's views): one branch took 27 loads from hung leaves, its leaves came 60 ps late, and the hold repair stopped after 84 buffers at -60 ps at FF.
 - cts-top-8: branches take hung leaves up to 16 loads, port leaves later than 10 ps are pulled up their branch while they stay within 35 ps before the mean, and the hold repair is called again while hold fails (commit 8749f1f). Hold +10.2 ps at SS, +10.6 at TT, +7.3 at FF; setup -38.5 ps at SS on ``mc_size[0]`` into the writer's beat clock gate, whose clock pin is 220 ps ahead of its registers; worst port register 37.9 ps from the mean; mean register arrival 886.5 ps at SS, 672.1 at TT and 551.7 at FF; worst register clock-pin slew 47.2 ps at TT (at a partition clock pin).

@@ -23,12 +23,12 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | passed, 7 survivors listed | ci-1, 5970794 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | SS setup +5.9 ps, FF hold +6.1 ps (func, bist, capture); shift +2,762 ps | flow-part-2, 27c33f4 |
-| detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check finds 1 corner-spacing marker on M4 | flow-part-2, 27c33f4; so-part-7 |
-| static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 27c33f4 |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | SS setup +5.9 ps, FF hold +6.1 ps (func, bist, capture); shift +2,762 ps | flow-part-2, 683c28d |
+| detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check finds 1 corner-spacing marker on M4 | flow-part-2, 683c28d; so-part-7 |
+| static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 683c28d |
 | partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
-| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 27c33f4 |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: routing alone (1 corner-spacing marker on M4); slew now passes, and every other check passes, gatesim 22 of 22 among them | so-part-7, 27c33f4 |
+| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 683c28d |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF FAIL: routing alone (1 corner-spacing marker on M4); slew now passes, and every other check passes, gatesim 22 of 22 among them | so-part-7, 683c28d |
 | top global route | 0 overflow | 0, no net with guides on M8 (M8 given to the global router without capacity) | flow-top-2, 19777d5 |
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | tree stage: 47.2 ps at a partition clock pin, port registers within 37.9 ps (late arrival at SS); extracted: 82.7 ps on 28 pins, port skew 56.9 ps | flow-top-2, 8749f1f; so-top-2 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | 0 router violations after 5 passes; SS setup -34.4 ps (3 endpoints), hold -68.2 ps at SS and -75.7 ps at FF, mostly into the regfiles | flow-top-2, 8749f1f |

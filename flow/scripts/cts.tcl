@@ -349,6 +349,28 @@ proc clock_gate_of {inst} {
   return ""
 }
 
+# Register clock pins of clk, without clock gates and macros
+proc clk_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Mean of the late clock arrivals at the pins
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 # Balance the gated branches against the mean register arrival
 # The tree builder balances a clock gate's branch against the free registers
 # only coarsely. At the top, the 505 registers behind the spine's broadcast gate
@@ -364,23 +386,15 @@ if {[info exists clock_gate_balance]} {
   set delay_count 0
   for {set round 1} {$round <= 3} {incr round} {
     # Mean arrival of all registers, and of those behind each gate
-    set sum 0.0
-    set count 0
+    set register_pins [clk_register_pins]
+    set mean [mean_arrival $register_pins]
     set gated [dict create]
-    foreach pin [all_registers -clock_pins -clock clk] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set arrival [get_property $pin arrival_max_rise]
-      set sum [expr {$sum + $arrival}]
-      incr count
-      set gate [clock_gate_of $inst]
+    foreach pin $register_pins {
+      set gate [clock_gate_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
       if {$gate ne ""} {
-        dict lappend gated [$gate getName] $arrival
+        dict lappend gated [$gate getName] [get_property $pin arrival_max_rise]
       }
     }
-    set mean [expr {$sum / $count}]
     set changed 0
     dict for {name arrivals} $gated {
       set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
@@ -492,26 +506,6 @@ if {[info exists port_skew_ports]} {
   read_checked_sdc constraints/$level/flow.sdc
   estimate_parasitics -placement
 
-  # Register clock pins of clk, without clock gates and macros
-  proc clk_register_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock_pins -clock clk] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      lappend pins $pin
-    }
-    return $pins
-  }
-  proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-  }
-
   # Port registers: those that a port's input reaches, or that drive an output
   set port_cells [dict create]
   foreach pin [get_fanout -from [get_ports -quiet $port_skew_ports -filter "direction == input"] -endpoints_only -flat] {
@@ -560,7 +554,6 @@ if {[info exists port_skew_ports]} {
     }
 
     # Hang each late leaf one or more levels higher
-    set block [ord::get_db_block]
     dict for {name offset} $late {
       set buffer [$block findInst $name]
       set input [$buffer findITerm A]

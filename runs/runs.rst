@@ -256,6 +256,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 0 router violations; sign-off DRC and LVS pass, routing check 1 corner-spacing marker
      - 7,042
      - `second pass`_
+   * - cts-top-3 to cts-top-8
+     - gpm_top
+     - tree-stage trials: constraints for the chain ends, leaves hung on near branches, gated branches balanced, port leaves pulled, hold repair repeated
+     - -611.9 (cts-top-3) to -38.5 (cts-top-8)
+     - 
+     - FF -81 (cts-top-4) to +7.3 (cts-top-8)
+     - 
+     - not run
+     - 
+     - `second pass`_
+   * - route-top-3
+     - gpm_top
+     - route stage with the detailed router's layer options; stopped on DRT-0509 after the global route
+     - GRT -147.8
+     - -22,997
+     - GRT -86.6
+     - 0
+     - not run
+     - 
+     - `second pass`_
    * - flow-top-2, so-top-2
      - gpm_top
      - make gds at 8749f1f on flow-part-2, no timing repair on the global routes, full sign-off
@@ -265,6 +285,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 0 (global route)
      - 0 router violations; sign-off DRC and LVS pass, 27 nets on M8
      - 3,398
+     - `second pass`_
+   * - so-top-2b
+     - gpm_top
+     - signoff --only constrained,exceptions,sdc on flow-top-2 with the scan_in bound of 45de570
+     - 
+     - 
+     - 
+     - 
+     - constrained 40 of 40, exceptions 3 of 3, sdc 49 of 49
+     - 
      - `second pass`_
 
 .. _synthesis: synthesis.rst

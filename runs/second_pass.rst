@@ -110,3 +110,38 @@ Open or failed:
 - levels: the partition's own run so-part-7 ended SIGNOFF FAIL.
 
 The recorded figures of the top (``runs/signoff.csv``): setup slack -34.4 ps, hold slack -75.7 ps, 49,493 timed endpoints, 3,398 um2 of cells outside the partitions, 579,140 um of wire, 333.0 mW.
+
+Tool lines
+----------
+
+From the logs of the runs above, as the tools printed them (long lines cut where marked).
+
+so-part-7:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M4: 1 in .../signoff_gpm_part/routing/violations.txt: _07607_ and net6499 at 43.209 61.284 um
+   SIGNOFF FAIL gpm_part (not signed off): 25 passed; failed: routing, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+cts-top-8, route-top-3 (the first route attempt of flow-top-2) and flow-top-2:
+
+.. code-block:: text
+
+   cts: port skew round 4, mean 938.9 ps, worst port register 37.9 ps from it, 3 late leaves
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+   route: global route worst slack max -147.8, tns max -22996.7, worst slack min -86.6, tns min -8994.0
+   route: 0 nets with guides on M8
+   route: 0 router violations
+   eco: pass 1 swapped 1056 cells to SLVT, setup -34.3 ps
+
+so-top-2 and so-top-2b:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.034385 ns (at least 0), u_reader.s2_p0[0]_reg/QN to u_spine.bc_data[190]_reg/D; 3 of 9554 endpoints miss, by 0.08519 ns in all
+   fail hold/func/FF: -0.063744 ns (at least 0), u_store.u_bank10.ren_q_reg/QN to u_store.u_bank10.u_macro/ren_in; 346 of 9543 endpoints miss, by 6.339 ns in all
+   fail top_layer: 27 nets above M7: _05619_ on M8 at 67.024 104.916 um, _06995_ on M8 at 60.880 140.756 um, ...
+   fail port_skew/func/SS/clk: 0.056855 ns (at most 0.04715), u_merge.res_data[34]_reg/CLK at 0.7951, mean 0.852; 8 of 306 port registers over
+   fail slew/func/TT: 82.748 ps (at most 60), u_store_bist.expect_check[62]_reg/CLK; 28 of 2705 pins over
+   SIGNOFF FAIL gpm_top (not signed off): 18 passed; failed: crossings, drc, lvs, parasitics, electrical, constrained; open: gatesim, routing, slack, clocks, levels; ...
+   PASS  constrained  40 of 40 items passed, 947 s

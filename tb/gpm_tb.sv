@@ -633,6 +633,10 @@ module gpm_tb;
   // Reset histories start as released, so that a reset counts only once it
   // has been sampled low for four cycles, as the design needs to apply it.
   logic [7:0] rst_history = '1;
+  // The design's own assertions compare registers that hold no history until
+  // reset has reached them; from a random start they would judge before reset.
+  // They start with the checks.
+  initial $assertoff;
   logic after_narrow = 1'b0;
   logic bist_armed = 1'b0;
   int bist_update_cycle = 0;
@@ -943,6 +947,7 @@ module gpm_tb;
     // bring the checks up once reset has reached the logic
     if (!monitor_on && rst_history[3:0] == 4'b0000) begin
       monitor_on = 1'b1;
+      $asserton;
     end
 
     if (failure != "") begin

@@ -205,13 +205,33 @@ scan-sim: chains
 .PHONY: signoff signoff-level checks checks-flat-timing checks-netlist-share checks-power-case \
 	checks-chains checks-scan-sim checks-four-state checks-latency
 
+# The partition's sign-off runs beside the top's build, into its own log. A level that
+# fails goes on to the next, and the target fails at the end if any step failed.
 signoff:
-	$(MAKE) signoff-level LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
-	$(MAKE) signoff-level LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) gds chains LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
+	status=0; \
+	$(MAKE) signoff-level LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS) > $(BUILD)/signoff_gpm_part.log 2>&1 & \
+	part=$$!; \
+	top_built=1; \
+	$(MAKE) gds chains LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS) || { status=1; top_built=0; }; \
+	wait $$part || status=1; \
+	echo "signoff: gpm_part, last lines of $(BUILD)/signoff_gpm_part.log"; \
+	tail -n 40 $(BUILD)/signoff_gpm_part.log; \
+	if [ $$top_built = 1 ]; then \
+	  $(MAKE) signoff-level LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	else \
+	  echo "signoff: FAIL gpm_top was not built, so it was not judged"; \
+	fi; \
+	echo "signoff: make signoff ends with status $$status"; \
+	exit $$status
 
+# signoff's verdict and the project's checks each run, whatever the other gave.
 signoff-level: gds chains
-	$(SIGNOFF) signoff/$(LEVEL).toml -D build=$(BUILD) --out $(BUILD)/signoff_$(LEVEL)
-	$(MAKE) checks LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS)
+	status=0; \
+	$(SIGNOFF) signoff/$(LEVEL).toml -D build=$(BUILD) --out $(BUILD)/signoff_$(LEVEL) || status=1; \
+	$(MAKE) -k checks LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	echo "signoff-level $(LEVEL): status $$status"; \
+	exit $$status
 
 LEVEL_CHECKS = checks-netlist-share checks-chains checks-scan-sim
 ifeq ($(LEVEL),gpm_top)

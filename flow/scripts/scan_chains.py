@@ -212,7 +212,11 @@ def write(level, chains, path):
         lines += ["", f"chain {chain.index}"]
         for position, element in enumerate(chain.elements):
             lines.append(f"{position:>6} {element.kind} {plain(element.name)}")
-    Path(path).write_text("\n".join(lines) + "\n")
+    # Written beside and renamed, since make signoff reads the partition's
+    # description while the top's build writes it again.
+    staged = Path(str(path) + ".part")
+    staged.write_text("\n".join(lines) + "\n")
+    staged.replace(path)
 
 
 def main():

@@ -116,14 +116,14 @@ cts: place
 # Global and detailed route
 route: cts
 	$(STAGE) --name route --log $(OUT)/logs/6_route.log $(FAIL_ON) \
-		--inputs flow/scripts/route.tcl $(ROUTE_INPUTS) $(OUT)/5_cts.odb \
+		--inputs flow/scripts/route.tcl flow/scripts/layers.tcl $(ROUTE_INPUTS) $(OUT)/5_cts.odb \
 		--outputs $(OUT)/6_route.odb \
 		-- $(OPENROAD) flow/scripts/route.tcl
 
 # Setup and hold repair on the extracted wires, with the changed nets routed again
 eco: route
 	$(STAGE) --name eco --log $(OUT)/logs/6_eco.log $(FAIL_ON) \
-		--inputs flow/scripts/eco.tcl $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl $(OUT)/6_route.odb \
+		--inputs flow/scripts/eco.tcl flow/scripts/layers.tcl $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl $(OUT)/6_route.odb \
 		--outputs $(OUT)/6_eco.odb \
 		-- $(OPENROAD) flow/scripts/eco.tcl
 

@@ -27,6 +27,7 @@ suppress_message STA 1111
 set design_input 6_route.odb
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
+source [file dirname [info script]]/layers.tcl
 read_checked_sdc constraints/$level/flow.sdc
 
 # Read the parasitics
@@ -172,5 +173,89 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Repair setup and hold by new and resized cells, and route again
+# The hold repair on the global routes stops where their setup estimate, some 100 ps
+# pessimistic at the top, leaves no room (run flow-top-3: 22 endpoints at -41 ps, and
+# -33 ps extracted into the store regfiles); here the routed wires judge both.
+# The detailed router, given only the changed nets, stopped after 45 minutes on a pin
+# without access point on a net that the repair had not touched (DRT-1231, trial
+# eco-top-1), so every signal wire is routed again from the updated guides, with the
+# access points found anew. This also takes the nets that the route stage left above
+# the top signal layer (29 on M8 in run flow-top-3).
+if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
+  set block [ord::get_db_block]
+  puts "eco: [llength [nets_above $max_routing_layer]] nets with wires above $max_routing_layer"
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  global_route -start_incremental
+  # Setup first: the flavor swaps leave paths whose cells need a larger size
+  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
+    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+  }
+  if {[worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+  }
+
+  # Only new and resized cells are legalized: the others are locked meanwhile
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  detailed_placement -max_displacement $detail_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    puts "FAIL $level eco placement: $message"
+    exit 1
+  }
+  puts "eco: $changed cells new or resized"
+  global_route -end_incremental -verbose
+
+  # Route every signal wire again
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets to route again"
+  pin_access
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+  # The router's violations and the layers fail the stage, as at the route stage
+  set total 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set file [open $report_dir/eco_drc.rpt]
+    set total [regexp -all -line {violation type:} [read $file]]
+    close $file
+  }
+  puts "eco: $total router violations"
+  check_antennas -report_file $report_dir/eco_antennas.txt
+  set above [nets_above $max_routing_layer]
+  puts "eco: [llength $above] nets with wires above $max_routing_layer after routing"
+  if {![design_is_routed -verbose]} {
+    puts "FAIL $level eco: some nets are not routed"
+    exit 1
+  }
+  if {$total > 0} {
+    puts "FAIL $level eco: $total router violations, see eco_drc.rpt"
+    exit 1
+  }
+}
 
 write_db $build_dir/6_eco.odb

@@ -7,6 +7,7 @@ suppress_message STA 1111
 set design_input 5_cts.odb
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
+source [file dirname [info script]]/layers.tcl
 read_checked_sdc constraints/$level/flow.sdc
 
 # Set layers and adjustments
@@ -15,12 +16,6 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Close the ceiling layer to the global router
-if {[info exists global_route_ceiling_layer]} {
-  set_routing_layers -signal $min_routing_layer-$global_route_ceiling_layer \
-    -clock $min_clock_layer-$global_route_ceiling_layer
-  set_global_routing_layer_adjustment $global_route_ceiling_layer 1.0
-}
 
 # Keep the congestion table of a global route and fail on overflow
 proc check_overflow {route_log table_file} {
@@ -44,7 +39,18 @@ proc check_overflow {route_log table_file} {
 }
 
 # Find pin access points
+# Pin access runs before the ceiling layer below is opened to the global router, in
+# case the detailed router keeps the layers of its first run here: run flow-top-3,
+# with pin access after the ceiling, routed 29 nets on M8 though none had guides
+# there. The stage prints the count of such nets either way.
 pin_access
+
+# Close the ceiling layer to the global router
+if {[info exists global_route_ceiling_layer]} {
+  set_routing_layers -signal $min_routing_layer-$global_route_ceiling_layer \
+    -clock $min_clock_layer-$global_route_ceiling_layer
+  set_global_routing_layer_adjustment $global_route_ceiling_layer 1.0
+}
 
 # Route globally
 # Congestion is allowed here so that an overflow is reported and kept for
@@ -140,6 +146,7 @@ if {[info exists global_route_ceiling_layer]} {
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 10 -verbose 1
 write_db $build_dir/6_route.odb
+puts "route: [llength [nets_above $max_routing_layer]] nets with wires above $max_routing_layer"
 
 # Count router violations by type
 set violations [dict create]

@@ -4,6 +4,11 @@
 set eco_setup_margin 5
 set eco_swap_passes 20
 set eco_hold_margin 6
+# Repair by new and resized cells on the extracted wires, with the changed nets routed
+# again (eco.tcl): setup, then hold with at most this share of cells as buffers (%)
+set eco_buffer_repair 1
+set eco_setup_repair 1
+set eco_hold_buffer_percent 5
 
 # Final
 # Each threshold flavor takes fillers of its own implant.

@@ -296,6 +296,46 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - constrained 40 of 40, exceptions 3 of 3, sdc 49 of 49
      - 
      - `second pass`_
+   * - flow-top-3
+     - gpm_top
+     - make gds at 5fd0529 on flow-part-2, hold repair on the global routes (stopped at -41.1 ps, RSZ-0064); not signed off
+     - SS -28.3
+     - -151.4
+     - SS -11.2, FF -33.3 (into the regfiles)
+     - 0 (global route)
+     - 0 router violations, 29 nets on M8
+     - 
+     - `third pass`_
+   * - so-gs-1
+     - gpm_top
+     - signoff --only gatesim,bench on flow-top-2, bench of f7dc48b
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, gatesim 22 of 22
+     - 
+     - `third pass`_
+   * - eco-top-1
+     - gpm_top
+     - eco stage on flow-top-3's routes, hold buffers, only changed nets routed again
+     - SS -37.2 (after flavor swaps)
+     - 
+     - +6.0 after 13 buffers (before routing)
+     - 
+     - stopped on DRT-1231 after 45 minutes
+     - 
+     - `third pass`_
+   * - eco-part-1
+     - gpm_part
+     - eco stage on flow-part-2's routes, whole-die check_drc and nets of its markers routed again
+     - 
+     - 
+     - 
+     - 
+     - 660 markers, then 455 after a clean reroute; step dropped
+     - 
+     - `third pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -308,3 +348,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _top routing: route_top.rst
 .. _partition routing: route_part.rst
 .. _second pass: second_pass.rst
+.. _third pass: third_pass.rst

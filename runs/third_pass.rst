@@ -1,0 +1,43 @@
+Third pass: post-route repair at the top, gate-level runs, and make signoff
+===========================================================================
+
+This record covers run flow-top-3, the sign-off run so-gs-1 of the gate-level runs, the post-route repair trials eco-top-1, eco-part-1 and eco-top-2, and the run sig-1 of ``make signoff``. Every OpenROAD run used 6 threads.
+
+Top, run flow-top-3
+-------------------
+
+``make gds LEVEL=gpm_top THREADS=6`` at commit 5fd0529, in a build of its own on the views of flow-part-2, with hold repair on the global routes again. That repair found 800 endpoints at -86.6 ps, inserted 111 buffers in two calls and then stopped at -41.1 ps on 22 endpoints (RSZ-0064, "unable to repair all hold checks within margin"): the global routes read setup some 100 ps worse than the extracted layout (-147.8 ps here), so most hold buffers would have broken the setup margin there. Detailed routing ended with 0 violations; 29 nets had wires on M8, though no net had a guide there.
+
+.. list-table:: Final timing of flow-top-3 (ps, extracted, from the final stage's reports)
+   :header-rows: 1
+
+   * - mode
+     - SS setup WNS / TNS
+     - SS hold WNS / TNS
+     - FF hold WNS / TNS
+   * - func
+     - -28.3 / -151.4
+     - -11.2 / -31.7
+     - -27.9 / -819.1
+   * - bist, capture, tap
+     - -28.3 / -151.4
+     - -11.2 / -31.7
+     - -33.3 / up to -6,520.9
+   * - shift
+     - +697.8
+     - -11.2 / -31.7
+     - -33.3 / -6,405.3
+
+The worst hold paths run from ``u_store_bist.bist_wmask`` into the store regfiles' ``wmask_in`` pins, whose clock comes 85 ps after the launching register's at FF (596.6 against 511.5 ps), against the macro's 50 ps hold time. The worst setup path runs from ``mc_tag[0]`` through six gates into the enable of ``u_sequencer.u_job_gate.u_icg``, whose clock pin is 236 ps ahead of the port registers' mean at SS. flow-top-3 was not signed off.
+
+Gate-level runs, so-gs-1
+------------------------
+
+so-top-2 had failed gatesim in all 22 runs: from a random start, the partition's assertions, which the top's netlist runs take from the partition's RTL, fired at time 0, before any reset had reached the partition (``gpm_part.sv``, ``gpm_part_edge.sv`` and ``gpm_part_load.sv``). The bench now holds the design's assertions off (``$assertoff``) until ``rst_n`` has been low for four cycles, when its own checks start (commit f7dc48b). ``signoff run signoff/gpm_top.toml --only gatesim,bench`` on the netlists of flow-top-2: bench 16 of 16 items, gatesim 22 of 22 runs pass (the 23rd item asked for the pending row to go, and it went).
+
+Post-route repair trials
+------------------------
+
+- eco-top-1: the eco stage on flow-top-3's routed database, with ``repair_timing`` on the extracted wires after the flavor swaps (working tree of commit 6bfe6ce, without its setup repair and with every cell free to move). The hold repair found 829 endpoints at -33.3 ps and reached +6.0 ps with 13 buffers. The legalizer then moved cells around them, and 941 cells counted as new, moved or resized, so 1,496 nets lost their wires. The detailed router, given those nets, took 17 minutes for its first pass (2,732 violations), and stopped after 45 minutes on a pin without access point (DRT-1231, ``u_store.u_bank10.waddr_q[0]_reg/SI``), on a net that the repair had not touched. Commit 6bfe6ce therefore locks the unchanged cells around the legalizer and routes every signal wire again from the updated guides, with pin access found anew.
+- eco-part-1: a rule check by the detailed router's own ``check_drc`` over the whole partition after routing (flow-part-2's routed database). It found 660 markers on 220 signal nets (438 end-of-line keep-out, 101 metal spacing, 53 end-of-line spacing, 48 corner spacing, 20 minimum width), where the router had reported 0 and sign-off's routing check 1. Routing those 220 nets again reached 0 router violations, and the next check found 455 markers on 98 nets. The whole-die check does not judge as sign-off does, so the step was taken out again; the partition's one marker stays open.
+

@@ -3,7 +3,10 @@
 # Post-route repair
 set eco_setup_margin 5
 set eco_swap_passes 20
-set eco_hold_margin 6
+# Hold margin of the post-route repair (ps). The repair judges the old wires, and the
+# full reroute after it moved hold by up to 14 ps: trial eco-top-2 repaired to +6.0 ps
+# and its extracted layout read -8.3 ps at FF.
+set eco_hold_margin 20
 # Repair by new and resized cells on the extracted wires, with the changed nets routed
 # again (eco.tcl): setup, then hold with at most this share of cells as buffers (%)
 set eco_buffer_repair 1

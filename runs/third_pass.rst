@@ -41,3 +41,27 @@ Post-route repair trials
 - eco-top-1: the eco stage on flow-top-3's routed database, with ``repair_timing`` on the extracted wires after the flavor swaps (working tree of commit 6bfe6ce, without its setup repair and with every cell free to move). The hold repair found 829 endpoints at -33.3 ps and reached +6.0 ps with 13 buffers. The legalizer then moved cells around them, and 941 cells counted as new, moved or resized, so 1,496 nets lost their wires. The detailed router, given those nets, took 17 minutes for its first pass (2,732 violations), and stopped after 45 minutes on a pin without access point (DRT-1231, ``u_store.u_bank10.waddr_q[0]_reg/SI``), on a net that the repair had not touched. Commit 6bfe6ce therefore locks the unchanged cells around the legalizer and routes every signal wire again from the updated guides, with pin access found anew.
 - eco-part-1: a rule check by the detailed router's own ``check_drc`` over the whole partition after routing (flow-part-2's routed database). It found 660 markers on 220 signal nets (438 end-of-line keep-out, 101 metal spacing, 53 end-of-line spacing, 48 corner spacing, 20 minimum width), where the router had reported 0 and sign-off's routing check 1. Routing those 220 nets again reached 0 router violations, and the next check found 455 markers on 98 nets. The whole-die check does not judge as sign-off does, so the step was taken out again; the partition's one marker stays open.
 
+- eco-top-2: the eco stage of commit 6bfe6ce on flow-top-3's routed database, then its final stage (3 threads, timing only; not streamed). After the flavor swaps (setup -37.2 ps), the setup repair inserted 2 buffers, resized 12 cells and cloned 1 and stopped at -20.5 ps on the enable of ``u_sequencer.u_job_gate.u_icg`` (RSZ-0062); the hold repair found 823 endpoints and reached +6.0 ps with 145 buffers. The legalizer moved the unlocked cells by 14.5 um in all. Every signal wire (28,639 nets) was then routed again from the guides: 0 violations after five passes and 39 minutes, and no net above M7. The stage took 51 minutes at low priority.
+
+.. list-table:: Final timing of eco-top-2 (ps, extracted)
+   :header-rows: 1
+
+   * - mode
+     - SS setup WNS / TNS
+     - SS hold
+     - FF hold WNS / TNS
+   * - func, bist
+     - -17.3 / -102.4
+     - +5.5
+     - -8.3 / -35.9
+   * - capture, tap
+     - -18.1 / -150.5
+     - +5.5
+     - -8.3 / up to -40.4
+   * - shift
+     - +697.9
+     - +5.5
+     - -1.4 / -1.5
+
+  The hold repair had judged the old wires, and the full reroute moved hold by up to 14 ps: the worst path now runs from ``mc_first`` into ``u_writer.final_beat_reg``, whose clock comes 93 ps after the ports' reference at FF. Commit e7e4f37 gives the top's post-route repair a hold margin of 20 ps.
+

@@ -192,7 +192,11 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
-  # Setup first: the flavor swaps leave paths whose cells need a larger size
+  # Slew first, with the route stage's margins: the full reroute below lengthened
+  # two nets just over the limit in trial eco-top-2 (322.5 ps at SS against 320,
+  # the input buffer of scan_in[17] 110 um from its pin)
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  # Setup next: the flavor swaps leave paths whose cells need a larger size
   if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
     repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
   }

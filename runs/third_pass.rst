@@ -65,3 +65,7 @@ Post-route repair trials
 
   The hold repair had judged the old wires, and the full reroute moved hold by up to 14 ps: the worst path now runs from ``mc_first`` into ``u_writer.final_beat_reg``, whose clock comes 93 ps after the ports' reference at FF. Commit e7e4f37 gives the top's post-route repair a hold margin of 20 ps.
 
+- so-eco-2: ``signoff run --only slack,clocks,routing,antenna,electrical,parasitics`` on eco-top-2 (its own build, with the partition views of flow-part-2). Routing passes: no net above M7. Parasitics pass. Electrical fails on two pins just over the slew limit at SS, ``input361/A`` (322.5 ps, the input buffer of ``scan_in[17]``, placed 110 um from its pin) and ``place6892/A`` (321.1 ps, 128 um from its driver); commit 9b0d69c adds a slew repair to the post-route repair, which no run has used yet. Slack: setup -17.3 ps at SS in func and bist (``u_reader.s2_p0`` into ``u_spine.bc_data``) and -18.1 ps in capture and tap (``u_bist.bist_active_reg`` into a regfile's ``wmask_in``); hold -8.3 ps at FF. Clocks: port skew 58.0 ps at SS against 47.2 (``u_merge.res_data[34]_reg`` early, 11 of 306 port registers), 80.1 ps in capture (620 port registers there); clock-pin slew 92.7 ps at TT against 60 on 26 pins.
+
+  The clock-pin slew was read in an own OpenSTA session on the typical SPEF: the leaf buffer ``clkbuf_leaf_8_clk_regs`` (BUFx12, 12 loads, 26.6 fF) has 22.4 ps of slew at its output and 89.0 ps at ``u_store_bist.expect_check[62]_reg/CLK``, 25.8 ps of wire delay later, and its branch buffer drives 15 loads (49.5 fF) with 65 ps of delay. The tree stage estimates clock wires at M5's resistance while its leaves route from M4 up; that estimate, and the leaf clusters' size, are the next things to look at.
+

@@ -86,7 +86,8 @@ def main():
     name = "flat_timing gpm_top"
 
     try:
-        settings = Settings("gpm_top")
+        # The report modes and corners stand in the top's final-stage settings
+        settings = Settings("final_gpm_top")
         modes = args.modes or settings.words("final_report_modes")
         corners = settings.words("final_report_corners")
         files = {"top netlist": Path(args.top_netlist or build / "gpm_top/6_final.v"),

@@ -336,6 +336,56 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 660 markers, then 455 after a clean reroute; step dropped
      - 
      - `third pass`_
+   * - eco-top-2
+     - gpm_top
+     - eco and final stages of 6bfe6ce on flow-top-3's routes: setup and hold repair on the extracted wires, every signal wire routed again
+     - SS -17.3
+     - -102.4
+     - SS +5.5, FF -8.3
+     - 
+     - 0 router violations, no net above M7
+     - 
+     - `third pass`_
+   * - so-eco-2
+     - gpm_top
+     - signoff --only slack,clocks,routing,antenna,electrical,parasitics on eco-top-2
+     - SS -17.3
+     - 
+     - FF -8.3
+     - 
+     - routing passes; 2 pins over the slew limit; port skew 58.0 ps; clock-pin slew 92.7 ps
+     - 
+     - `third pass`_
+   * - sig-1
+     - gpm_part
+     - make signoff THREADS=12 from a clean checkout of 6bfe6ce; byte-identical to flow-part-2
+     - SS +5.9
+     - 0
+     - FF +6.1
+     - 0 (global route)
+     - SIGNOFF OPEN, 26 passed, routing open (1 marker); checks pass
+     - 7,042
+     - `third pass`_
+   * - sig-1
+     - gpm_top
+     - the same run; top stages at e7e4f37 (post-route hold margin 20 ps)
+     - SS -19.6 (func), -41.7 (capture)
+     - -318.5 (capture)
+     - SS +15.2, FF +0.5
+     - 0 (global route)
+     - SIGNOFF FAIL, 23 passed; 0 router violations, no net above M7, DRC and LVS pass
+     - 3,664
+     - `third pass`_
+   * - flat-sig-1
+     - both
+     - checks/flat_timing.py of ab8977f on a copy of sig-1's build (slow corner of func, bist and shift read)
+     - SS -17.8
+     - -151.3
+     - SS -71.9 on input ports (reference mean includes the partitions' registers)
+     - 
+     - 
+     - 
+     - `third pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

@@ -63,9 +63,66 @@ Post-route repair trials
      - +5.5
      - -1.4 / -1.5
 
-  The hold repair had judged the old wires, and the full reroute moved hold by up to 14 ps: the worst path now runs from ``mc_first`` into ``u_writer.final_beat_reg``, whose clock comes 93 ps after the ports' reference at FF. Commit e7e4f37 gives the top's post-route repair a hold margin of 20 ps.
+The hold repair had judged the old wires, and the full reroute moved hold by up to 14 ps: the worst path now runs from ``mc_first`` into ``u_writer.final_beat_reg``, whose clock comes 93 ps after the ports' reference at FF. Commit e7e4f37 gives the top's post-route repair a hold margin of 20 ps.
 
 - so-eco-2: ``signoff run --only slack,clocks,routing,antenna,electrical,parasitics`` on eco-top-2 (its own build, with the partition views of flow-part-2). Routing passes: no net above M7. Parasitics pass. Electrical fails on two pins just over the slew limit at SS, ``input361/A`` (322.5 ps, the input buffer of ``scan_in[17]``, placed 110 um from its pin) and ``place6892/A`` (321.1 ps, 128 um from its driver); commit 9b0d69c adds a slew repair to the post-route repair, which no run has used yet. Slack: setup -17.3 ps at SS in func and bist (``u_reader.s2_p0`` into ``u_spine.bc_data``) and -18.1 ps in capture and tap (``u_bist.bist_active_reg`` into a regfile's ``wmask_in``); hold -8.3 ps at FF. Clocks: port skew 58.0 ps at SS against 47.2 (``u_merge.res_data[34]_reg`` early, 11 of 306 port registers), 80.1 ps in capture (620 port registers there); clock-pin slew 92.7 ps at TT against 60 on 26 pins.
 
   The clock-pin slew was read in an own OpenSTA session on the typical SPEF: the leaf buffer ``clkbuf_leaf_8_clk_regs`` (BUFx12, 12 loads, 26.6 fF) has 22.4 ps of slew at its output and 89.0 ps at ``u_store_bist.expect_check[62]_reg/CLK``, 25.8 ps of wire delay later, and its branch buffer drives 15 loads (49.5 fF) with 65 ps of delay. The tree stage estimates clock wires at M5's resistance while its leaves route from M4 up; that estimate, and the leaf clusters' size, are the next things to look at.
 
+make signoff, run sig-1
+-----------------------
+
+``make signoff THREADS=12`` in a clean checkout of commit 6bfe6ce with an empty build folder, started at 01:41. A first start at 6 threads was stopped after 37 minutes, in the partition's route stage, for a thread count that lets the run end within the working day; nothing of it was kept. At 02:17, while the partition's route stage ran, the checkout was moved to commit e7e4f37, whose only change to the flow is the top's post-route hold margin (``flow/settings/final_gpm_top.tcl``, which no partition stage reads); every top stage therefore ran at e7e4f37.
+
+Stage times (s): partition synthesis 54, floorplan 16, power grid 7, placement 307, clock tree 281, route 1,990, post-route repair 80, final 463, GDS 9; top synthesis 29, floorplan 17, power grid 12, placement 1,027, clock tree 144, route 2,283, post-route repair 2,202, final 599, GDS 18. The partition's sign-off and checks ran beside the top's build.
+
+Partition. Its netlist, DEF, LEF and Liberty views are byte-identical to those of flow-part-2 (checked with ``md5sum``), so its figures stand as before: SS setup +5.9 ps, FF hold +6.1 ps in every mode, 0 router violations. ``signoff run``: SIGNOFF OPEN, 26 checks passed, routing open on its pending row (the same corner-spacing marker). Its checks pass: SLVT 7.1%, utilization 66.8%; 9 chains balanced, locked and as described; scan shift through 9 chains, 2,705 bits.
+
+Top. The global routes read as in flow-top-3 (setup -147.8 ps, hold -86.6 ps, 0 overflow), and their hold repair again stopped at RSZ-0064 after 111 buffers. With pin access found before the ceiling layer is opened, the detailed router left no net above M7 (0 router violations), where flow-top-3 had 29 on M8. The post-route repair swapped 1,257 cells to SLVT (setup -37.2 ps), repaired setup to -20.5 ps on the enable of ``u_sequencer.u_job_gate.u_icg``, added 340 hold buffers to reach +20.0 ps on the old wires, and routed 25,580 nets again: 0 violations, no net above M7.
+
+The top after its post-route repair and reroute (the final stage's picture, power nets hidden):
+
+.. image:: gpm_top_final_sig1.png
+
+.. list-table:: Final timing of sig-1, top (ps, extracted, from the final stage's reports)
+   :header-rows: 1
+
+   * - mode
+     - SS setup WNS / TNS
+     - SS hold
+     - FF hold
+   * - func
+     - -19.6 / -101.4
+     - +15.2
+     - +0.5
+   * - bist
+     - -19.6 / -101.4
+     - +15.2
+     - +5.2
+   * - capture, tap
+     - -41.7 / -318.5
+     - +15.2
+     - +0.5
+   * - shift
+     - +697.8
+     - +15.2
+     - +0.5
+
+Hold now holds at every corner and mode. The worst setup path in capture and tap runs from ``u_bist.bist_active_reg`` through three hold buffers of the post-route repair, which drive nine loads with 81 ps of slew, into a regfile's ``wmask_in``; the repair judges both by the implementation constraints alone, and why its setup check let these buffers stand is not yet read.
+
+Top sign-off in sig-1: SIGNOFF FAIL, 23 checks passed, among them DRC, LVS, IR drop, parasitics, corners, crossings, constrained, exceptions, sdc, macros, power (333.3 mW), gatesim (22 of 22), bench, coverage and mutants.
+
+- routing fails only on its pending row, which had nothing left to hold: no net lies above M7. The row is gone from ``signoff/pending``.
+- electrical: one pin over the slew limit at SS, ``input361/A`` at 322.5 ps against 320 (the input buffer of ``scan_in[17]``), as in so-eco-2.
+- record: the run was not recorded (``make signoff`` runs without ``--record``), and its figures moved from so-top-2's: cell area 3,663.8 against 3,398.2 um2, hold slack +0.5 against -75.7 ps, 36 exceptions against 34.
+- slack (open): setup -19.6 ps at SS in func and bist (``mc_tag[0]`` into ``u_sequencer.visit_timer[2]_reg``, 8 endpoints) and -41.7 ps in capture and tap (``u_bist.bist_active_reg`` into ``u_store.u_bank13.u_macro/waddr_in[5]``, 19 endpoints); hold passes everywhere.
+- clocks (open): port skew 55.9 ps at SS against 47.2 (``u_merge.res_data[34]_reg`` early, 12 of 306 port registers; 76.3 ps over 620 port registers in capture); clock-pin slew 87.6 ps at TT against 60 on 31 pins.
+- levels (open): the partition's run says OPEN.
+
+The top's checks. In sig-1's own build they run after its sign-off, and the power case alone simulated for about 46 minutes on the placed netlists, so they ended after this record was written. The same checks were run by ``make -k checks LEVEL=gpm_top THREADS=4`` from the same checkout on a copy of sig-1's build (both levels' folders, copied once the top's GDS existed):
+
+- netlist share: SLVT 10.2% of the standard cells; chains: 39 chains balanced, locked and as described; scan shift through 39 chains, 12,728 bits; four-state: no control output unknown after reset, on the RTL (35,844 checks) and on both final netlists (124,836 checks); latency: store read to line write at most 6 edges, result at most 4, on the RTL and on the final netlists. All pass.
+- flat timing stopped with ``FAIL settings of gpm_top: final_report_modes is not set``: it read the top's main settings, while the report modes and corners stand in its final-stage settings. Commit ab8977f reads those. Run from ab8977f on the same copy, it reads setup -17.8 ps and hold -71.9 ps (TNS -11,789 ps) at SS in func and bist, and hold -28.7 ps in shift. The worst hold path runs from ``mc_data[112]`` into ``u_writer.beat_data[112]_reg``: the input delay counts from a clock arrival of 678.1 ps, where the top's own timing counts from 855.7 ps. The mode constraints find the port reference as the mean arrival of the registers they see, and in the flat session those include the partitions' registers. Sign-off's port budgets count only the top's registers, so flat timing's port paths are not yet judged against the same reference. The fast corner and the remaining modes had not ended at this writing.
+- the power case had not ended at this writing.
+
+``make signoff`` in sig-1 therefore ends with a failing status, from the flat timing check of its commit.

@@ -186,9 +186,9 @@ report_tns -min -digits 1
 if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   set block [ord::get_db_block]
   puts "eco: [llength [nets_above $max_routing_layer]] nets with wires above $max_routing_layer"
-  set places [dict create]
+  set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
@@ -209,7 +209,7 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -241,7 +241,7 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   pin_access
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-  # The router's violations and the layers fail the stage, as at the route stage
+  # The router's violations fail the stage, as at the route stage; sign-off judges the layers
   set total 0
   if {[file exists $report_dir/eco_drc.rpt]} {
     set file [open $report_dir/eco_drc.rpt]
@@ -250,8 +250,7 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   }
   puts "eco: $total router violations"
   check_antennas -report_file $report_dir/eco_antennas.txt
-  set above [nets_above $max_routing_layer]
-  puts "eco: [llength $above] nets with wires above $max_routing_layer after routing"
+  puts "eco: [llength [nets_above $max_routing_layer]] nets with wires above $max_routing_layer after routing"
   if {![design_is_routed -verbose]} {
     puts "FAIL $level eco: some nets are not routed"
     exit 1

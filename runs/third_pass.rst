@@ -122,7 +122,7 @@ Top sign-off in sig-1: SIGNOFF FAIL, 23 checks passed, among them DRC, LVS, IR d
 The top's checks. In sig-1's own build they run after its sign-off, and the power case alone simulated for about 46 minutes on the placed netlists, so they ended after this record was written. The same checks were run by ``make -k checks LEVEL=gpm_top THREADS=4`` from the same checkout on a copy of sig-1's build (both levels' folders, copied once the top's GDS existed):
 
 - netlist share: SLVT 10.2% of the standard cells; chains: 39 chains balanced, locked and as described; scan shift through 39 chains, 12,728 bits; four-state: no control output unknown after reset, on the RTL (35,844 checks) and on both final netlists (124,836 checks); latency: store read to line write at most 6 edges, result at most 4, on the RTL and on the final netlists. All pass.
-- flat timing stopped with ``FAIL settings of gpm_top: final_report_modes is not set``: it read the top's main settings, while the report modes and corners stand in its final-stage settings. Commit ab8977f reads those. Run from ab8977f on the same copy, it reads setup -17.8 ps and hold -71.9 ps (TNS -11,789 ps) at SS in func and bist, and hold -28.7 ps in shift. The worst hold path runs from ``mc_data[112]`` into ``u_writer.beat_data[112]_reg``: the input delay counts from a clock arrival of 678.1 ps, where the top's own timing counts from 855.7 ps. The mode constraints find the port reference as the mean arrival of the registers they see, and in the flat session those include the partitions' registers. Sign-off's port budgets count only the top's registers, so flat timing's port paths are not yet judged against the same reference. The fast corner and the remaining modes had not ended at this writing.
+- flat timing stopped with ``FAIL settings of gpm_top: final_report_modes is not set``: it read the top's main settings, while the report modes and corners stand in its final-stage settings. Commit ab8977f reads those. Run from ab8977f on the same copy, it reads setup -17.8 ps and hold -71.9 ps (TNS -11,789 ps) at SS in func and bist, and hold -28.7 ps in shift. The worst hold path runs from ``mc_data[112]`` into ``u_writer.beat_data[112]_reg``: the input delay counts from a clock arrival of 678.1 ps, where the top's own timing counts from 855.7 ps. The mode constraints find the port reference as the mean arrival of the registers they see, and in the flat session those include the partitions' registers. Sign-off's port budgets count only the top's registers, so flat timing's port paths are not yet judged against the same reference. At FF it reads hold -66.0 ps in func, bist, capture and tap and -20.9 ps in shift, and setup +260.1 ps; capture at SS reads setup -41.7 ps and hold -93.1 ps. It fails, on the negative slacks and on 50,926 unconstrained endpoints in shift at both corners: the partitions' registers behind clock gates whose test enable the shift mode holds at 1, which OpenSTA does not pass an edge through. The top's own final reports time shift with scan_en free for that reason (``scan_en_free_modes``); flat timing does not yet.
 - the power case had not ended at this writing.
 
 ``make signoff`` in sig-1 therefore ends with a failing status, from the flat timing check of its commit.

@@ -33,13 +33,13 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | tree stage: 47.2 ps at a partition clock pin, port registers within 37.9 ps (late arrival at SS); extracted: 87.6 ps on 31 pins, port skew 55.9 ps at SS | flow-top-2, 8749f1f; sig-1, e7e4f37 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+15.2 ps at SS, +0.5 ps at FF); SS setup -19.6 ps in func and bist, -41.7 ps in capture and tap | sig-1, e7e4f37 |
 | sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed, DRC, LVS, IR drop, gatesim (22 of 22), crossings, constrained and power (333.3 mW) among them; failed: electrical (1 pin at 322.5 ps against 320), routing (only on its stale pending row: no net above M7), record (run without `--record`); open: slack, clocks, levels | sig-1, e7e4f37 |
-| make signoff | runs from a clean checkout, every level and check | ran to both GDS and both sign-off runs in 2 h 39 min and 3 h 7 min; the partition's checks pass; the top's flat timing stopped on a settings error (fixed in ab8977f, then hold -71.9 ps at SS on input ports, see runs/third_pass.rst) | sig-1, e7e4f37 |
+| make signoff | runs from a clean checkout, every level and check | ran to both GDS and both sign-off runs in 2 h 39 min and 3 h 7 min; the partition's checks pass; the top's flat timing stopped on a settings error (fixed in ab8977f; run again it fails on input-port hold, -71.9 ps at SS, against a reference that counts the partitions' registers, and on shift's gated partition registers, see runs/third_pass.rst) | sig-1, e7e4f37 |
 
 ## What is closed and what is open
 
 Closed: a run of `make signoff` from a clean checkout to both GDS, both sign-off runs and the project's checks (run sig-1); the top's hold at every corner and mode, by a post-route repair on the extracted wires that routes every signal wire again; the top's wires above M7; the gate-level runs at the top (22 of 22); the partition's physical design from synthesis to GDS (clock tree, routing with no router violation, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and now passes slew, so that every sign-off check that judges its layout passes but one routing marker; the top from synthesis to GDS by the committed flow on the routed partition, with a tree stage that hangs far leaves on near branches, balances gated branches and pulls late port registers towards the mean, and whose sign-off passes DRC, LVS, IR drop, parasitics, electrical, crossings and power; the partition's power grid; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed netlists of both levels and on the partition's final netlist; the project's own sign-off checks in `checks/`; the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
-Open: the top's setup at SS (-19.6 ps in func and bist on the enable of the job clock gate, whose clock pin runs some 236 ps ahead of the port registers' mean, and -41.7 ps in capture and tap through hold buffers that the post-route repair added); the top's port skew and clock-pin slew on the extracted layout (trial so-eco-2: 58.0 ps against 47.2, and 92.7 ps against 60 on 26 pins, from long leaf wires on M4); two pins just over the slew limit after the post-route reroute in trial so-eco-2, for which commit 9b0d69c adds a slew repair that no run has used yet; the partition's one corner-spacing marker and, with it, the top's `levels` check; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open: the top's setup at SS (-19.6 ps in func and bist on the enable of the job clock gate, whose clock pin runs some 236 ps ahead of the port registers' mean, and -41.7 ps in capture and tap through hold buffers that the post-route repair added); the top's port skew and clock-pin slew on the extracted layout (trial so-eco-2: 58.0 ps against 47.2, and 92.7 ps against 60 on 26 pins, from long leaf wires on M4); one pin just over the slew limit after the post-route reroute (sig-1), for which commit 9b0d69c adds a slew repair that no run has used yet; the flat timing check's port reference and its shift mode; the partition's one corner-spacing marker and, with it, the top's `levels` check; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 
 ## Documents
 

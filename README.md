@@ -37,7 +37,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 
 ## What is closed and what is open
 
-Closed: a run of `make signoff` from a clean checkout to both GDS, both sign-off runs and the project's checks (run sig-1); the top's hold at every corner and mode, by a post-route repair on the extracted wires that routes every signal wire again; the top's wires above M7; the gate-level runs at the top (22 of 22); the partition's physical design from synthesis to GDS (clock tree, routing with no router violation, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and now passes slew, so that every sign-off check that judges its layout passes but one routing marker; the top from synthesis to GDS by the committed flow on the routed partition, with a tree stage that hangs far leaves on near branches, balances gated branches and pulls late port registers towards the mean, and whose sign-off passes DRC, LVS, IR drop, parasitics, electrical, crossings and power; the partition's power grid; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed netlists of both levels and on the partition's final netlist; the project's own sign-off checks in `checks/`; the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
+Closed: a run of `make signoff` from a clean checkout to both GDS and both sign-off runs (run sig-1), with the partition's checks passing and every top check but flat timing passing where it ended (the power case had not ended at this writing); the top's hold at every corner and mode, by a post-route repair on the extracted wires that routes every signal wire again; the top's wires above M7; the gate-level runs at the top (22 of 22); the partition's physical design from synthesis to GDS (clock tree, routing with no router violation, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and now passes slew, so that every sign-off check that judges its layout passes but one routing marker; the top from synthesis to GDS by the committed flow on the routed partition, with a tree stage that hangs far leaves on near branches, balances gated branches and pulls late port registers towards the mean, and whose sign-off passes DRC, LVS, IR drop, parasitics, electrical, crossings and power; the partition's power grid; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed netlists of both levels and on the partition's final netlist; the project's own sign-off checks in `checks/`; the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
 Open: the top's setup at SS (-19.6 ps in func and bist on the enable of the job clock gate, whose clock pin runs some 236 ps ahead of the port registers' mean, and -41.7 ps in capture and tap through hold buffers that the post-route repair added); the top's port skew and clock-pin slew on the extracted layout (trial so-eco-2: 58.0 ps against 47.2, and 92.7 ps against 60 on 26 pins, from long leaf wires on M4); one pin just over the slew limit after the post-route reroute (sig-1), for which commit 9b0d69c adds a slew repair that no run has used yet; the flat timing check's port reference and its shift mode; the partition's one corner-spacing marker and, with it, the top's `levels` check; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
 

@@ -242,12 +242,7 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
   # The router's violations fail the stage, as at the route stage; sign-off judges the layers
-  set total 0
-  if {[file exists $report_dir/eco_drc.rpt]} {
-    set file [open $report_dir/eco_drc.rpt]
-    set total [regexp -all -line {violation type:} [read $file]]
-    close $file
-  }
+  set total [count_router_violations $report_dir/eco_drc.rpt $report_dir/eco_violations.txt]
   puts "eco: $total router violations"
   check_antennas -report_file $report_dir/eco_antennas.txt
   puts "eco: [llength [nets_above $max_routing_layer]] nets with wires above $max_routing_layer after routing"

@@ -1,4 +1,4 @@
-# Layer count of the routed wires, shared by the route and post-route repair stages
+# Counts of the routed layout, shared by the route and post-route repair stages
 
 # Find the nets with wires above the top signal layer
 proc nets_above {max_layer} {
@@ -21,4 +21,27 @@ proc nets_above {max_layer} {
     rename $decoder ""
   }
   return $nets
+}
+
+# Count the detailed router's violations by type into a table, and return the total
+proc count_router_violations {drc_report table_file} {
+  set violations [dict create]
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {violation type:\s*(.+)$} $line -> type]} {
+        dict incr violations [string trim $type]
+      }
+    }
+    close $file
+  }
+  set total 0
+  set file [open $table_file w]
+  dict for {type count} $violations {
+    puts $file [format "%-40s %d" $type $count]
+    incr total $count
+  }
+  puts $file [format "%-40s %d" total $total]
+  close $file
+  return $total
 }

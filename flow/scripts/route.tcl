@@ -149,24 +149,7 @@ write_db $build_dir/6_route.odb
 puts "route: [llength [nets_above $max_routing_layer]] nets with wires above $max_routing_layer"
 
 # Count router violations by type
-set violations [dict create]
-if {[file exists $report_dir/route_drc.rpt]} {
-  set file [open $report_dir/route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[regexp {violation type:\s*(.+)$} $line -> type]} {
-      dict incr violations [string trim $type]
-    }
-  }
-  close $file
-}
-set total 0
-set file [open $report_dir/route_violations.txt w]
-dict for {type count} $violations {
-  puts $file [format "%-40s %d" $type $count]
-  incr total $count
-}
-puts $file [format "%-40s %d" total $total]
-close $file
+set total [count_router_violations $report_dir/route_drc.rpt $report_dir/route_violations.txt]
 puts "route: $total router violations"
 
 # Check antennas and opens

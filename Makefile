@@ -109,7 +109,7 @@ abstract: place
 # Clock tree, with setup and hold repair at SS and FF
 cts: place
 	$(STAGE) --name cts --log $(OUT)/logs/5_cts.log $(FAIL_ON) \
-		--inputs flow/scripts/cts.tcl $(ROUTE_INPUTS) $(OUT)/4_place.odb \
+		--inputs flow/scripts/cts.tcl flow/scripts/clock_tools.tcl $(ROUTE_INPUTS) $(OUT)/4_place.odb \
 		--outputs $(OUT)/5_cts.odb \
 		-- $(OPENROAD) flow/scripts/cts.tcl
 

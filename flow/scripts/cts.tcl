@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source flow/settings/route_$::env(LEVEL).tcl
+source [file dirname [info script]]/clock_tools.tcl
 
 # Read the clock pin to register latency of a partition view
 proc view_clock_latency {lib_file} {
@@ -328,47 +329,56 @@ foreach inst [$block getInsts] {
   incr split_count
 }
 
-# Find the clock gate behind a register, through buffers alone
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-# Register clock pins of clk, without clock gates and macros
-proc clk_register_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock_pins -clock clk] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+# Pull leaf buffers to their registers
+# In the top's store region a leaf buffer could stand across a regfile column from
+# all its registers (run sig-1: 25 um from them, the wire routed over the column on
+# M3 to M6, and 83 ps of clock-pin slew at TT against 60). A leaf buffer farther
+# than clock_leaf_pull_distance from the centroid of its sinks moves to it, and the
+# legalizer then finds the nearest free site there.
+if {[info exists clock_leaf_pull_distance]} {
+  set pull_limit [ord::microns_to_dbu $clock_leaf_pull_distance]
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
-    lappend pins $pin
+    set sinks {}
+    set leaf 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf || [llength $sinks] == 0} {
+      continue
+    }
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      incr x_sum [$box xCenter]
+      incr y_sum [$box yCenter]
+    }
+    set x [expr {$x_sum / [llength $sinks]}]
+    set y [expr {$y_sum / [llength $sinks]}]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set distance [expr {abs([$box xMin] + $width / 2 - $x) + abs([$box yMin] + $height / 2 - $y)}]
+    if {$distance <= $pull_limit} {
+      continue
+    }
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    puts [format "cts: %s pulled %.1f um to the centroid of its %d sinks" [$inst getName] \
+      [ord::dbu_to_microns $distance] [llength $sinks]]
+    incr pulled
   }
-  return $pins
-}
-
-# Mean of the late clock arrivals at the pins
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
+  puts "cts: $pulled leaf buffers pulled to their sinks"
 }
 
 # Balance the gated branches against the mean register arrival
@@ -383,7 +393,6 @@ if {[info exists clock_gate_balance]} {
   read_checked_sdc constraints/$level/flow.sdc
   estimate_parasitics -placement
   set delay_master [[ord::get_db] findMaster $clock_root_buffer]
-  set delay_count 0
   for {set round 1} {$round <= 3} {incr round} {
     # Mean arrival of all registers, and of those behind each gate
     set register_pins [clk_register_pins]
@@ -403,21 +412,7 @@ if {[info exists clock_gate_balance]} {
       if {$offset < -$clock_gate_balance} {
         # Feed the gate through a chain of buffers beside it
         set stages [expr {int(round(-$offset / $clock_buffer_delay))}]
-        set net [$clock_pin getNet]
-        $clock_pin disconnect
-        lassign [$gate getLocation] x y
-        for {set i 0} {$i < $stages} {incr i} {
-          set buffer [odb::dbInst_create $block $delay_master clkbuf_gate_delay_$delay_count]
-          $buffer setLocation $x $y
-          $buffer setPlacementStatus PLACED
-          set next [odb::dbNet_create $block clknet_gate_delay_$delay_count]
-          $next setSigType CLOCK
-          [$buffer findITerm A] connect $net
-          [$buffer findITerm Y] connect $next
-          set net $next
-          incr delay_count
-        }
-        $clock_pin connect $net
+        feed_through_buffers $clock_pin $stages $delay_master gate_delay
         puts [format "cts: %s registers %.1f ps early, fed through %d buffers" $name [expr {-$offset}] $stages]
         incr changed
       } elseif {$offset > $clock_gate_balance} {
@@ -494,7 +489,7 @@ foreach iterm $macro_clock_iterms {
 }
 global_connect
 
-# Pull late port registers toward the mean arrival
+# Pull port registers toward the mean arrival
 # Registers at the ports must be clocked near the mean register arrival, since the
 # port budgets count from it. At the top, the tree's west leaves, which clock the
 # writer's input registers beside the mc_* pins, came some 135 ps after the mean at
@@ -502,54 +497,62 @@ global_connect
 # register too late is hung on an earlier net of its own branch, one level at a time,
 # until its latest port register lies within port_skew_target of the mean. Arrivals
 # are the late ones of the slow corner, as the repair sessions time them.
+# A leaf whose port registers all come more than port_skew_early before the mean is
+# fed through clock buffers instead (run sig-1: u_merge.res_data[34]_reg 56 ps early
+# at SS after routing, on a leaf that the late pull had taken one level up), as long
+# as none of its port registers then comes later than port_skew_target.
 if {[info exists port_skew_ports]} {
   read_checked_sdc constraints/$level/flow.sdc
   estimate_parasitics -placement
 
-  # Port registers: those that a port's input reaches, or that drive an output
-  set port_cells [dict create]
-  foreach pin [get_fanout -from [get_ports -quiet $port_skew_ports -filter "direction == input"] -endpoints_only -flat] {
-    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  foreach pin [get_fanin -to [get_ports -quiet $port_skew_ports -filter "direction == output"] -startpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
   set register_pins [clk_register_pins]
-  set port_pins {}
-  foreach pin $register_pins {
-    if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend port_pins $pin
-    }
-  }
+  set port_pins [port_register_pins $port_skew_ports $register_pins]
   puts "cts: [llength $port_pins] port registers on clk"
+  set delay_master [[ord::get_db] findMaster $clock_root_buffer]
 
   for {set round 1} {$round <= 4} {incr round} {
     set mean [mean_arrival $register_pins]
 
-    # The latest port register of each leaf buffer's net
+    # The earliest and latest port register of each leaf buffer's net
     set late [dict create]
+    set leaf_range [dict create]
     set worst 0.0
     foreach pin $port_pins {
       set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
       set worst [expr {max($worst, abs($offset))}]
-      if {$offset <= $port_skew_target} {
-        continue
-      }
       set leaf [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
       set driver [[$leaf getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
         continue
       }
       set name [[$driver getInst] getName]
+      if {[dict exists $leaf_range $name]} {
+        lassign [dict get $leaf_range $name] earliest latest
+        dict set leaf_range $name [list [expr {min($earliest, $offset)}] [expr {max($latest, $offset)}]]
+      } else {
+        dict set leaf_range $name [list $offset $offset]
+      }
+      if {$offset <= $port_skew_target} {
+        continue
+      }
       if {![dict exists $late $name] || [dict get $late $name] < $offset} {
         dict set late $name $offset
       }
     }
-    puts [format "cts: port skew round %d, mean %.1f ps, worst port register %.1f ps from it, %d late leaves" \
-      $round $mean $worst [dict size $late]]
-    if {[dict size $late] == 0} {
+    set early [dict create]
+    if {[info exists port_skew_early]} {
+      dict for {name range} $leaf_range {
+        lassign $range earliest latest
+        set stages [expr {int(floor(($port_skew_target - $latest) / $clock_buffer_delay))}]
+        set wanted [expr {int(ceil((-$port_skew_early - $earliest) / $clock_buffer_delay))}]
+        if {$earliest < -$port_skew_early && $stages >= 1} {
+          dict set early $name [list $earliest [expr {min($stages, max($wanted, 1))}]]
+        }
+      }
+    }
+    puts [format "cts: port skew round %d, mean %.1f ps, worst port register %.1f ps from it, %d late and %d early leaves" \
+      $round $mean $worst [dict size $late] [dict size $early]]
+    if {[dict size $late] == 0 && [dict size $early] == 0} {
       break
     }
 
@@ -588,6 +591,13 @@ if {[info exists port_skew_ports]} {
         $input connect $target
         puts [format "cts: %s from %s to %s, %.1f ps late, about %.1f ps earlier" $name [$net getName] [$target getName] $offset $gain]
       }
+    }
+
+    # Feed each early leaf through buffers
+    dict for {name entry} $early {
+      lassign $entry offset stages
+      feed_through_buffers [[$block findInst $name] findITerm A] $stages $delay_master port_delay
+      puts [format "cts: %s %.1f ps early, fed through %d buffers" $name [expr {-$offset}] $stages]
     }
     estimate_parasitics -placement
   }

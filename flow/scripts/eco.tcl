@@ -203,6 +203,28 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
   }
+  puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+  # Hold buffers lengthen the setup paths that share their nets. In run sig-1 setup
+  # went from -20.5 ps after its repair to -41.7 ps in the end, from u_bist.bist_active_reg
+  # through four hold buffers into the regfile addresses. Setup is repaired again, and
+  # hold after it, for up to eco_repair_rounds rounds; after the first round the setup
+  # repair keeps every buffer, so that the two repairs do not undo each other.
+  if {[info exists eco_repair_rounds]} {
+    for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+      if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+        break
+      }
+      set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
+      if {[worst_slack -max] < 0} {
+        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+      }
+      if {[worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+      }
+      puts [format "eco: repair round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
+    }
+  }
 
   # Only new and resized cells are legalized: the others are locked meanwhile
   set locked {}

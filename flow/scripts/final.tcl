@@ -30,6 +30,11 @@ if {[info exists ::env(REPORT_MODE)]} {
     set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
   }
 
+  # Write the constraints as this session times them, with the port reference pin that
+  # the top's own registers give: flat timing of both levels reads them, since in a flat
+  # session the mean arrival would count the partitions' registers too.
+  write_sdc -no_timestamp $report_dir/final_constraints_${mode}_$corner.sdc
+
   # Read the parasitics again, since the loads that the SDC sets are timed wrongly until then.
   read_spef $build_dir/6_final_$corner.spef
   source [file dirname [info script]]/untimed.tcl

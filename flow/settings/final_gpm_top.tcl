@@ -12,6 +12,8 @@ set eco_hold_margin 20
 set eco_buffer_repair 1
 set eco_setup_repair 1
 set eco_hold_buffer_percent 5
+# Rounds of setup and then hold repair after the first hold repair (eco.tcl)
+set eco_repair_rounds 3
 
 # Final
 # Each threshold flavor takes fillers of its own implant.

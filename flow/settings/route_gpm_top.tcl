@@ -9,7 +9,11 @@ set cts_repair_tns 100
 set cts_repair_passes 40
 set cts_hold_buffer_percent 40
 set cts_report_corners {slow fast typ}
-set clock_split_gap 30.0
+# Registers on either side of a regfile column (16.7 um for the two middle columns) share no
+# leaf: in run sig-1 one leaf reached across with 87.6 ps of clock-pin slew at TT.
+set clock_split_gap 15.0
+# A leaf buffer farther than this from its registers' centroid moves to it (um)
+set clock_leaf_pull_distance 12.0
 # A leaf farther than this from its branch buffer takes the nearest branch (um)
 set clock_rehang_distance 100.0
 set clock_rehang_max_loads 16
@@ -46,7 +50,15 @@ set cts_macro_cluster_diameter 50
 # minimum delay of 0 from the mean, so a late port register needs hold delay on
 # paths that setup also times: with 30 ps here, hold repair stopped at -52 ps at FF
 # on mc_tag and mc_size into the writer.
+# With test_mode high the tester drives rst_n as data, so in the capture mode the registers
+# that it reaches are port registers too (run sig-1: 620 in capture against 306,
+# u_store.u_bank1.wen_q_reg 76 ps late at SS). With rst_n here the pull diverged in trial
+# cts-top-1: 39 late leaves at first, hung up to the register tree's root, and the mean
+# rose by 47 ps in four rounds while the worst port register went from 50 to 132 ps.
 set port_skew_ports {mc_* res_*}
 set port_skew_target 10
 # and a leaf is pulled no further than this before the mean (ps); one level is 40 to 55 ps
 set port_skew_window 35
+# A leaf whose port registers all come more than this before the mean is fed through
+# clock buffers of about clock_buffer_delay ps (ps, late arrival at SS)
+set port_skew_early 25

@@ -210,7 +210,7 @@ scan-sim: chains
 signoff:
 	$(MAKE) gds chains LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \
-	$(MAKE) signoff-level LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS) > $(BUILD)/signoff_gpm_part.log 2>&1 & \
+	$(MAKE) signoff-level LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(BUILD)/signoff_gpm_part.log 2>&1 & \
 	part=$$!; \
 	top_built=1; \
 	$(MAKE) gds chains LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS) || { status=1; top_built=0; }; \
@@ -218,7 +218,7 @@ signoff:
 	echo "signoff: gpm_part, last lines of $(BUILD)/signoff_gpm_part.log"; \
 	tail -n 40 $(BUILD)/signoff_gpm_part.log; \
 	if [ $$top_built = 1 ]; then \
-	  $(MAKE) signoff-level LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	  $(MAKE) signoff-level LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	else \
 	  echo "signoff: FAIL gpm_top was not built, so it was not judged"; \
 	fi; \
@@ -226,9 +226,11 @@ signoff:
 	exit $$status
 
 # signoff's verdict and the project's checks each run, whatever the other gave.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-level: gds chains
 	status=0; \
-	$(SIGNOFF) signoff/$(LEVEL).toml -D build=$(BUILD) --out $(BUILD)/signoff_$(LEVEL) || status=1; \
+	$(SIGNOFF) signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff_$(LEVEL) || status=1; \
 	$(MAKE) -k checks LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	echo "signoff-level $(LEVEL): status $$status"; \
 	exit $$status

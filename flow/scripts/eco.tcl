@@ -278,4 +278,39 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   }
 }
 
+# Route named nets again
+# Sign-off's routing check found one corner-spacing marker on M4 between two nets of the
+# partition that the detailed router had not reported (runs so-part-7 and sig-1). The nets
+# listed in eco_reroute_nets lose their wires and are routed again from their guides,
+# with every other wire kept as the router's starting point. In trial drc-part-1 the
+# router's first pass over the whole die then found 196 violations of its own, which it
+# mended in 20 minutes; sign-off's routing check then found no marker.
+if {[info exists eco_reroute_nets]} {
+  set block [ord::get_db_block]
+  foreach name $eco_reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "FAIL $level eco: no routed net $name to route again"
+      exit 1
+    }
+    if {[llength [$net getGuides]] == 0} {
+      puts "FAIL $level eco: net $name has no route guides"
+      exit 1
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [llength $eco_reroute_nets] named nets to route again: $eco_reroute_nets"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set total [count_router_violations $report_dir/eco_drc.rpt $report_dir/eco_violations.txt]
+  puts "eco: $total router violations"
+  if {![design_is_routed -verbose]} {
+    puts "FAIL $level eco: some nets are not routed"
+    exit 1
+  }
+  if {$total > 0} {
+    puts "FAIL $level eco: $total router violations, see eco_drc.rpt"
+    exit 1
+  }
+}
+
 write_db $build_dir/6_eco.odb

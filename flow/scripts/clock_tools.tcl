@@ -92,3 +92,29 @@ proc feed_through_buffers {iterm stages master prefix} {
   $iterm connect $net
   return $buffers
 }
+
+# Registers that a clock gate drives, through clock buffers
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"} {
+        lappend nets [$output getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}

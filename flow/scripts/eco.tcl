@@ -2,6 +2,7 @@
 
 source flow/settings/route_$::env(LEVEL).tcl
 source flow/settings/final_$::env(LEVEL).tcl
+source [file dirname [info script]]/clock_tools.tcl
 
 # An extraction session writes the parasitics of the routed wires.
 # Extraction drops the router's patches from the database, so the repair runs in
@@ -192,6 +193,52 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
+  # Clock late the gates whose enable misses setup
+  # In runs sig-1 and flow-top-4 setup repair stopped at -20 ps on the enable of
+  # u_sequencer.u_job_gate.u_icg: a twelve-bit compare of mc_size and mc_tag, from
+  # the ports, in six gates of SLVT. The gate's clock pin lies some 90 ps ahead of the
+  # mean register arrival, the depth of the tree below it. A gate whose enable misses
+  # setup is fed through clock buffers of about clock_buffer_delay ps, as many as mend
+  # the enable with eco_setup_margin, if the paths that its registers launch keep that
+  # much setup slack and margin, and its enable keeps hold slack. Its registers' own
+  # hold is repaired below.
+  if {[info exists eco_gate_skew_max_stages]} {
+    set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port] || [get_full_name [get_lib_pins -of_objects $pin]] eq ""} {
+        continue
+      }
+      set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![string match ICG* [[$gate getMaster] getName]] || [get_property [get_lib_pins -of_objects $pin] name] ne "ENA"} {
+        continue
+      }
+      set enable_slack [$path_end slack]
+      set registers [gated_registers $gate]
+      set register_names [lmap inst $registers {$inst getName}]
+      set launch_slack [sta::worst_slack_cmd max]
+      foreach launched [find_timing_paths -from [get_cells $register_names] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set launch_slack [$launched slack]
+      }
+      set hold_slack 1e9
+      foreach held [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        set hold_slack [$held slack]
+      }
+      set stages [expr {int(ceil((-$enable_slack + $eco_setup_margin) / $clock_buffer_delay))}]
+      while {$stages > 0 && ($stages * $clock_buffer_delay > $launch_slack - $eco_setup_margin
+                             || $stages * $clock_buffer_delay > $hold_slack)} {
+        incr stages -1
+      }
+      set stages [expr {min($stages, $eco_gate_skew_max_stages)}]
+      puts [format "eco: %s enable %.1f ps, %d registers launching at %.1f ps, enable hold %.1f ps: %d buffers" \
+        [$gate getName] $enable_slack [llength $registers] $launch_slack $hold_slack $stages]
+      if {$stages > 0} {
+        feed_through_buffers [$gate findITerm CLK] $stages $delay_master gate_skew
+      }
+    }
+    puts [format "eco: after the gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  }
+
   # Slew first, with the route stage's margins: the full reroute below lengthened
   # two nets just over the limit in trial eco-top-2 (322.5 ps at SS against 320,
   # the input buffer of scan_in[17] 110 um from its pin)
@@ -224,6 +271,13 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
       }
       puts [format "eco: repair round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
     }
+  }
+
+  # A trial may stop here, before the legalizer and the router
+  if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
+    report_checks -path_delay max -fields {fanout slew cap} -digits 1
+    puts "eco: stopped after the repair, as ECO_STOP asks"
+    exit
   }
 
   # Only new and resized cells are legalized: the others are locked meanwhile

@@ -14,6 +14,8 @@ set eco_setup_repair 1
 set eco_hold_buffer_percent 5
 # Rounds of setup and then hold repair after the first hold repair (eco.tcl)
 set eco_repair_rounds 3
+# A clock gate whose enable misses setup is clocked later by at most this many buffers (eco.tcl)
+set eco_gate_skew_max_stages 3
 
 # Final
 # Each threshold flavor takes fillers of its own implant.

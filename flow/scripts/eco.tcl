@@ -3,6 +3,7 @@
 source flow/settings/route_$::env(LEVEL).tcl
 source flow/settings/final_$::env(LEVEL).tcl
 source [file dirname [info script]]/clock_tools.tcl
+source [file dirname [info script]]/eco_clock.tcl
 
 # An extraction session writes the parasitics of the routed wires.
 # Extraction drops the router's patches from the database, so the repair runs in
@@ -203,39 +204,8 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # much setup slack and margin, and its enable keeps hold slack. Its registers' own
   # hold is repaired below.
   if {[info exists eco_gate_skew_max_stages]} {
-    set delay_master [[ord::get_db] findMaster $clock_root_buffer]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-      set pin [$path_end pin]
-      if {[$pin is_top_level_port] || [get_full_name [get_lib_pins -of_objects $pin]] eq ""} {
-        continue
-      }
-      set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {![string match ICG* [[$gate getMaster] getName]] || [get_property [get_lib_pins -of_objects $pin] name] ne "ENA"} {
-        continue
-      }
-      set enable_slack [$path_end slack]
-      set registers [gated_registers $gate]
-      set register_names [lmap inst $registers {$inst getName}]
-      set launch_slack [sta::worst_slack_cmd max]
-      foreach launched [find_timing_paths -from [get_cells $register_names] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-        set launch_slack [$launched slack]
-      }
-      set hold_slack 1e9
-      foreach held [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-        set hold_slack [$held slack]
-      }
-      set stages [expr {int(ceil((-$enable_slack + $eco_setup_margin) / $clock_buffer_delay))}]
-      while {$stages > 0 && ($stages * $clock_buffer_delay > $launch_slack - $eco_setup_margin
-                             || $stages * $clock_buffer_delay > $hold_slack)} {
-        incr stages -1
-      }
-      set stages [expr {min($stages, $eco_gate_skew_max_stages)}]
-      puts [format "eco: %s enable %.1f ps, %d registers launching at %.1f ps, enable hold %.1f ps: %d buffers" \
-        [$gate getName] $enable_slack [llength $registers] $launch_slack $hold_slack $stages]
-      if {$stages > 0} {
-        feed_through_buffers [$gate findITerm CLK] $stages $delay_master gate_skew
-      }
-    }
+    delay_late_gates $eco_gate_skew_max_stages $eco_setup_margin $clock_buffer_delay \
+      [[ord::get_db] findMaster $clock_root_buffer]
     puts [format "eco: after the gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   }
 

@@ -1,0 +1,70 @@
+# Clock procedures of the post-route repair
+
+# Clock late the gates whose enable misses setup
+# A gate whose enable misses setup is fed through clock buffers of about
+# buffer_delay ps, as many as mend the enable with setup_margin, if the paths that
+# its registers launch keep that much setup slack and margin, and its enable keeps
+# hold slack. Slack is in ps, the constraints' unit.
+proc delay_late_gates {max_stages setup_margin buffer_delay master} {
+  # Collect the gate enables first: each later search frees the path ends of the one before.
+  set enables {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+      lappend enables [get_full_name $pin]
+    }
+  }
+
+  # Decide for each gate, and change the netlist after
+  set chosen {}
+  foreach enable $enables {
+    set pin [get_pins $enable]
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [$iterm getInst]
+    set enable_slack 1e9
+    foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      set enable_slack [sta::time_sta_ui [$path_end slack]]
+    }
+    set registers [gated_registers $gate]
+    set launch_slack 1e9
+    foreach launched [find_timing_paths -from [get_cells [lmap inst $registers {$inst getName}]] \
+                        -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      set launch_slack [sta::time_sta_ui [$launched slack]]
+    }
+    set hold_slack 1e9
+    foreach held [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+      set hold_slack [sta::time_sta_ui [$held slack]]
+    }
+    set stages [expr {min(int(ceil((-$enable_slack + $setup_margin) / $buffer_delay)), $max_stages)}]
+    while {$stages > 0 && ($stages * $buffer_delay > $launch_slack - $setup_margin
+                           || $stages * $buffer_delay > $hold_slack)} {
+      incr stages -1
+    }
+    puts [format "eco: %s enable %.1f ps, %d registers launching at %.1f ps, enable hold %.1f ps: %d buffers" \
+      [$gate getName] $enable_slack [llength $registers] $launch_slack $hold_slack $stages]
+    if {$stages > 0} {
+      lappend chosen [list [$gate findITerm CLK] $stages]
+    }
+  }
+  # insert_buffer keeps the timer and the nets it changes up to date
+  global clock_delay_count
+  if {![info exists clock_delay_count]} {
+    set clock_delay_count 0
+  }
+  foreach entry $chosen {
+    lassign $entry iterm stages
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set i 0} {$i < $stages} {incr i} {
+      insert_buffer -buffer_cell [lindex [get_lib_cells [$master getName]] 0] -load_pins [get_pins $pin_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_gate_skew_$clock_delay_count -net_name clknet_gate_skew_$clock_delay_count
+      [$iterm getNet] setSigType CLOCK
+      incr clock_delay_count
+    }
+  }
+}

@@ -209,10 +209,11 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
     puts [format "eco: after the gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   }
 
-  # Slew first, with the route stage's margins: the full reroute below lengthened
-  # two nets just over the limit in trial eco-top-2 (322.5 ps at SS against 320,
-  # the input buffer of scan_in[17] 110 um from its pin)
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  # No slew repair by buffers here. New nets have no extracted wires, so the repair's
+  # buffers on long nets were timed as if without wire: in run flow-top-4 it inserted 85,
+  # among them a BUFx2 on a 29.5 fF net of u_merge (147 ps of slew), and after the reroute
+  # setup read -63.2 ps where the repair had left -19.9 ps. Slow edges are met by the
+  # flavor swap above.
   # Setup next: the flavor swaps leave paths whose cells need a larger size
   if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
     repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes

@@ -27,7 +27,6 @@ def run_session(mode, corner, files, args, out):
                        FLAT_TOP_SPEF=str(files[f"top {corner} parasitics"]),
                        FLAT_PART_SPEF=str(files[f"partition {corner} parasitics"]),
                        FLAT_REPORT=str(out / f"{mode}_{corner}.rpt"),
-                       FLAT_SDC=str(files[f"{mode} {corner} constraints"]),
                        FLAT_IDEAL_CLOCKS="1" if args.ideal_clocks else "0",
                        PLATFORM_DIR=f"{os.environ['FLOW_HOME']}/platforms/asap7")
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), "checks/flat_timing.tcl"]
@@ -98,12 +97,8 @@ def main():
             part = args.part_spef or str(build / "gpm_part/6_final_CORNER.spef")
             files[f"top {corner} parasitics"] = Path(top.replace("CORNER", corner))
             files[f"partition {corner} parasitics"] = Path(part.replace("CORNER", corner))
-        # The top's final report sessions write each mode's constraints as they timed
-        # them: port delays against the reference pin that the top's own registers give,
-        # and scan_en free where the mode would stop the gated clocks.
         for mode in modes:
-            for corner in corners:
-                files[f"{mode} {corner} constraints"] = build / f"gpm_top/reports/final_constraints_{mode}_{corner}.sdc"
+            files[f"{mode} constraints"] = Path(f"constraints/gpm_top/{mode}.sdc")
         missing = [f"{label} {path}" for label, path in files.items() if not path.is_file()]
         if missing:
             raise CheckError(f"missing input {', '.join(missing)}")

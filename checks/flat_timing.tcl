@@ -49,15 +49,12 @@ proc read_parasitics {copies} {
 read_parasitics $copies
 puts "flat: parasitics read"
 
-# Read the mode's constraints as the top's final report timed them
-# A flat session would take the port reference from the mean over the partitions'
-# registers too (678 against 856 ps at SS in run sig-1), so the written constraints,
-# with the reference pin of the top's own registers, are read instead.
+# Read the mode's constraints
 if {$::env(FLAT_IDEAL_CLOCKS) ne "1"} {
   set ::clock_tree_built 1
 }
 sta::redirect_string_begin
-read_sdc $::env(FLAT_SDC)
+read_sdc constraints/gpm_top/$mode.sdc
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 puts "flat: sdc warnings [regexp -all -line {^Warning} $messages]"

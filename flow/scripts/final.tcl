@@ -31,8 +31,8 @@ if {[info exists ::env(REPORT_MODE)]} {
   }
 
   # Write the constraints as this session times them, with the port reference pin that
-  # the top's own registers give: flat timing of both levels reads them, since in a flat
-  # session the mean arrival would count the partitions' registers too.
+  # the top's own registers give and scan_en free where the mode frees it, as a record
+  # of what the final reports timed.
   write_sdc -no_timestamp $report_dir/final_constraints_${mode}_$corner.sdc
 
   # Read the parasitics again, since the loads that the SDC sets are timed wrongly until then.

@@ -29,10 +29,25 @@ proc delay_late_gates {max_stages setup_margin buffer_delay master} {
     foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
       set enable_slack [sta::time_sta_ui [$path_end slack]]
     }
+    # The registers' clock pins, found by their clock nets: the database's instance
+    # names escape the bus brackets, which the timer's name lookup does not take
+    # (137 STA-0349 warnings in run flow-top-5)
     set registers [gated_registers $gate]
+    set clock_nets [dict create]
+    foreach inst $registers {
+      dict set clock_nets [[[$inst findITerm CLK] getNet] getName] 1
+    }
+    set clock_pins {}
+    foreach net_name [dict keys $clock_nets] {
+      foreach clock_pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        if {[get_property $clock_pin lib_pin_name] eq "CLK"
+            && ![string match ICG* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+          lappend clock_pins $clock_pin
+        }
+      }
+    }
     set launch_slack 1e9
-    foreach launched [find_timing_paths -from [get_cells [lmap inst $registers {$inst getName}]] \
-                        -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    foreach launched [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1 -endpoint_path_count 1] {
       set launch_slack [sta::time_sta_ui [$launched slack]]
     }
     set hold_slack 1e9
@@ -44,8 +59,8 @@ proc delay_late_gates {max_stages setup_margin buffer_delay master} {
                            || $stages * $buffer_delay > $hold_slack)} {
       incr stages -1
     }
-    puts [format "eco: %s enable %.1f ps, %d registers launching at %.1f ps, enable hold %.1f ps: %d buffers" \
-      [$gate getName] $enable_slack [llength $registers] $launch_slack $hold_slack $stages]
+    puts [format "eco: %s enable %.1f ps, %d registers (%d clock pins timed) launching at %.1f ps, enable hold %.1f ps: %d buffers" \
+      [$gate getName] $enable_slack [llength $registers] [llength $clock_pins] $launch_slack $hold_slack $stages]
     if {$stages > 0} {
       lappend chosen [list [$gate findITerm CLK] $stages]
     }

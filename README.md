@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after routing, run flow-part-2](runs/gpm_part_final.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is not signed off. `make signoff` has run from a clean checkout (run sig-1, commits 6bfe6ce and e7e4f37): both levels were built to GDS and judged by a full sign-off run in every mode. The partition ends SIGNOFF OPEN on one corner-spacing marker; the top's open items are listed below and in `signoff/pending`.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition `gpm_part` is signed off: SIGNOFF PASS with 27 checks, and every project check passes (run so-part-fp1, commit 656739f, runs/fourth_pass.rst). The top is not signed off; its open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,12 +23,12 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | passed, 7 survivors listed | ci-1, 5970794 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | SS setup +5.9 ps, FF hold +6.1 ps (func, bist, capture); shift +2,762 ps; sig-1 rebuilt it byte for byte | flow-part-2, 683c28d; sig-1, 6bfe6ce |
-| detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check finds 1 corner-spacing marker on M4 | flow-part-2, 683c28d; so-part-7 |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +6.1 ps, hold +6.0 ps at the worst corner and mode (sign-off) | so-part-fp1, 656739f |
+| detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check passes (6 of 6 items) after the post-route repair routes the two nets of its former corner-spacing marker again | so-part-fp1, 656739f; trial drc-part-1 |
 | static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 683c28d |
 | partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 683c28d |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed: routing alone stays open (1 corner-spacing marker on M4, on its pending row); the project's checks pass | sig-1, 6bfe6ce |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures recorded in runs/signoff.csv; the project's checks pass (SLVT 7.1%, utilization 66.8%, 9 chains, scan shift of 2,705 bits) | so-part-fp1, 656739f |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute | sig-1, e7e4f37 |
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | tree stage: 47.2 ps at a partition clock pin, port registers within 37.9 ps (late arrival at SS); extracted: 87.6 ps on 31 pins, port skew 55.9 ps at SS | flow-top-2, 8749f1f; sig-1, e7e4f37 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+15.2 ps at SS, +0.5 ps at FF); SS setup -19.6 ps in func and bist, -41.7 ps in capture and tap | sig-1, e7e4f37 |

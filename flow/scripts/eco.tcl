@@ -9,7 +9,7 @@ source [file dirname [info script]]/eco_clock.tcl
 # Extraction drops the router's patches from the database, so the repair runs in
 # a session of its own that never extracts.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  set design_input 6_route.odb
+  set design_input $::env(ECO_EXTRACT)
   source [file dirname [info script]]/common.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -19,9 +19,12 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 # Extract the routed wires
-set ::env(ECO_EXTRACT) 1
-exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
-unset ::env(ECO_EXTRACT)
+proc extract_routed {design_input} {
+  set ::env(ECO_EXTRACT) $design_input
+  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT)
+}
+extract_routed 6_route.odb
 
 # Load both repair corners
 set corners $repair_corners
@@ -62,113 +65,123 @@ proc slvt_twin {inst} {
 # (RSZ-0074, or a crash in grt::GlobalRouter::addDirtyNet on a cell swap). The
 # three threshold flavors share one layout, so a swap of flavor needs no new
 # wires and the routing stays as it is.
-set swapped 0
-for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
-  set candidates [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $eco_setup_margin] {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set faster [slvt_twin $inst]
-      if {$faster ne ""} {
-        dict set candidates [$inst getName] [list $inst $faster]
+proc swap_late_cells {passes setup_margin} {
+  set swapped 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $setup_margin] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set faster [slvt_twin $inst]
+        if {$faster ne ""} {
+          dict set candidates [$inst getName] [list $inst $faster]
+        }
       }
     }
+    if {[dict size $candidates] == 0} {
+      break
+    }
+    dict for {name candidate} $candidates {
+      [lindex $candidate 0] swapMaster [lindex $candidate 1]
+    }
+    incr swapped [dict size $candidates]
+    puts "eco: pass $pass swapped [dict size $candidates] cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
   }
-  if {[dict size $candidates] == 0} {
-    break
-  }
-  dict for {name candidate} $candidates {
-    [lindex $candidate 0] swapMaster [lindex $candidate 1]
-  }
-  incr swapped [dict size $candidates]
-  puts "eco: pass $pass swapped [dict size $candidates] cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
+  puts "eco: $swapped cells swapped to SLVT"
 }
-puts "eco: $swapped cells swapped to SLVT"
 
 # Swap drivers of slow edges to SLVT
 # A net over the Liberty slew limit on its routed wires gets the faster flavor of its driver.
-set sped 0
-for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set report [utl::teeStringEnd]
-  set candidates [dict create]
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {$pin eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      set faster [slvt_twin $inst]
-      if {$faster ne ""} {
-        dict set candidates [$inst getName] [list $inst $faster]
+proc swap_slow_edges {passes} {
+  set sped 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set candidates [dict create]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set faster [slvt_twin $inst]
+        if {$faster ne ""} {
+          dict set candidates [$inst getName] [list $inst $faster]
+        }
       }
     }
+    if {[dict size $candidates] == 0} {
+      break
+    }
+    dict for {name candidate} $candidates {
+      [lindex $candidate 0] swapMaster [lindex $candidate 1]
+    }
+    incr sped [dict size $candidates]
+    puts "eco: pass $pass swapped [dict size $candidates] slow-edge drivers to SLVT"
   }
-  if {[dict size $candidates] == 0} {
-    break
-  }
-  dict for {name candidate} $candidates {
-    [lindex $candidate 0] swapMaster [lindex $candidate 1]
-  }
-  incr sped [dict size $candidates]
-  puts "eco: pass $pass swapped [dict size $candidates] slow-edge drivers to SLVT"
+  puts "eco: $sped drivers swapped to SLVT for slew"
+  report_check_types -max_slew -violators
 }
-puts "eco: $sped drivers swapped to SLVT for slew"
-report_check_types -max_slew -violators
 
 # Swap cells on early paths to a slower flavor
 # Hold is kept with a margin inside the block, because flat timing at the top sees it
 # some 5 ps worse. A swap that costs setup below its margin, or that adds a pin over
 # the slew limit, is taken back.
-set slower [dict create SL L L R]
-set slowed 0
-for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
-  set candidates [dict create]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $eco_hold_margin] {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set master_name [[$inst getMaster] getName]
-      if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
-          || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} {
-        continue
-      }
-      set master [[ord::get_db] findMaster $stem[dict get $slower $flavor]]
-      if {$master ne "NULL"} {
-        dict set candidates [$inst getName] [list $inst [$inst getMaster] $master]
+proc slow_early_cells {passes setup_margin hold_margin} {
+  set slower [dict create SL L L R]
+  set slowed 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $hold_margin] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master_name [[$inst getMaster] getName]
+        if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
+            || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} {
+          continue
+        }
+        set master [[ord::get_db] findMaster $stem[dict get $slower $flavor]]
+        if {$master ne "NULL"} {
+          dict set candidates [$inst getName] [list $inst [$inst getMaster] $master]
+        }
       }
     }
-  }
-  set count 0
-  dict for {name candidate} $candidates {
-    lassign $candidate inst kept master
-    set slew_misses [sta::max_slew_violation_count]
-    $inst swapMaster $master
-    if {[worst_slack -max] < $eco_setup_margin || [sta::max_slew_violation_count] > $slew_misses} {
-      $inst swapMaster $kept
-    } else {
-      incr count
+    set count 0
+    dict for {name candidate} $candidates {
+      lassign $candidate inst kept master
+      set slew_misses [sta::max_slew_violation_count]
+      $inst swapMaster $master
+      if {[worst_slack -max] < $setup_margin || [sta::max_slew_violation_count] > $slew_misses} {
+        $inst swapMaster $kept
+      } else {
+        incr count
+      }
     }
+    if {$count == 0} {
+      break
+    }
+    incr slowed $count
+    puts "eco: pass $pass slowed $count cells, hold [format %.1f [worst_slack -min]] ps"
   }
-  if {$count == 0} {
-    break
-  }
-  incr slowed $count
-  puts "eco: pass $pass slowed $count cells, hold [format %.1f [worst_slack -min]] ps"
+  puts "eco: $slowed cells slowed for hold"
 }
-puts "eco: $slowed cells slowed for hold"
+
+swap_late_cells $eco_swap_passes $eco_setup_margin
+swap_slow_edges $eco_swap_passes
+slow_early_cells $eco_swap_passes $eco_setup_margin $eco_hold_margin
 
 # Report the repaired timing
 report_worst_slack -max -digits 1
@@ -194,17 +207,23 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
+  # The repairs below judge new nets without wire, and the reroute after them cost up
+  # to 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
+  # stage, through five hold buffers on one port path). They aim for repair_margin of
+  # setup on the old wires, and hold buffers go only where that much setup slack stays.
+  set repair_margin [expr {[info exists eco_reroute_margin] ? $eco_reroute_margin : 0}]
+
   # Clock late the gates whose enable misses setup
   # In runs sig-1 and flow-top-4 setup repair stopped at -20 ps on the enable of
   # u_sequencer.u_job_gate.u_icg: a twelve-bit compare of mc_size and mc_tag, from
   # the ports, in six gates of SLVT. The gate's clock pin lies some 90 ps ahead of the
   # mean register arrival, the depth of the tree below it. A gate whose enable misses
   # setup is fed through clock buffers of about clock_buffer_delay ps, as many as mend
-  # the enable with eco_setup_margin, if the paths that its registers launch keep that
+  # the enable with repair_margin, if the paths that its registers launch keep that
   # much setup slack and margin, and its enable keeps hold slack. Its registers' own
   # hold is repaired below.
   if {[info exists eco_gate_skew_max_stages]} {
-    delay_late_gates $eco_gate_skew_max_stages $eco_setup_margin $clock_buffer_delay \
+    delay_late_gates $eco_gate_skew_max_stages $repair_margin $clock_buffer_delay \
       [[ord::get_db] findMaster $clock_root_buffer]
     puts [format "eco: after the gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   }
@@ -215,11 +234,13 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # setup read -63.2 ps where the repair had left -19.9 ps. Slow edges are met by the
   # flavor swap above.
   # Setup next: the flavor swaps leave paths whose cells need a larger size
-  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
-    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < $repair_margin} {
+    repair_timing -setup -setup_margin $repair_margin -skip_last_gasp -repair_tns $cts_repair_tns \
+      -max_passes $cts_repair_passes
   }
   if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+    repair_timing -hold -setup_margin $repair_margin -hold_margin $eco_hold_margin \
+      -max_buffer_percent $eco_hold_buffer_percent
   }
   puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
@@ -230,18 +251,33 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # repair keeps every buffer, so that the two repairs do not undo each other.
   if {[info exists eco_repair_rounds]} {
     for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-      if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+      if {[worst_slack -max] >= $repair_margin && [worst_slack -min] >= 0} {
         break
       }
       set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
-      if {[worst_slack -max] < 0} {
-        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+      if {[worst_slack -max] < $repair_margin} {
+        repair_timing -setup -setup_margin $repair_margin -skip_last_gasp {*}$keep \
+          -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
       }
       if {[worst_slack -min] < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+        repair_timing -hold -setup_margin $repair_margin -hold_margin $eco_hold_margin \
+          -max_buffer_percent $eco_hold_buffer_percent
       }
       puts [format "eco: repair round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
     }
+  }
+
+  # Gate enables that the hold buffers made late are clocked later too (run flow-top-5:
+  # the enable of u_writer.u_beat_gate.u_icg through five hold buffers on mc_size[3]),
+  # and the hold of their registers is repaired again.
+  if {[info exists eco_gate_skew_max_stages]} {
+    delay_late_gates $eco_gate_skew_max_stages $repair_margin $clock_buffer_delay \
+      [[ord::get_db] findMaster $clock_root_buffer]
+    if {[worst_slack -min] < $eco_hold_margin} {
+      repair_timing -hold -setup_margin $repair_margin -hold_margin $eco_hold_margin \
+        -max_buffer_percent $eco_hold_buffer_percent
+    }
+    puts [format "eco: after the second gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   }
 
   # A trial may stop here, before the legalizer and the router
@@ -301,6 +337,29 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
     puts "FAIL $level eco: $total router violations, see eco_drc.rpt"
     exit 1
   }
+}
+
+# Swap flavors on the rerouted wires
+# The final stage's extraction is the first to see the new nets' wires, so setup and
+# hold are read once more here and mended by flavor swaps, which keep every wire.
+if {[info exists eco_post_route_swaps] && $eco_post_route_swaps} {
+  write_db $build_dir/6_eco.odb
+  extract_routed 6_eco.odb
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_1_eco.spef
+  }
+  file delete $build_dir/6_1_eco.spef
+  puts "eco: timing of the rerouted wires"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  swap_late_cells $eco_swap_passes $eco_setup_margin
+  swap_slow_edges $eco_swap_passes
+  slow_early_cells $eco_swap_passes $eco_setup_margin $eco_post_route_hold_margin
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
 }
 
 # Route named nets again

@@ -1,14 +1,15 @@
 # Clock procedures of the post-route repair
 
 # Clock late the gates whose enable misses setup
-# A gate whose enable misses setup is fed through clock buffers of about
-# buffer_delay ps, as many as mend the enable with setup_margin, if the paths that
-# its registers launch keep that much setup slack and margin, and its enable keeps
-# hold slack. Slack is in ps, the constraints' unit.
+# A gate whose enable has less than setup_margin of setup slack is fed through clock
+# buffers of about buffer_delay ps, as many as mend the enable with setup_margin, if
+# the paths that its registers launch keep that much setup slack and margin, and its
+# enable keeps hold slack. Slack is in ps, the constraints' unit.
 proc delay_late_gates {max_stages setup_margin buffer_delay master} {
   # Collect the gate enables first: each later search frees the path ends of the one before.
   set enables {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
     set pin [$path_end pin]
     if {[$pin is_top_level_port]} {
       continue

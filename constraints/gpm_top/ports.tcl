@@ -6,10 +6,16 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports res_*]
 
 # Find the mean register clock arrivals
+# A flat session across the partitions names the top's own reference pins in
+# port_reference_pins, because its mean would count the partitions' registers too.
 source /opt/signoff/sdc.tcl
-set clk_edge [at_mean_arrival clk]
-set ring_edge [at_mean_arrival ring_clk]
-set tck_edge [at_mean_arrival tck]
+foreach {port_clock port_edge} {clk clk_edge ring_clk ring_edge tck tck_edge} {
+  if {[info exists ::port_reference_pins] && [dict exists $::port_reference_pins $port_clock]} {
+    set $port_edge [list -clock $port_clock -reference_pin [get_pins [dict get $::port_reference_pins $port_clock]]]
+  } else {
+    set $port_edge [at_mean_arrival $port_clock]
+  }
+}
 
 # Prediction input, west
 set mc_inputs [get_ports {mc_valid mc_first mc_data* mc_size* mc_tag*}]

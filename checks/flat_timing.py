@@ -28,6 +28,8 @@ def run_session(mode, corner, files, args, out):
                        FLAT_PART_SPEF=str(files[f"partition {corner} parasitics"]),
                        FLAT_REPORT=str(out / f"{mode}_{corner}.rpt"),
                        FLAT_IDEAL_CLOCKS="1" if args.ideal_clocks else "0",
+                       FLAT_TOP_CONSTRAINTS=str(files.get(f"top {mode} {corner} constraints record", "")),
+                       FLAT_SCAN_EN_FREE="1" if mode in args.scan_en_free_modes else "0",
                        PLATFORM_DIR=f"{os.environ['FLOW_HOME']}/platforms/asap7")
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), "checks/flat_timing.tcl"]
     start = time.monotonic()
@@ -45,6 +47,9 @@ def run_session(mode, corner, files, args, out):
 
     # Refuse a run that read its inputs only in part
     problems = []
+    references = re.search(r"^flat: port reference pins ([0-9]+):", text, re.M)
+    if not args.ideal_clocks and (not references or references.group(1) == "0"):
+        problems.append("no port reference pin read from the final stage's constraints")
     copies = re.search(r"^flat: copies ([0-9]+)$", text, re.M)
     if not copies or int(copies.group(1)) != args.copies:
         problems.append(f"{copies.group(1) if copies else 'no'} partition copies, expected {args.copies}")
@@ -99,6 +104,11 @@ def main():
             files[f"partition {corner} parasitics"] = Path(part.replace("CORNER", corner))
         for mode in modes:
             files[f"{mode} constraints"] = Path(f"constraints/gpm_top/{mode}.sdc")
+            for corner in corners:
+                if not args.ideal_clocks:
+                    files[f"top {mode} {corner} constraints record"] = \
+                        build / f"gpm_top/reports/final_constraints_{mode}_{corner}.sdc"
+        args.scan_en_free_modes = settings.words("scan_en_free_modes")
         missing = [f"{label} {path}" for label, path in files.items() if not path.is_file()]
         if missing:
             raise CheckError(f"missing input {', '.join(missing)}")

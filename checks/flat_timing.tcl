@@ -49,6 +49,22 @@ proc read_parasitics {copies} {
 read_parasitics $copies
 puts "flat: parasitics read"
 
+# Take the top's own port reference pins
+# The mean clock arrival of this session counts the partitions' registers too, so
+# the port budgets start from the reference pins that the top's final stage chose
+# with the partitions as views, as sign-off times the top.
+if {$::env(FLAT_IDEAL_CLOCKS) ne "1"} {
+  set record [open $::env(FLAT_TOP_CONSTRAINTS)]
+  set text [read $record]
+  close $record
+  set ::port_reference_pins [dict create]
+  foreach {match clock pin} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set ::port_reference_pins $clock $pin
+  }
+  puts "flat: port reference pins [dict size $::port_reference_pins]: $::port_reference_pins"
+}
+
 # Read the mode's constraints
 if {$::env(FLAT_IDEAL_CLOCKS) ne "1"} {
   set ::clock_tree_built 1
@@ -58,6 +74,17 @@ read_sdc constraints/gpm_top/$mode.sdc
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 puts "flat: sdc warnings [regexp -all -line {^Warning} $messages]"
+
+# Free scan_en where the mode holds it high
+# OpenSTA passes no clock through an ICG whose SE is held at 1, so the gated
+# registers would stay untimed. scan_en takes the scan ports' budget instead, as
+# in the final stage's reports of the same mode.
+if {$::env(FLAT_SCAN_EN_FREE) eq "1"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}$clk_edge -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
+  puts "flat: scan_en free"
+}
 
 # Derate the partition RAMs as the partition's own constraints do, since the top's
 # constraints see only the partition views and leave the RAMs at 5%.

@@ -508,6 +508,18 @@ if {[info exists port_skew_ports]} {
   set register_pins [clk_register_pins]
   set port_pins [port_register_pins $port_skew_ports $register_pins]
   puts "cts: [llength $port_pins] port registers on clk"
+  # Registers of port_skew_early_ports are fed later when early, but never pulled
+  # earlier: with rst_n among the pulled ports the pull diverged (trial cts-top-1).
+  set early_only [dict create]
+  if {[info exists port_skew_early_ports]} {
+    foreach pin [port_register_pins $port_skew_early_ports $register_pins] {
+      dict set early_only [get_full_name $pin] $pin
+    }
+    foreach pin $port_pins {
+      dict unset early_only [get_full_name $pin]
+    }
+    puts "cts: [dict size $early_only] more port registers on clk, fed later only"
+  }
   set delay_master [[ord::get_db] findMaster $clock_root_buffer]
 
   for {set round 1} {$round <= 4} {incr round} {
@@ -517,7 +529,7 @@ if {[info exists port_skew_ports]} {
     set late [dict create]
     set leaf_range [dict create]
     set worst 0.0
-    foreach pin $port_pins {
+    foreach pin [concat $port_pins [dict values $early_only]] {
       set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
       set worst [expr {max($worst, abs($offset))}]
       set leaf [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
@@ -532,7 +544,7 @@ if {[info exists port_skew_ports]} {
       } else {
         dict set leaf_range $name [list $offset $offset]
       }
-      if {$offset <= $port_skew_target} {
+      if {$offset <= $port_skew_target || [dict exists $early_only [get_full_name $pin]]} {
         continue
       }
       if {![dict exists $late $name] || [dict get $late $name] < $offset} {

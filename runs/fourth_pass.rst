@@ -27,11 +27,11 @@ The route, post-route repair, final and GDS stages of commit 051ca37 (942e3ce fo
 
 - Global routes: setup -111.5 ps, hold -106.1 ps on 1,585 endpoints (sig-1: -147.8 and -86.6 ps on 800); the worst hold endpoints were scan inputs of the store's write registers, whose leaves the pull had moved. Hold repair reached +10.0 ps in two calls with 103 buffers. Detailed routing: 0 violations, no net above M7; setup -145.2 ps and hold -13.6 ps on its own estimate.
 - Post-route repair on the extracted wires: setup -155.0 ps and hold -14.2 ps at first; 1,547 cells swapped to SLVT (setup -31.5 ps); the slew repair inserted 85 buffers; setup repair stopped at -22.7 ps on the enable of ``u_sequencer.u_job_gate.u_icg``; hold repair inserted 578 buffers (2,483 endpoints) to +20.0 ps, after which setup read -21.8 ps; the repair rounds then ended at -19.9 ps on the same enable.
+- Reroute and final stage: 0 router violations, no net above M7. Final timing (ps, extracted, the final stage's reports): setup -63.2 at SS in every mode but shift (+696.6), from ``u_merge.running_pair[3]_reg`` to ``u_merge.res_data[37]_reg``; hold +19.6 at SS, +2.1 at FF in func and -1.7 at FF in bist, shift, capture and tap. The worst setup path runs through ``wire15112``, a BUFx2 that the post-route slew repair (``repair_design``, commit 9b0d69c, first used here) had put on a 29.5 fF net of ``u_merge``: 147 ps of slew after routing. New nets have no extracted wires in that session, so the repair timed them as if without wire; the repair rounds had left -19.9 ps on the old wires. Commit ed6064a takes the slew repair out again.
 
 The job gate's enable is a twelve-bit compare of ``mc_size`` and ``mc_tag`` with the current unit's, in six SLVT gates from the ports, and the gate's clock pin lies some 90 ps ahead of the mean register arrival, the depth of the tree below it. Sizing cannot mend it. Commit 5f44507 clocks such a gate later in the post-route repair, through clock buffers, as far as the paths its registers launch and its enable's hold allow; the job registers load from the writer's registers, not from the ports.
 
 Trial eco-gate-1 (commit aec4592 and its working tree) ran that step alone on flow-top-4's routed top and its extracted wires, without the flavor swaps before it: the job gate's enable read -47.4 ps, and three buffers (61.5 ps) took it to +14.2 ps. The first two tries crashed the timer: a later search had freed the path ends of the first one (fixed by collecting the enables first). That trial read the launch slack of the gate's registers as +291.9 ps; it had found only the registers whose names have no bus brackets. Commit 2284ab2 finds them by their clock nets instead: all 138, +48.2 ps.
-- Reroute and final stage: 0 router violations, no net above M7. Final timing (ps, extracted, the final stage's reports): setup -63.2 at SS in every mode but shift (+696.6), from ``u_merge.running_pair[3]_reg`` to ``u_merge.res_data[37]_reg``; hold +19.6 at SS, +2.1 at FF in func and -1.7 at FF in bist, shift, capture and tap. The worst setup path runs through ``wire15112``, a BUFx2 that the post-route slew repair (``repair_design``, commit 9b0d69c, first used here) had put on a 29.5 fF net of ``u_merge``: 147 ps of slew after routing. New nets have no extracted wires in that session, so the repair timed them as if without wire; the repair rounds had left -19.9 ps on the old wires. Commit ed6064a takes the slew repair out again.
 
 so-ft4: ``signoff run --only slack,clocks,electrical`` on flow-top-4 (its own build, with sig-1's partition):
 

@@ -386,6 +386,76 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 
      - 
      - `third pass`_
+   * - cts-top-1
+     - gpm_top
+     - clock tree trial, 051ca37 working tree, rst_n among the port-skew ports
+     - stopped: the pull diverged, worst port register 131.7 ps from the mean
+     - 
+     - not run
+     - 
+     - 
+     - 
+     - `fourth pass`_
+   * - cts-top-2
+     - gpm_top
+     - clock tree, 051ca37, on sig-1's placement
+     - SS +5.2 (placement parasitics)
+     - 
+     - SS +10.2, FF +3.8
+     - 
+     - 
+     - 
+     - `fourth pass`_
+   * - flow-top-4
+     - gpm_top
+     - GDS, 051ca37 and 942e3ce, on cts-top-2
+     - SS -63.2 (every mode but shift)
+     - 
+     - FF -1.7 (bist, shift, capture, tap)
+     - 0 (global route)
+     - 0 router violations, no net above M7
+     - 
+     - `fourth pass`_
+   * - drc-part-1
+     - gpm_part
+     - post-route reroute of two nets, final, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations after 7 passes; sign-off routing finds no marker
+     - 
+     - `fourth pass`_
+   * - so-part-fp1
+     - gpm_part
+     - sign-off, 656739f
+     - +6.1 (worst corner and mode)
+     - 
+     - +6.0
+     - 
+     - SIGNOFF PASS, 27 checks; DRC and LVS pass
+     - 7,042
+     - `fourth pass`_
+   * - flow-top-5
+     - gpm_top
+     - post-route repair, ed6064a
+     - +1.1 on the old wires after the repair
+     - 
+     - +20.0 on the old wires
+     - 0 (global route)
+     - 0 router violations after the reroute
+     - 
+     - `fourth pass`_
+   * - b3
+     - gpm_top
+     - final and GDS of 2284ab2 on flow-top-5
+     - SS -41.7 (func, bist, tap), -79.1 (capture)
+     - -4,011.6 (capture)
+     - SS +18.7, FF +3.2
+     - 
+     - 
+     - 
+     - `fourth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -399,3 +469,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _partition routing: route_part.rst
 .. _second pass: second_pass.rst
 .. _third pass: third_pass.rst
+.. _fourth pass: fourth_pass.rst

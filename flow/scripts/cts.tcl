@@ -508,8 +508,9 @@ if {[info exists port_skew_ports]} {
   set register_pins [clk_register_pins]
   set port_pins [port_register_pins $port_skew_ports $register_pins]
   puts "cts: [llength $port_pins] port registers on clk"
-  # Registers of port_skew_early_ports are fed later when early, but never pulled
-  # earlier: with rst_n among the pulled ports the pull diverged (trial cts-top-1).
+  # Registers of port_skew_early_ports are fed later when early, and pulled earlier
+  # only when later than port_skew_loose_target: with rst_n among the pulled ports at
+  # port_skew_target the pull diverged (trial cts-top-1).
   set early_only [dict create]
   if {[info exists port_skew_early_ports]} {
     foreach pin [port_register_pins $port_skew_early_ports $register_pins] {
@@ -544,7 +545,11 @@ if {[info exists port_skew_ports]} {
       } else {
         dict set leaf_range $name [list $offset $offset]
       }
-      if {$offset <= $port_skew_target || [dict exists $early_only [get_full_name $pin]]} {
+      if {$offset <= $port_skew_target} {
+        continue
+      }
+      if {[dict exists $early_only [get_full_name $pin]]
+          && (![info exists port_skew_loose_target] || $offset <= $port_skew_loose_target)} {
         continue
       }
       if {![dict exists $late $name] || [dict get $late $name] < $offset} {

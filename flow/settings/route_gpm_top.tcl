@@ -58,8 +58,11 @@ set cts_macro_cluster_diameter 50
 set port_skew_ports {mc_* res_*}
 # In the capture mode the registers that rst_n reaches are port registers too (run
 # flow-top-4: port skew 65.8 ps at SS there, u_bist.status_fail[14]_reg early). Those
-# of these ports that port_skew_ports leaves out are only fed later where early.
+# that port_skew_ports leaves out are fed later where early, and pulled earlier only
+# when later than port_skew_loose_target (ps). Never pulled, they ended up to 78.8 ps
+# late at the tree stage (u_bist.status_fail[14]_reg again).
 set port_skew_early_ports {rst_n mc_* res_*}
+set port_skew_loose_target 35
 set port_skew_target 10
 # and a leaf is pulled no further than this before the mean (ps); one level is 40 to 55 ps
 set port_skew_window 35

@@ -508,19 +508,6 @@ if {[info exists port_skew_ports]} {
   set register_pins [clk_register_pins]
   set port_pins [port_register_pins $port_skew_ports $register_pins]
   puts "cts: [llength $port_pins] port registers on clk"
-  # Registers of port_skew_early_ports are fed later when early, and pulled earlier
-  # only when later than port_skew_loose_target: with rst_n among the pulled ports at
-  # port_skew_target the pull diverged (trial cts-top-1).
-  set early_only [dict create]
-  if {[info exists port_skew_early_ports]} {
-    foreach pin [port_register_pins $port_skew_early_ports $register_pins] {
-      dict set early_only [get_full_name $pin] $pin
-    }
-    foreach pin $port_pins {
-      dict unset early_only [get_full_name $pin]
-    }
-    puts "cts: [dict size $early_only] more port registers on clk, fed later only"
-  }
   set delay_master [[ord::get_db] findMaster $clock_root_buffer]
 
   for {set round 1} {$round <= 4} {incr round} {
@@ -530,7 +517,7 @@ if {[info exists port_skew_ports]} {
     set late [dict create]
     set leaf_range [dict create]
     set worst 0.0
-    foreach pin [concat $port_pins [dict values $early_only]] {
+    foreach pin $port_pins {
       set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
       set worst [expr {max($worst, abs($offset))}]
       set leaf [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
@@ -546,10 +533,6 @@ if {[info exists port_skew_ports]} {
         dict set leaf_range $name [list $offset $offset]
       }
       if {$offset <= $port_skew_target} {
-        continue
-      }
-      if {[dict exists $early_only [get_full_name $pin]]
-          && (![info exists port_skew_loose_target] || $offset <= $port_skew_loose_target)} {
         continue
       }
       if {![dict exists $late $name] || [dict get $late $name] < $offset} {

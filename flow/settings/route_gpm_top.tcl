@@ -56,13 +56,6 @@ set cts_macro_cluster_diameter 50
 # cts-top-1: 39 late leaves at first, hung up to the register tree's root, and the mean
 # rose by 47 ps in four rounds while the worst port register went from 50 to 132 ps.
 set port_skew_ports {mc_* res_*}
-# In the capture mode the registers that rst_n reaches are port registers too (run
-# flow-top-4: port skew 65.8 ps at SS there, u_bist.status_fail[14]_reg early). Those
-# that port_skew_ports leaves out are fed later where early, and pulled earlier only
-# when later than port_skew_loose_target (ps). Never pulled, they ended up to 78.8 ps
-# late at the tree stage (u_bist.status_fail[14]_reg again).
-set port_skew_early_ports {rst_n mc_* res_*}
-set port_skew_loose_target 35
 set port_skew_target 10
 # and a leaf is pulled no further than this before the mean (ps); one level is 40 to 55 ps
 set port_skew_window 35

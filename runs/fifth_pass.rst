@@ -1,0 +1,19 @@
+Fifth pass: a new machine, the post-route margin and the capture-mode port registers
+===================================================================================
+
+The build folder was lost with the machine, so every stage ran again from a clean build folder on this pass. Every OpenROAD stage used 12 threads, the count of ``make signoff``.
+
+Partition rebuild
+-----------------
+
+``make route LEVEL=gpm_part THREADS=12`` and then ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` rebuilt the partition from synthesis between commits 588e39f and d0133a8 (every stage read the same inputs as at d0133a8). Its clock tree stage ran again at 0f47674, 948fd36 and 9ea763b for changes to ``cts.tcl`` that the partition does not use, and wrote the same database each time, so the later stages stayed up to date. Stage times (s): synthesis 44, floorplan 16, power grid 6, placement 240, clock tree 266, route 1,779, post-route repair 801, final 410, GDS 7; the top's placement took 846. Its figures equal those of so-part-fp1: clock tree mean arrival 308.8 ps at TT with a worst clock-pin slew of 49.8 ps, 0 router violations, 219 cells swapped to SLVT and 18 slowed for hold in the post-route repair, final setup +6.1 ps at SS and hold +6.0 ps at FF. Its sign-off in that run ended **SIGNOFF PASS gpm_part, 27 checks passed**, and its checks passed (SLVT 7.1%, utilization 66.8%, 9 chains, scan shift of 2,705 bits).
+
+Top clock tree, trials cts-top-3 and cts-top-4
+----------------------------------------------
+
+In the capture mode the registers that ``rst_n`` reaches count as port registers (620 against 306 in the other modes), and flow-top-4 failed sign-off's port skew there with registers up to 65.8 ps early. Two tries on this pass's top placement:
+
+- cts-top-3 (commit 0f47674): the 315 registers that only ``rst_n`` reaches were fed later where their leaf came more than 25 ps early, and never pulled earlier. The first try, with ``rst_n`` alone in the list, crashed the tree stage in ``sta::Sta::findFaninPins``: the fanin search of the list's output ports, which was empty. With ``{rst_n mc_* res_*}`` the stage ran: setup +2.1 ps at SS, hold +10.1 ps at SS and +8.2 ps at FF. A probe of its database (late arrival at SS, placement parasitics, mean 947.8 ps) put the ``mc_*`` and ``res_*`` registers between -22.5 and +39.7 ps, and the ``rst_n`` registers between -19.9 and +78.8 ps (``u_bist.status_fail[14]_reg`` on a split leaf, and ``u_config.staged_pairs`` and the reset synchronizer's first stage at +68 ps).
+- cts-top-4 (commit 948fd36): the ``rst_n`` registers also pulled earlier when more than 35 ps late. The pull diverged as in cts-top-1: 15, 45, 44 and 60 late leaves over four rounds, the mean up from 934.7 to 967.0 ps and the worst port register 149.7 ps from it; setup -105.6 ps and hold -293.8 ps at SS. Stopped.
+
+Commit 9ea763b goes back to the tree of flow-top-5, which balances the ``mc_*`` and ``res_*`` registers alone. The capture-mode port skew stays open.

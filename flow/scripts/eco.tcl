@@ -209,9 +209,11 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   global_route -start_incremental
   # The repairs below judge new nets without wire, and the reroute after them cost up
   # to 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
-  # stage, through five hold buffers on one port path). They aim for repair_margin of
-  # setup on the old wires, and hold buffers go only where that much setup slack stays.
-  set repair_margin [expr {[info exists eco_reroute_margin] ? $eco_reroute_margin : 0}]
+  # stage, through five hold buffers on one port path). Hold buffers therefore go only
+  # where hold_setup_margin of setup slack stays on the old wires. The setup repair
+  # aims for 0: asked for a margin, it went on to rebuffer nets whose global routes
+  # the router's patches had left incomplete, and stopped on RSZ-0074 (run sig-2).
+  set hold_setup_margin [expr {[info exists eco_reroute_margin] ? $eco_reroute_margin : 0}]
 
   # Clock late the gates whose enable misses setup
   # In runs sig-1 and flow-top-4 setup repair stopped at -20 ps on the enable of
@@ -219,11 +221,11 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # the ports, in six gates of SLVT. The gate's clock pin lies some 90 ps ahead of the
   # mean register arrival, the depth of the tree below it. A gate whose enable misses
   # setup is fed through clock buffers of about clock_buffer_delay ps, as many as mend
-  # the enable with repair_margin, if the paths that its registers launch keep that
+  # the enable with eco_setup_margin, if the paths that its registers launch keep that
   # much setup slack and margin, and its enable keeps hold slack. Its registers' own
   # hold is repaired below.
   if {[info exists eco_gate_skew_max_stages]} {
-    delay_late_gates $eco_gate_skew_max_stages $repair_margin $clock_buffer_delay \
+    delay_late_gates $eco_gate_skew_max_stages $eco_setup_margin $clock_buffer_delay \
       [[ord::get_db] findMaster $clock_root_buffer]
     puts [format "eco: after the gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   }
@@ -234,12 +236,11 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # setup read -63.2 ps where the repair had left -19.9 ps. Slow edges are met by the
   # flavor swap above.
   # Setup next: the flavor swaps leave paths whose cells need a larger size
-  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < $repair_margin} {
-    repair_timing -setup -setup_margin $repair_margin -skip_last_gasp -repair_tns $cts_repair_tns \
-      -max_passes $cts_repair_passes
+  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
+    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
   }
   if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -setup_margin $repair_margin -hold_margin $eco_hold_margin \
+    repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
       -max_buffer_percent $eco_hold_buffer_percent
   }
   puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
@@ -251,16 +252,15 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # repair keeps every buffer, so that the two repairs do not undo each other.
   if {[info exists eco_repair_rounds]} {
     for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-      if {[worst_slack -max] >= $repair_margin && [worst_slack -min] >= 0} {
+      if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
         break
       }
       set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
-      if {[worst_slack -max] < $repair_margin} {
-        repair_timing -setup -setup_margin $repair_margin -skip_last_gasp {*}$keep \
-          -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+      if {[worst_slack -max] < 0} {
+        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
       }
       if {[worst_slack -min] < $eco_hold_margin} {
-        repair_timing -hold -setup_margin $repair_margin -hold_margin $eco_hold_margin \
+        repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
           -max_buffer_percent $eco_hold_buffer_percent
       }
       puts [format "eco: repair round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
@@ -271,10 +271,10 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # the enable of u_writer.u_beat_gate.u_icg through five hold buffers on mc_size[3]),
   # and the hold of their registers is repaired again.
   if {[info exists eco_gate_skew_max_stages]} {
-    delay_late_gates $eco_gate_skew_max_stages $repair_margin $clock_buffer_delay \
+    delay_late_gates $eco_gate_skew_max_stages $eco_setup_margin $clock_buffer_delay \
       [[ord::get_db] findMaster $clock_root_buffer]
     if {[worst_slack -min] < $eco_hold_margin} {
-      repair_timing -hold -setup_margin $repair_margin -hold_margin $eco_hold_margin \
+      repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $eco_hold_buffer_percent
     }
     puts [format "eco: after the second gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

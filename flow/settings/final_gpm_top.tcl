@@ -16,8 +16,8 @@ set eco_hold_buffer_percent 5
 set eco_repair_rounds 3
 # A clock gate whose enable misses setup is clocked later by at most this many buffers (eco.tcl)
 set eco_gate_skew_max_stages 3
-# Setup margin of the repairs on the old wires (ps). New nets are timed there without
-# wire, and the reroute took setup from +1.1 to -41.7 ps in run flow-top-5.
+# Setup slack that hold buffers leave on the old wires (ps). New nets are timed there
+# without wire, and the reroute took setup from +1.1 to -41.7 ps in run flow-top-5.
 set eco_reroute_margin 20
 # Flavor swaps on the extracted wires after the reroute, with this hold margin (ps)
 set eco_post_route_swaps 1

@@ -17,3 +17,14 @@ In the capture mode the registers that ``rst_n`` reaches count as port registers
 - cts-top-4 (commit 948fd36): the ``rst_n`` registers also pulled earlier when more than 35 ps late. The pull diverged as in cts-top-1: 15, 45, 44 and 60 late leaves over four rounds, the mean up from 934.7 to 967.0 ps and the worst port register 149.7 ps from it; setup -105.6 ps and hold -293.8 ps at SS. Stopped.
 
 Commit 9ea763b goes back to the tree of flow-top-5, which balances the ``mc_*`` and ``res_*`` registers alone. The capture-mode port skew stays open.
+
+Top in run sig-2
+----------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit 9ea763b built the top on this partition. The clock tree stage gave the tree of flow-top-5 (port registers within 39.1 ps of the mean, setup +9.8 ps at SS, hold +10.1 ps at SS and +8.2 ps at FF), and the route stage the same figures as flow-top-5 (global routes: setup -203.6 ps, hold -64.3 ps; 0 router violations).
+
+The post-route repair of commit c62fe37 stopped after 524 s. The flavor swaps gave the figures of flow-top-5 (2,110 cells to SLVT, setup -31.3 ps). The late-gate step now reads the job gate's registers correctly (138 of them, launching at +18.7 ps), so with 5 ps of margin no buffer fits before the gate (flow-top-5 had put one there on a launch slack that it had misread). The setup repair, asked for 20 ps of margin, then went on past 0 and stopped on a net whose global route the router's patches had left incomplete::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8281/Y' and net 'net8280' at grid (74955, 143355): found route to 1 pins, expected 23
+
+Commit e972f43 keeps the 20 ps only for the hold buffers, which the hold repair places only where that much setup slack stays, and lets the setup repair aim for 0 as in flow-top-5.

@@ -211,8 +211,9 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # to 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
   # stage, through five hold buffers on one port path). Hold buffers therefore go only
   # where hold_setup_margin of setup slack stays on the old wires. The setup repair
-  # aims for 0: asked for a margin, it went on to rebuffer nets whose global routes
-  # the router's patches had left incomplete, and stopped on RSZ-0074 (run sig-2).
+  # sizes and swaps cells but inserts no buffer: its rebuffering reads global routes,
+  # which the router's patches had left incomplete on some nets, and it stopped on
+  # RSZ-0074 (run sig-2, net8280, with and without a setup margin).
   set hold_setup_margin [expr {[info exists eco_reroute_margin] ? $eco_reroute_margin : 0}]
 
   # Clock late the gates whose enable misses setup
@@ -237,7 +238,8 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # flavor swap above.
   # Setup next: the flavor swaps leave paths whose cells need a larger size
   if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
-    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp -repair_tns $cts_repair_tns \
+      -max_passes $cts_repair_passes
   }
   if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
@@ -257,7 +259,8 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
       }
       set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
       if {[worst_slack -max] < 0} {
-        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp {*}$keep \
+          -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
       }
       if {[worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \

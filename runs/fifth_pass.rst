@@ -28,3 +28,5 @@ The post-route repair of commit c62fe37 stopped after 524 s. The flavor swaps ga
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8281/Y' and net 'net8280' at grid (74955, 143355): found route to 1 pins, expected 23
 
 Commit e972f43 keeps the 20 ps only for the hold buffers, which the hold repair places only where that much setup slack stays, and lets the setup repair aim for 0 as in flow-top-5.
+
+The stage of e972f43, run on the same routed database, stopped on the same net: without the late-gate buffer of flow-top-5, the setup repair worked on the job gate's enable (36 endpoints) and rebuffered ``net8280`` again. Commit 80286d8 lets the post-route setup repair size and swap cells only (``-skip_buffering -skip_gate_cloning``); the hold repair, which inserts its buffers without the global routes' trees, is unchanged.

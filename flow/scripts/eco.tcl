@@ -205,15 +205,32 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+
+  # Route globally again
+  # The resizer builds its trees from the global routes, and the guides that the route
+  # stage left gave an incomplete tree on at least one net: the setup repair stopped on
+  # RSZ-0074 (run sig-2, net8280 with 23 pins, found route to 1), with and without
+  # buffering. The global routes are made anew with the route stage's layers, and every
+  # signal wire is routed again from them below.
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[info exists global_route_ceiling_layer]} {
+    set_routing_layers -signal $min_routing_layer-$global_route_ceiling_layer \
+      -clock $min_clock_layer-$global_route_ceiling_layer
+    set_global_routing_layer_adjustment $global_route_ceiling_layer 1.0
+  } else {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  }
+  global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $report_dir/eco_congestion.rpt
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
+
   # The repairs below judge new nets without wire, and the reroute after them cost up
   # to 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
   # stage, through five hold buffers on one port path). Hold buffers therefore go only
   # where hold_setup_margin of setup slack stays on the old wires. The setup repair
-  # sizes and swaps cells but inserts no buffer: its rebuffering reads global routes,
-  # which the router's patches had left incomplete on some nets, and it stopped on
-  # RSZ-0074 (run sig-2, net8280, with and without a setup margin).
+  # aims for 0, as in flow-top-5.
   set hold_setup_margin [expr {[info exists eco_reroute_margin] ? $eco_reroute_margin : 0}]
 
   # Clock late the gates whose enable misses setup
@@ -238,8 +255,7 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # flavor swap above.
   # Setup next: the flavor swaps leave paths whose cells need a larger size
   if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp -repair_tns $cts_repair_tns \
-      -max_passes $cts_repair_passes
+    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
   }
   if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
@@ -259,8 +275,7 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
       }
       set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
       if {[worst_slack -max] < 0} {
-        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp {*}$keep \
-          -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
       }
       if {[worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \

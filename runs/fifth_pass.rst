@@ -29,4 +29,4 @@ The post-route repair of commit c62fe37 stopped after 524 s. The flavor swaps ga
 
 Commit e972f43 keeps the 20 ps only for the hold buffers, which the hold repair places only where that much setup slack stays, and lets the setup repair aim for 0 as in flow-top-5.
 
-The stage of e972f43, run on the same routed database, stopped on the same net: without the late-gate buffer of flow-top-5, the setup repair worked on the job gate's enable (36 endpoints) and rebuffered ``net8280`` again. Commit 80286d8 lets the post-route setup repair size and swap cells only (``-skip_buffering -skip_gate_cloning``); the hold repair, which inserts its buffers without the global routes' trees, is unchanged.
+The stage of e972f43, run on the same routed database, stopped on the same net: without the late-gate buffer of flow-top-5, the setup repair worked on the job gate's enable (36 endpoints) and touched ``net8280`` again. With buffering and cloning left out (commit 80286d8) it stopped there once more, so the tree is built for the net's parasitics as well, not only for rebuffering. The net has 24 pins and 99 guides in the routed database. Commit 38a78e5 routes the top globally again in the post-route repair, with the route stage's layers and adjustments, before the repairs, and the setup repair may buffer again; every signal wire is routed again from the new guides, as before.

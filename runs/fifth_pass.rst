@@ -23,7 +23,7 @@ Top in run sig-2
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit 9ea763b built the top on this partition. The clock tree stage gave the tree of flow-top-5 (port registers within 39.1 ps of the mean, setup +9.8 ps at SS, hold +10.1 ps at SS and +8.2 ps at FF), and the route stage the same figures as flow-top-5 (global routes: setup -203.6 ps, hold -64.3 ps; 0 router violations).
 
-The post-route repair of commit c62fe37 stopped after 524 s. The flavor swaps gave the figures of flow-top-5 (2,110 cells to SLVT, setup -31.3 ps). The late-gate step now reads the job gate's registers correctly (138 of them, launching at +18.7 ps), so with 5 ps of margin no buffer fits before the gate (flow-top-5 had put one there on a launch slack that it had misread). The setup repair, asked for 20 ps of margin, then went on past 0 and stopped on a net whose global route the router's patches had left incomplete::
+The post-route repair of commit c62fe37 stopped after 524 s. The flavor swaps gave the figures of flow-top-5 (2,110 cells to SLVT, setup -31.3 ps). The late-gate step now reads the job gate's registers correctly (138 of them, launching at +18.7 ps), so with 5 ps of margin no buffer fits before the gate (flow-top-5 had put one there on a launch slack that it had misread). The setup repair, asked for 20 ps of margin, then stopped on a net whose tree it could not build from the global routes::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8281/Y' and net 'net8280' at grid (74955, 143355): found route to 1 pins, expected 23
 

@@ -206,25 +206,24 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Route globally again
-  # The resizer builds its trees from the global routes, and the guides that the route
-  # stage left gave an incomplete tree on at least one net: the setup repair stopped on
-  # RSZ-0074 (run sig-2, net8280 with 23 pins, found route to 1), with and without
-  # buffering. The global routes are made anew with the route stage's layers, and every
-  # signal wire is routed again from them below.
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  if {[info exists global_route_ceiling_layer]} {
-    set_routing_layers -signal $min_routing_layer-$global_route_ceiling_layer \
-      -clock $min_clock_layer-$global_route_ceiling_layer
-    set_global_routing_layer_adjustment $global_route_ceiling_layer 1.0
-  } else {
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  }
-  global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $report_dir/eco_congestion.rpt
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
+
+  # Hold the nets whose trees the resizer cannot build
+  # The setup repair stopped on RSZ-0074 for net8280 (run sig-2: 23 loads, found route
+  # to 1), with and without buffering and after a new global route. The drivers and
+  # loads of the nets in eco_held_nets are left as they are during the repairs.
+  set held_cells {}
+  if {[info exists eco_held_nets]} {
+    foreach name $eco_held_nets {
+      set net [get_nets $name]
+      set cells [get_cells -of_objects [get_pins -of_objects $net]]
+      set_dont_touch $net
+      set_dont_touch $cells
+      lappend held_cells {*}$cells
+      puts "eco: [llength $cells] cells of $name held"
+    }
+  }
 
   # The repairs below judge new nets without wire, and the reroute after them cost up
   # to 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
@@ -296,6 +295,13 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
         -max_buffer_percent $eco_hold_buffer_percent
     }
     puts [format "eco: after the second gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  }
+
+  if {[info exists eco_held_nets]} {
+    foreach name $eco_held_nets {
+      unset_dont_touch [get_nets $name]
+    }
+    unset_dont_touch $held_cells
   }
 
   # A trial may stop here, before the legalizer and the router

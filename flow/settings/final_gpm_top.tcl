@@ -19,6 +19,9 @@ set eco_gate_skew_max_stages 3
 # Setup slack that hold buffers leave on the old wires (ps). New nets are timed there
 # without wire, and the reroute took setup from +1.1 to -41.7 ps in run flow-top-5.
 set eco_reroute_margin 20
+# Nets whose drivers and loads the repairs leave alone: the resizer cannot build their
+# trees from the global routes (RSZ-0074, run sig-2)
+set eco_held_nets {net8280}
 # Flavor swaps on the extracted wires after the reroute, with this hold margin (ps)
 set eco_post_route_swaps 1
 set eco_post_route_hold_margin 6

@@ -211,8 +211,9 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
 
   # Hold the nets whose trees the resizer cannot build
   # The setup repair stopped on RSZ-0074 for net8280 (run sig-2: 23 loads, found route
-  # to 1), with and without buffering and after a new global route. The drivers and
-  # loads of the nets in eco_held_nets are left as they are during the repairs.
+  # to 1), with and without buffering, after a new global route, and with the net's cells
+  # held while it could buffer. The drivers and loads of the nets in eco_held_nets are
+  # left as they are during the repairs, and the setup repair inserts no buffer.
   set held_cells {}
   if {[info exists eco_held_nets]} {
     foreach name $eco_held_nets {
@@ -254,7 +255,8 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # flavor swap above.
   # Setup next: the flavor swaps leave paths whose cells need a larger size
   if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
-    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp -repair_tns $cts_repair_tns \
+      -max_passes $cts_repair_passes
   }
   if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
@@ -274,7 +276,8 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
       }
       set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
       if {[worst_slack -max] < 0} {
-        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp {*}$keep \
+          -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
       }
       if {[worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \

@@ -209,28 +209,13 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
 
-  # Hold the nets whose trees the resizer cannot build
-  # The setup repair stopped on RSZ-0074 for net8280 (run sig-2: 23 loads, found route
-  # to 1), with and without buffering, after a new global route, and with the net's cells
-  # held while it could buffer. The drivers and loads of the nets in eco_held_nets are
-  # left as they are during the repairs, and the setup repair inserts no buffer.
-  set held_cells {}
-  if {[info exists eco_held_nets]} {
-    foreach name $eco_held_nets {
-      set net [get_nets $name]
-      set cells [get_cells -of_objects [get_pins -of_objects $net]]
-      set_dont_touch $net
-      set_dont_touch $cells
-      lappend held_cells {*}$cells
-      puts "eco: [llength $cells] cells of $name held"
-    }
-  }
-
-  # The repairs below judge new nets without wire, and the reroute after them cost up
-  # to 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
+  # The hold repair judges new nets without wire, and the reroute after it cost up to
+  # 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
   # stage, through five hold buffers on one port path). Hold buffers therefore go only
-  # where hold_setup_margin of setup slack stays on the old wires. The setup repair
-  # aims for 0, as in flow-top-5.
+  # where hold_setup_margin of setup slack stays on the old wires.
+  # There is no setup repair by repair_timing here. On this routed database it stopped
+  # on RSZ-0074 (run sig-2: no tree from the global routes for net8280, 23 loads),
+  # with and without buffering, with a new global route, and with the net's cells held.
   set hold_setup_margin [expr {[info exists eco_reroute_margin] ? $eco_reroute_margin : 0}]
 
   # Clock late the gates whose enable misses setup
@@ -253,39 +238,11 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # among them a BUFx2 on a 29.5 fF net of u_merge (147 ps of slew), and after the reroute
   # setup read -63.2 ps where the repair had left -19.9 ps. Slow edges are met by the
   # flavor swap above.
-  # Setup next: the flavor swaps leave paths whose cells need a larger size
-  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp -repair_tns $cts_repair_tns \
-      -max_passes $cts_repair_passes
-  }
   if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
       -max_buffer_percent $eco_hold_buffer_percent
   }
   puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-
-  # Hold buffers lengthen the setup paths that share their nets. In run sig-1 setup
-  # went from -20.5 ps after its repair to -41.7 ps in the end, from u_bist.bist_active_reg
-  # through four hold buffers into the regfile addresses. Setup is repaired again, and
-  # hold after it, for up to eco_repair_rounds rounds; after the first round the setup
-  # repair keeps every buffer, so that the two repairs do not undo each other.
-  if {[info exists eco_repair_rounds]} {
-    for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-      if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
-        break
-      }
-      set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
-      if {[worst_slack -max] < 0} {
-        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_last_gasp {*}$keep \
-          -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
-      }
-      if {[worst_slack -min] < $eco_hold_margin} {
-        repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
-          -max_buffer_percent $eco_hold_buffer_percent
-      }
-      puts [format "eco: repair round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
-    }
-  }
 
   # Gate enables that the hold buffers made late are clocked later too (run flow-top-5:
   # the enable of u_writer.u_beat_gate.u_icg through five hold buffers on mc_size[3]),
@@ -298,13 +255,6 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
         -max_buffer_percent $eco_hold_buffer_percent
     }
     puts [format "eco: after the second gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-  }
-
-  if {[info exists eco_held_nets]} {
-    foreach name $eco_held_nets {
-      unset_dont_touch [get_nets $name]
-    }
-    unset_dont_touch $held_cells
   }
 
   # A trial may stop here, before the legalizer and the router
@@ -337,7 +287,9 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
     exit 1
   }
   puts "eco: $changed cells new or resized"
-  global_route -end_incremental -verbose
+  # A small overflow of the incremental routes is left to the detailed router, whose
+  # violations fail the stage (run sig-2: a total overflow of 8, on M2 and M3).
+  global_route -end_incremental -allow_congestion -verbose
 
   # Route every signal wire again
   set rerouted 0

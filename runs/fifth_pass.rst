@@ -30,3 +30,10 @@ The post-route repair of commit c62fe37 stopped after 524 s. The flavor swaps ga
 Commit e972f43 keeps the 20 ps only for the hold buffers, which the hold repair places only where that much setup slack stays, and lets the setup repair aim for 0 as in flow-top-5.
 
 The stage of e972f43, run on the same routed database, stopped on the same net: without the late-gate buffer of flow-top-5, the setup repair worked on the job gate's enable (36 endpoints) and touched ``net8280`` again. With buffering and cloning left out (commit 80286d8) it stopped there once more, so the tree is built for the net's parasitics as well, not only for rebuffering. The net has 24 pins and 99 guides in the routed database. Commit 38a78e5 routes the top globally again in the post-route repair, with the route stage's layers and adjustments, before the repairs, and the setup repair may buffer again; every signal wire is routed again from the new guides, as before.
+
+Two more tries ran side by side on the same routed database:
+
+- Commit 9b85827 and then 4facb1a held the 24 cells of ``net8280`` (``set_dont_touch``) during the repairs, the second also without buffering or cloning in the setup repair. Both stopped on the same RSZ-0074 line.
+- A working tree of 4facb1a without any setup repair (trial eco-top-b): the hold repair, which now keeps 20 ps of setup slack, inserted 23 buffers against 911 in flow-top-5 and left hold at -1.2 ps on the old wires (RSZ-0064); the late-gate step then found the beat gate's enable at -24.5 ps and the job gate's at -16.4 ps, with too little launch slack behind either for a buffer (16.2 and 18.7 ps); a second hold repair inserted 3 buffers, to +19.5 ps. The incremental global route after the legalizer then stopped on a total overflow of 8 on M2 and M3 (GRT-0116).
+
+Commit 49db425 takes the setup repair by ``repair_timing`` out of the top's post-route repair, which now swaps flavors, clocks late gates, repairs hold with 20 ps of setup margin, routes again and swaps flavors on the new wires; the incremental global route allows a small overflow, which the detailed router's violation count judges.

@@ -2,9 +2,9 @@
 
 # Clock late the gates whose enable misses setup
 # A gate whose enable has less than setup_margin of setup slack is fed through clock
-# buffers of about buffer_delay ps, as many as mend the enable with setup_margin, if
-# the paths that its registers launch keep that much setup slack and margin, and its
-# enable keeps hold slack. Slack is in ps, the constraints' unit.
+# buffers of about buffer_delay ps, as many as leave the most slack to the worse of its
+# enable and the paths that its registers launch, while its enable keeps hold slack.
+# Slack is in ps, the constraints' unit.
 proc delay_late_gates {max_stages setup_margin buffer_delay master} {
   # Collect the gate enables first: each later search frees the path ends of the one before.
   set enables {}
@@ -55,10 +55,18 @@ proc delay_late_gates {max_stages setup_margin buffer_delay master} {
     foreach held [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
       set hold_slack [sta::time_sta_ui [$held slack]]
     }
-    set stages [expr {min(int(ceil((-$enable_slack + $setup_margin) / $buffer_delay)), $max_stages)}]
-    while {$stages > 0 && ($stages * $buffer_delay > $launch_slack - $setup_margin
-                           || $stages * $buffer_delay > $hold_slack)} {
-      incr stages -1
+    # Take the count that leaves the enable and the launched paths the most slack
+    # between them: in run sig-2 the beat gate's enable read -24.5 ps with its
+    # registers launching at +16.2 ps, and no count met both with the margin.
+    set stages 0
+    set best [expr {min($enable_slack - $setup_margin, $launch_slack - $setup_margin)}]
+    for {set count 1} {$count <= $max_stages && $count * $buffer_delay <= $hold_slack} {incr count} {
+      set delay [expr {$count * $buffer_delay}]
+      set worse [expr {min($enable_slack + $delay, $launch_slack - $delay) - $setup_margin}]
+      if {$worse > $best + 1.0} {
+        set best $worse
+        set stages $count
+      }
     }
     puts [format "eco: %s enable %.1f ps, %d registers (%d clock pins timed) launching at %.1f ps, enable hold %.1f ps: %d buffers" \
       [$gate getName] $enable_slack [llength $registers] [llength $clock_pins] $launch_slack $hold_slack $stages]

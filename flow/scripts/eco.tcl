@@ -205,19 +205,8 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
-
-  # The hold repair judges new nets without wire, and the reroute after it cost up to
-  # 43 ps of setup (run flow-top-5: +1.1 ps after the repair, -41.7 ps in the final
-  # stage, through five hold buffers on one port path). Hold buffers therefore go only
-  # where hold_setup_margin of setup slack stays on the old wires.
-  # There is no setup repair by repair_timing here. On this routed database it stopped
-  # on RSZ-0074 (run sig-2: no tree from the global routes for net8280, 23 loads),
-  # with and without buffering, with a new global route, and with the net's cells held.
-  set hold_setup_margin [expr {[info exists eco_reroute_margin] ? $eco_reroute_margin : 0}]
-
   # Clock late the gates whose enable misses setup
   # In runs sig-1 and flow-top-4 setup repair stopped at -20 ps on the enable of
   # u_sequencer.u_job_gate.u_icg: a twelve-bit compare of mc_size and mc_tag, from
@@ -238,11 +227,37 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # among them a BUFx2 on a 29.5 fF net of u_merge (147 ps of slew), and after the reroute
   # setup read -63.2 ps where the repair had left -19.9 ps. Slow edges are met by the
   # flavor swap above.
+  # Setup next: the flavor swaps leave paths whose cells need a larger size
+  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
+    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+  }
   if {[worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
+    repair_timing -hold -hold_margin $eco_hold_margin \
       -max_buffer_percent $eco_hold_buffer_percent
   }
   puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+  # Hold buffers lengthen the setup paths that share their nets. In run sig-1 setup
+  # went from -20.5 ps after its repair to -41.7 ps in the end, from u_bist.bist_active_reg
+  # through four hold buffers into the regfile addresses. Setup is repaired again, and
+  # hold after it, for up to eco_repair_rounds rounds; after the first round the setup
+  # repair keeps every buffer, so that the two repairs do not undo each other.
+  if {[info exists eco_repair_rounds]} {
+    for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+      if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+        break
+      }
+      set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
+      if {[worst_slack -max] < 0} {
+        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+      }
+      if {[worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin \
+          -max_buffer_percent $eco_hold_buffer_percent
+      }
+      puts [format "eco: repair round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
+    }
+  }
 
   # Gate enables that the hold buffers made late are clocked later too (run flow-top-5:
   # the enable of u_writer.u_beat_gate.u_icg through five hold buffers on mc_size[3]),
@@ -251,7 +266,7 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
     delay_late_gates $eco_gate_skew_max_stages $eco_setup_margin $clock_buffer_delay \
       [[ord::get_db] findMaster $clock_root_buffer]
     if {[worst_slack -min] < $eco_hold_margin} {
-      repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin \
+      repair_timing -hold -hold_margin $eco_hold_margin \
         -max_buffer_percent $eco_hold_buffer_percent
     }
     puts [format "eco: after the second gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

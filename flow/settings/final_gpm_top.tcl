@@ -7,15 +7,15 @@ set eco_swap_passes 20
 # full reroute after it moved hold by up to 14 ps: trial eco-top-2 repaired to +6.0 ps
 # and its extracted layout read -8.3 ps at FF.
 set eco_hold_margin 20
-# Hold repair by buffers on the extracted wires, with every signal net routed again
-# (eco.tcl), with at most this share of cells as buffers (%)
+# Repair by new and resized cells on the extracted wires, with the changed nets routed
+# again (eco.tcl): setup, then hold with at most this share of cells as buffers (%)
 set eco_buffer_repair 1
+set eco_setup_repair 1
 set eco_hold_buffer_percent 5
+# Rounds of setup and then hold repair after the first hold repair (eco.tcl)
+set eco_repair_rounds 3
 # A clock gate whose enable misses setup is clocked later by at most this many buffers (eco.tcl)
 set eco_gate_skew_max_stages 3
-# Setup slack that hold buffers leave on the old wires (ps). New nets are timed there
-# without wire, and the reroute took setup from +1.1 to -41.7 ps in run flow-top-5.
-set eco_reroute_margin 20
 # Flavor swaps on the extracted wires after the reroute, with this hold margin (ps)
 set eco_post_route_swaps 1
 set eco_post_route_hold_margin 6

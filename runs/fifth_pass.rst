@@ -37,3 +37,5 @@ Two more tries ran side by side on the same routed database:
 - A working tree of 4facb1a without any setup repair (trial eco-top-b): the hold repair, which now keeps 20 ps of setup slack, inserted 23 buffers against 911 in flow-top-5 and left hold at -1.2 ps on the old wires (RSZ-0064); the late-gate step then found the beat gate's enable at -24.5 ps and the job gate's at -16.4 ps, with too little launch slack behind either for a buffer (16.2 and 18.7 ps); a second hold repair inserted 3 buffers, to +19.5 ps. The incremental global route after the legalizer then stopped on a total overflow of 8 on M2 and M3 (GRT-0116).
 
 Commit 49db425 takes the setup repair by ``repair_timing`` out of the top's post-route repair, which now swaps flavors, clocks late gates, repairs hold with 20 ps of setup margin, routes again and swaps flavors on the new wires; the incremental global route allows a small overflow, which the detailed router's violation count judges.
+
+The stage of commit d0268b2, which also chooses the late-gate buffer count for the most slack on the worse side of the gate (one buffer before the job gate: its enable at -8.9 ps, its registers launching at +18.7 ps), reached the hold repair. With the 20 ps setup margin that repair inserted 1,720 buffers, left hold at -21.6 ps on the old wires and stopped on its buffer limit (RSZ-0060, 5% of the cells). Commit 0ef86f0 goes back to the setup and hold repair of flow-top-5, which ran to the end on the same database with the same buffer before the job gate, and keeps the second late-gate step, the flavor swaps on the rerouted wires and the allowed incremental overflow.

@@ -39,3 +39,35 @@ Two more tries ran side by side on the same routed database:
 Commit 49db425 takes the setup repair by ``repair_timing`` out of the top's post-route repair, which now swaps flavors, clocks late gates, repairs hold with 20 ps of setup margin, routes again and swaps flavors on the new wires; the incremental global route allows a small overflow, which the detailed router's violation count judges.
 
 The stage of commit d0268b2, which also chooses the late-gate buffer count for the most slack on the worse side of the gate (one buffer before the job gate: its enable at -8.9 ps, its registers launching at +18.7 ps), reached the hold repair. With the 20 ps setup margin that repair inserted 1,720 buffers, left hold at -21.6 ps on the old wires and stopped on its buffer limit (RSZ-0060, 5% of the cells). Commit 0ef86f0 goes back to the setup and hold repair of flow-top-5, which ran to the end on the same database with the same buffer before the job gate, and keeps the second late-gate step, the flavor swaps on the rerouted wires and the allowed incremental overflow.
+
+Top in run sig-3
+----------------
+
+The top's post-route repair of commit 0ef86f0 ran by the stage's own command on sig-2's routed top (1,972 s), and ``make gds chains LEVEL=gpm_top THREADS=12`` then ran the final and GDS stages (805 and 23 s) at commit 14de90d, at which make found every other stage of both levels up to date. The repair:
+
+- flavor swaps as in sig-2 (2,110 cells to SLVT, setup -31.3 ps); one buffer before the job gate (enable -8.9 ps, launched paths +18.7 ps);
+- setup repair to +1.1 ps (12 cells resized, pins swapped on 2) and 911 hold buffers to +20.0 ps, as in flow-top-5; the second late-gate step found only the job gate, with no room left behind it (launch slack +1.1 ps);
+- 2,420 cells new or resized, no overflow in the incremental global route, 27,491 nets routed again with 0 violations and no net above M7;
+- on the extracted new wires: setup -61.3 ps (TNS -2,185.6 ps), hold +3.2 ps; 182 flavor swaps then took setup to +1.2 ps with the flow constraints, with hold unchanged.
+
+Final timing (ps, extracted, the final stage's reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup WNS / TNS
+     - SS hold
+     - FF hold
+   * - func, bist, capture, tap
+     - -16.6 / -120.0
+     - +18.7
+     - +3.2
+   * - shift
+     - +700.7
+     - +18.7
+     - +3.2
+
+Against b3 (-41.7 ps in func, -79.1 ps and TNS -4,011.6 ps in capture), the flavor swaps on the rerouted wires took most of the loss of the reroute back. The worst path now runs from ``mc_tag[5]`` through the job compare to ``u_sequencer.visit_timer[7]_reg``, whose clock arrives at 787.1 ps against the port reference's 916.8 ps at SS. The swap pass had read +1.2 ps with the flow constraints, whose port reference pin, chosen with both repair corners loaded, differs from the one that each mode's session chooses.
+
+.. image:: gpm_top_final_sig3.png

@@ -68,6 +68,6 @@ Final timing (ps, extracted, the final stage's reports):
      - +18.7
      - +3.2
 
-Against b3 (-41.7 ps in func, -79.1 ps and TNS -4,011.6 ps in capture), the flavor swaps on the rerouted wires took most of the loss of the reroute back. The worst path now runs from ``mc_tag[5]`` through the job compare to ``u_sequencer.visit_timer[7]_reg``, whose clock arrives at 787.1 ps against the port reference's 916.8 ps at SS. The swap pass had read +1.2 ps with the flow constraints, whose port reference pin, chosen with both repair corners loaded, differs from the one that each mode's session chooses.
+Against b3 (-41.7 ps in func, -79.1 ps and TNS -4,011.6 ps in capture), the flavor swaps on the rerouted wires took most of the loss of the reroute back. The worst path now runs from ``mc_tag[5]`` through the job compare to ``u_sequencer.visit_timer[7]_reg``, whose clock arrives at 787.1 ps against the port reference's 916.8 ps at SS. The swap pass had read +1.2 ps, with the flow constraints and both repair corners in one session; the cause of the 17.8 ps between the two readings was not examined.
 
 .. image:: gpm_top_final_sig3.png

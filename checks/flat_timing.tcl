@@ -75,6 +75,18 @@ set messages [sta::redirect_string_end]
 puts -nonewline $messages
 puts "flat: sdc warnings [regexp -all -line {^Warning} $messages]"
 
+# Propagate the clocks
+# The mean-arrival lookup propagates every clock as it measures, and with the
+# reference pins named it is not called.
+if {$::env(FLAT_IDEAL_CLOCKS) ne "1"} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  puts "flat: clocks propagated"
+}
+
 # Free scan_en where the mode holds it high
 # OpenSTA passes no clock through an ICG whose SE is held at 1, so the gated
 # registers would stay untimed. scan_en takes the scan ports' budget instead, as

@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after routing, run flow-part-2](runs/gpm_part_final.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition `gpm_part` is signed off: SIGNOFF PASS with 27 checks, and every project check passes (run so-part-fp1, commit 656739f, runs/fourth_pass.rst). The top is not signed off; its open items are listed below and in `signoff/pending`.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition `gpm_part` is signed off: SIGNOFF PASS with 27 checks, and every project check passes (run sig-3, commit 14de90d, runs/fifth_pass.rst). The top is not signed off: its sign-off run passes 25 checks, DRC and LVS among them, and leaves setup (-16.6 ps at SS), capture-mode port skew and four electrical pins open. These items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,23 +23,23 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | passed, 7 survivors listed | ci-1, 5970794 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +6.1 ps, hold +6.0 ps at the worst corner and mode (sign-off) | so-part-fp1, 656739f |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +6.1 ps, hold +6.0 ps at the worst corner and mode (sign-off) | sig-3, 14de90d |
 | detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check passes (6 of 6 items) after the post-route repair routes the two nets of its former corner-spacing marker again | so-part-fp1, 656739f; trial drc-part-1 |
 | static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 683c28d |
 | partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 683c28d |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures recorded in runs/signoff.csv; the project's checks pass (SLVT 7.1%, utilization 66.8%, 9 chains, scan shift of 2,705 bits) | so-part-fp1, 656739f |
-| top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute | sig-1, e7e4f37 |
-| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | tree stage: 47.2 ps at a partition clock pin, port registers within 37.9 ps (late arrival at SS); extracted: 87.6 ps on 31 pins, port skew 55.9 ps at SS | flow-top-2, 8749f1f; sig-1, e7e4f37 |
-| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+15.2 ps at SS, +0.5 ps at FF); SS setup -19.6 ps in func and bist, -41.7 ps in capture and tap | sig-1, e7e4f37 |
-| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 23 checks passed, DRC, LVS, IR drop, gatesim (22 of 22), crossings, constrained and power (333.3 mW) among them; failed: electrical (1 pin at 322.5 ps against 320), routing (only on its stale pending row: no net above M7), record (run without `--record`); open: slack, clocks, levels | sig-1, e7e4f37 |
-| make signoff | runs from a clean checkout, every level and check | ran to both GDS and both sign-off runs in 2 h 39 min and 3 h 7 min; the partition's checks pass; the top's flat timing stopped on a settings error (fixed in ab8977f; run again it fails on input-port hold, -71.9 ps at SS, against a reference that counts the partitions' registers, and on shift's gated partition registers, see runs/third_pass.rst) | sig-1, e7e4f37 |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures recorded in runs/signoff.csv; the project's checks pass (SLVT 7.1%, utilization 66.8%, 9 chains, scan shift of 2,705 bits) | sig-3, 14de90d |
+| top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
+| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | clock-pin slew and port skew pass in func, bist, shift and tap (sign-off); capture-mode port skew 105.0 ps at SS (70 of 620 port registers, those that rst_n reaches) | sig-3, 14de90d |
+| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+18.7 ps at SS, +3.2 ps at FF); SS setup -16.6 ps in func, bist, capture and tap (14 endpoints, TNS -120 ps); shift +700.7 ps | sig-3, 14de90d |
+| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 25 checks passed, DRC, LVS, IR drop, routing, gatesim (22 of 22), crossings, constrained and power (333.7 mW) among them; open: slack, clocks (capture-mode port skew), electrical (3 slew pins, 1 capacitance pin); failed: levels and record, only because their pending rows had nothing left under them (rows removed) | sig-3, 14de90d |
+| make signoff | runs from a clean checkout, every level and check | sig-1 ran from a clean checkout to both GDS and both sign-off runs in 3 h 7 min; sig-3's build was made by make at the commits named in runs/fifth_pass.rst, with the top's post-route repair run once by its stage command | sig-1, e7e4f37; sig-3, 14de90d |
 
 ## What is closed and what is open
 
-Closed: a run of `make signoff` from a clean checkout to both GDS and both sign-off runs (run sig-1), with the partition's checks passing and every top check but flat timing passing where it ended (the power case had not ended at this writing); the top's hold at every corner and mode, by a post-route repair on the extracted wires that routes every signal wire again; the top's wires above M7; the gate-level runs at the top (22 of 22); the partition's physical design from synthesis to GDS (clock tree, routing with no router violation, post-route repair, fill, extraction, views of each corner and mode), which meets setup and hold in every mode at SS and FF and now passes slew, so that every sign-off check that judges its layout passes but one routing marker; the top from synthesis to GDS by the committed flow on the routed partition, with a tree stage that hangs far leaves on near branches, balances gated branches and pulls late port registers towards the mean, and whose sign-off passes DRC, LVS, IR drop, parasitics, electrical, crossings and power; the partition's power grid; scan insertion with chains stitched by placement, balanced and shifted in simulation on the placed netlists of both levels and on the partition's final netlist; the project's own sign-off checks in `checks/`; the reset-order fault found by the four-state simulation (review finding R20); RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all 11 runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
+Closed: the partition's sign-off (SIGNOFF PASS, run sig-3) and its checks; the top's hold at every corner and mode; its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off; its clock-pin slew and its port skew in func, bist, shift and tap; the top's checks of SLVT share (13.3%), utilization, chains, scan shift (12,728 bits), four-state reset and both latencies on the final netlists; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all its runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
-Open: the top's setup at SS (-19.6 ps in func and bist on the enable of the job clock gate, whose clock pin runs some 236 ps ahead of the port registers' mean, and -41.7 ps in capture and tap through hold buffers that the post-route repair added); the top's port skew and clock-pin slew on the extracted layout (trial so-eco-2: 58.0 ps against 47.2, and 92.7 ps against 60 on 26 pins, from long leaf wires on M4); one pin just over the slew limit after the post-route reroute (sig-1), for which commit 9b0d69c adds a slew repair that no run has used yet; the flat timing check's port reference and its shift mode; the partition's one corner-spacing marker and, with it, the top's `levels` check; and six surviving mutants, each with its reason in runs/function.rst. `signoff/pending` lists the sign-off items that stand open.
+Open, with figures in `signoff/pending` and runs/fifth_pass.rst: the top's setup at SS (-16.6 ps, 14 endpoints from `mc_tag` through the job compare into `u_sequencer.visit_timer`); the capture-mode port skew (105.0 ps at SS against 47.2), where the registers that `rst_n` reaches count as port registers and the clock tree balances only those of `mc_*` and `res_*` (two tries at balancing them too failed, cts-top-3 and cts-top-4); three pins over the slew limit and one over its capacitance limit at the top; the flat timing check, which on sig-3 first ran with ideal clocks and is being rerun; the post-route setup repair by `repair_timing`, which stops on RSZ-0074 on one net of the top unless the database is in the state of flow-top-5; a run of `make signoff` from a clean checkout at the current commit; and six surviving mutants, each with its reason in runs/function.rst.
 
 ## Documents
 

@@ -71,3 +71,14 @@ Final timing (ps, extracted, the final stage's reports):
 Against b3 (-41.7 ps in func, -79.1 ps and TNS -4,011.6 ps in capture), the flavor swaps on the rerouted wires took most of the loss of the reroute back. The worst path now runs from ``mc_tag[5]`` through the job compare to ``u_sequencer.visit_timer[7]_reg``, whose clock arrives at 787.1 ps against the port reference's 916.8 ps at SS. The swap pass had read +1.2 ps, with the flow constraints and both repair corners in one session; the cause of the 17.8 ps between the two readings was not examined.
 
 .. image:: gpm_top_final_sig3.png
+
+Sign-off of sig-3
+-----------------
+
+Both levels were judged at commit 14de90d: ``make signoff-level LEVEL=gpm_part THREADS=12 SIGNOFF_FLAGS=--record``, and for the top ``signoff run -j 8 signoff/gpm_top.toml --record -D build=build --out build/signoff_gpm_top`` beside ``make -k checks LEVEL=gpm_top BUILD=build THREADS=4``, the two halves of ``make signoff-level LEVEL=gpm_top`` run at once. Check lines are in ``runs/excerpts/signoff_gpm_part_sig3.txt`` and ``runs/excerpts/signoff_gpm_top_sig3.txt``.
+
+- gpm_part: **SIGNOFF PASS, 27 checks passed**, with the figures of so-part-fp1; its checks pass.
+- gpm_top: SIGNOFF FAIL with 25 checks passed, among them DRC, LVS, IR drop, routing, parasitics, crossings, constrained, exceptions, gatesim (22 of 22), coverage, mutants and power (333.7 mW). Open: slack (setup -16.6 ps at SS in func, bist, capture and tap, 14 of 9,555 endpoints in func, TNS -120 ps; hold passes, +3.2 ps at FF), clocks (capture-mode port skew 105.0 ps at SS against 47.2, 70 of 620 port registers; 93.4 ps at TT and 86.3 ps at FF) and electrical (3 pins over the slew limit at SS, the worst ``place5910/A`` at 342.3 ps against 320, and ``_21114_/Y`` at 23.07 fF against 23.04). Failed: levels and record, only because their pending rows had nothing left under them; the rows are removed. The run wrote its 15 figures to ``runs/signoff.csv``.
+- The top's checks: SLVT share 13.3% and utilization 9.6%, 39 chains, scan shift of 12,728 bits, four-state reset on the RTL and the netlists, and both latencies (6 and 4 edges against 6 and 5) pass.
+
+Flat timing failed in that run with setup -278.4 ps inside every partition in func and bist. With the reference pins named, the constraints never called the mean-arrival lookup, which is also what propagates the clocks, so the session timed ideal clocks; the capture session then stopped on a partly written script, edited while the check ran. The check now propagates the clocks itself, and was run again alone (below).

@@ -75,18 +75,6 @@ set messages [sta::redirect_string_end]
 puts -nonewline $messages
 puts "flat: sdc warnings [regexp -all -line {^Warning} $messages]"
 
-# Propagate the clocks
-# The mean-arrival lookup propagates every clock as it measures, and with the
-# reference pins named it is not called.
-if {$::env(FLAT_IDEAL_CLOCKS) ne "1"} {
-  foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-      set_propagated_clock $clock
-    }
-  }
-  puts "flat: clocks propagated"
-}
-
 # Free scan_en where the mode holds it high
 # OpenSTA passes no clock through an ICG whose SE is held at 1, so the gated
 # registers would stay untimed. scan_en takes the scan ports' budget instead, as
@@ -103,6 +91,10 @@ if {$::env(FLAT_SCAN_EN_FREE) eq "1"} {
 source constraints/gpm_part/derates.tcl
 
 # Read the parasitics again, since loads that the SDC sets are timed wrongly until then
+# Time the design first: read twice with no timing in between, as when the reference
+# pins are named and the mean-arrival lookup never times it, the partitions' nets
+# read up to 97.8 fF and setup -278.4 ps inside them (run sig-3).
+sta::worst_slack_cmd max
 read_parasitics $copies
 
 # Count annotated nets and constrained endpoints

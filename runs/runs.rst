@@ -456,6 +456,76 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 
      - 
      - `fourth pass`_
+   * - cts-top-3
+     - gpm_top
+     - clock tree trial, 0f47674, rst_n registers fed later
+     - SS +2.1 (placement parasitics)
+     - 
+     - SS +10.1, FF +8.2
+     - 
+     - 
+     - 
+     - `fifth pass`_
+   * - cts-top-4
+     - gpm_top
+     - clock tree trial, 948fd36, rst_n registers also pulled
+     - stopped: SS -105.6, the pull diverged
+     - -1,039.9
+     - SS -293.8
+     - 
+     - 
+     - 
+     - `fifth pass`_
+   * - sig-2
+     - gpm_part
+     - make signoff, 9ea763b, from synthesis on a new machine
+     - +6.1 (worst corner and mode)
+     - 
+     - +6.0
+     - 0 (global route)
+     - SIGNOFF PASS, 27 checks
+     - 7,042
+     - `fifth pass`_
+   * - sig-2
+     - gpm_top
+     - post-route repair, c62fe37 to 0ef86f0
+     - stopped on RSZ-0074 four times, on RSZ-0060 once
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `fifth pass`_
+   * - eco-top-b
+     - gpm_top
+     - post-route repair trial without setup repair
+     - stopped on GRT-0116 (incremental overflow 8)
+     - 
+     - -1.2 and then +19.5 on the old wires
+     - 
+     - 
+     - 
+     - `fifth pass`_
+   * - sig-3
+     - gpm_part
+     - sign-off, 14de90d
+     - +6.1 (worst corner and mode)
+     - 
+     - +6.0
+     - 
+     - SIGNOFF PASS, 27 checks
+     - 7,042
+     - `fifth pass`_
+   * - sig-3
+     - gpm_top
+     - post-route repair 0ef86f0, final, GDS and sign-off, 14de90d
+     - SS -16.6 (func, bist, capture, tap)
+     - -120.0
+     - SS +18.7, FF +3.2
+     - 0 (global route)
+     - SIGNOFF FAIL, 25 passed; 0 router violations, DRC and LVS pass
+     - 3,684
+     - `fifth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -470,3 +540,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _second pass: second_pass.rst
 .. _third pass: third_pass.rst
 .. _fourth pass: fourth_pass.rst
+.. _fifth pass: fifth_pass.rst

@@ -1,5 +1,5 @@
 Fifth pass: a new machine, the post-route margin and the capture-mode port registers
-===================================================================================
+====================================================================================
 
 The build folder was lost with the machine, so every stage ran again from a clean build folder on this pass. Every OpenROAD stage used 12 threads, the count of ``make signoff``.
 

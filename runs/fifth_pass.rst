@@ -86,3 +86,5 @@ Flat timing failed in that run with setup -278.4 ps inside every partition in fu
 The cause, found on a copy of the session that times the design once before it reads the parasitics the second time: two reads with no timing in between, which happens when the reference pins are named and the mean-arrival lookup never times the design, leave the partitions' nets with those loads. That copy read func at SS as setup -16.6 ps (TNS -164.5 ps), the top's own worst path, and hold -19.1 ps (TNS -102.1 ps) on ``u_part0/u_search.best_split[0]_reg`` into ``u_spine.best_split[0]_reg``, whose clock arrives 114.6 ps after the partition register's in the flat session. Commit 7e300eb makes the check time the design before the second read.
 
 The check's new refusal was seen to fail on a bad input: with every ``-reference_pin`` taken out of a copy of the final stage's constraints, ``checks/flat_timing.py --modes func`` ended ``FAIL flat_timing gpm_top: func slow no port reference pin read from the final stage's constraints; func fast no port reference pin read ...`` (and read hold -39.5 ps at SS against the mean over every register).
+
+``make checks-flat-timing LEVEL=gpm_top THREADS=4`` at commit 7e300eb on sig-3's layout: every session read its inputs whole, with no unconstrained endpoint in any mode, shift included now that ``scan_en`` is free there as in the final stage's reports. The check fails on slack (table in ``runs/excerpts/flat_timing_sig3.txt``): setup -16.6 ps at SS in func, bist and tap and -23.4 ps in capture, and hold -19.1 ps at SS and -10.9 ps at FF (TNS -724.8 ps) in every mode, on paths from partition outputs into top registers that the partition views time as met.

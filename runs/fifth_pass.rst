@@ -79,7 +79,7 @@ Both levels were judged at commit 14de90d: ``make signoff-level LEVEL=gpm_part T
 
 - gpm_part: **SIGNOFF PASS, 27 checks passed**, with the figures of so-part-fp1; its checks pass.
 - gpm_top: SIGNOFF FAIL with 25 checks passed, among them DRC, LVS, IR drop, routing, parasitics, crossings, constrained, exceptions, gatesim (22 of 22), coverage, mutants and power (333.7 mW). Open: slack (setup -16.6 ps at SS in func, bist, capture and tap, 14 of 9,555 endpoints in func, TNS -120 ps; hold passes, +3.2 ps at FF), clocks (capture-mode port skew 105.0 ps at SS against 47.2, 70 of 620 port registers; 93.4 ps at TT and 86.3 ps at FF) and electrical (3 pins over the slew limit at SS, the worst ``place5910/A`` at 342.3 ps against 320, and ``_21114_/Y`` at 23.07 fF against 23.04). Failed: levels and record, only because their pending rows had nothing left under them; the rows are removed. The run wrote its 15 figures to ``runs/signoff.csv``.
-- The top's checks: SLVT share 13.3% and utilization 9.6%, 39 chains, scan shift of 12,728 bits, four-state reset on the RTL and the netlists, and both latencies (6 and 4 edges against 6 and 5) pass.
+- The top's checks: SLVT share 13.3% and utilization 9.6%, 39 chains, scan shift of 12,728 bits, four-state reset on the RTL and the netlists, both latencies (6 and 4 edges against 6 and 5) and the power case pass. The power case, on the final netlists, found the partition's search workload and the top's March test the heavier cases (62.02 mW in all; March at the top: cells 11.0 mW, macros 9.6 mW).
 
 Flat timing failed in that run with setup -278.4 ps inside every partition in func and bist (TNS -478,911 ps), from ``u_bist.check_pattern[0]_reg`` to ``u_bist.fail[5]_reg`` of each copy, the path that flow-top-4's trial with the written constraints had shown at -278.5 ps; its nets read up to 97.8 fF and its edges up to 304 ps of slew there, where the partition's own sign-off passes. The mode's own constraints with the mean over every register had given that path +20.5 ps (flat-sig-1). A first guess, that without the mean-arrival lookup the clocks stayed ideal, was wrong: the report shows them propagated. The capture session then stopped on a partly written script, edited while the check ran.
 

@@ -37,7 +37,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 
 ## What is closed and what is open
 
-Closed: the partition's sign-off (SIGNOFF PASS, run sig-3) and its checks; the top's hold at every corner and mode; its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off; its clock-pin slew and its port skew in func, bist, shift and tap; the top's checks of SLVT share (13.3%), utilization, chains, scan shift (12,728 bits), four-state reset and both latencies on the final netlists; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all its runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
+Closed: the partition's sign-off (SIGNOFF PASS, run sig-3) and its checks; the top's hold at every corner and mode; its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off; its clock-pin slew and its port skew in func, bist, shift and tap; the top's checks of SLVT share (13.3%), utilization, chains, scan shift (12,728 bits), four-state reset, both latencies and the power case (March heavier at the top, workload in the partition) on the final netlists; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all its runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
 Open, with figures in `signoff/pending` and runs/fifth_pass.rst: the top's setup at SS (-16.6 ps, 14 endpoints from `mc_tag` through the job compare into `u_sequencer.visit_timer`); the capture-mode port skew (105.0 ps at SS against 47.2), where the registers that `rst_n` reaches count as port registers and the clock tree balances only those of `mc_*` and `res_*` (two tries at balancing them too failed, cts-top-3 and cts-top-4); three pins over the slew limit and one over its capacitance limit at the top; the flat timing check, which after a fix to its parasitics reading reads the top's setup of -16.6 ps and a hold miss of 19.1 ps at SS from a partition output into `u_spine`, which the partition views do not show; the post-route setup repair by `repair_timing`, which stops on RSZ-0074 on one net of the top unless the database is in the state of flow-top-5; a run of `make signoff` from a clean checkout at the current commit; and six surviving mutants, each with its reason in runs/function.rst.
 

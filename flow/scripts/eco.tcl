@@ -211,11 +211,11 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   # In runs sig-1 and flow-top-4 setup repair stopped at -20 ps on the enable of
   # u_sequencer.u_job_gate.u_icg: a twelve-bit compare of mc_size and mc_tag, from
   # the ports, in six gates of SLVT. The gate's clock pin lies some 90 ps ahead of the
-  # mean register arrival, the depth of the tree below it. A gate whose enable misses
-  # setup is fed through clock buffers of about clock_buffer_delay ps, as many as mend
-  # the enable with eco_setup_margin, if the paths that its registers launch keep that
-  # much setup slack and margin, and its enable keeps hold slack. Its registers' own
-  # hold is repaired below.
+  # mean register arrival, the depth of the tree below it. A gate whose enable has less
+  # than eco_setup_margin of setup slack is fed through clock buffers of about
+  # clock_buffer_delay ps, as many as leave the most slack to the worse of its enable and
+  # the paths that its registers launch, while its enable keeps hold slack. Its
+  # registers' own hold is repaired below.
   if {[info exists eco_gate_skew_max_stages]} {
     delay_late_gates $eco_gate_skew_max_stages $eco_setup_margin $clock_buffer_delay \
       [[ord::get_db] findMaster $clock_root_buffer]

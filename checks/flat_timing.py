@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, "flow/scripts")
 from flow_settings import Settings
+from spef_stitch import StitchError, stitch
 
 TIMEOUT_SECONDS = 3600
 RESULT = re.compile(r"^flat: result (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$", re.M)
@@ -24,8 +25,7 @@ def run_session(mode, corner, files, args, out):
     log = out / f"{mode}_{corner}.log"
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner,
                        FLAT_TOP_NETLIST=str(files["top netlist"]), FLAT_PART_NETLIST=str(files["partition netlist"]),
-                       FLAT_TOP_SPEF=str(files[f"top {corner} parasitics"]),
-                       FLAT_PART_SPEF=str(files[f"partition {corner} parasitics"]),
+                       FLAT_SPEF=str(out / f"flat_{corner}.spef"),
                        FLAT_REPORT=str(out / f"{mode}_{corner}.rpt"),
                        FLAT_IDEAL_CLOCKS="1" if args.ideal_clocks else "0",
                        FLAT_TOP_CONSTRAINTS=str(files.get(f"top {mode} {corner} constraints record", "")),
@@ -59,6 +59,10 @@ def run_session(mode, corner, files, args, out):
     unannotated = re.search(r"^flat: unannotated drivers (\S+)$", text, re.M)
     if not unannotated or unannotated.group(1) != "0":
         problems.append(f"{unannotated.group(1) if unannotated else 'unknown'} drivers without parasitics")
+    unjoined = re.search(r"^flat: unjoined drivers across partition pins (\S+)$", text, re.M)
+    if not unjoined or unjoined.group(1) != "0":
+        problems.append(f"{unjoined.group(1) if unjoined else 'unknown'} drivers across partition pins "
+                        "without the wire of both levels")
     unconstrained = re.search(r"^flat: unconstrained endpoints (\S+)$", text, re.M)
     if not unconstrained or unconstrained.group(1) != "0":
         problems.append(f"{unconstrained.group(1) if unconstrained else 'unknown'} unconstrained endpoints")
@@ -73,6 +77,24 @@ def run_session(mode, corner, files, args, out):
     return (setup_wns, setup_tns, hold_wns, hold_tns), [f"{mode} {corner} {problem}" for problem in problems]
 
 
+# Write one flat SPEF of a corner
+# Each level's SPEF stops at the partition pins, so the nets across them are
+# joined here into one net with the wires of both levels.
+def join_parasitics(corner, files, args, out):
+    spef = out / f"flat_{corner}.spef"
+    try:
+        summary = stitch(str(files[f"top {corner} parasitics"]), str(files[f"partition {corner} parasitics"]),
+                         str(spef), log=lambda line: print(f"flat_timing: {corner} parasitics {line}", flush=True))
+    except StitchError as error:
+        raise CheckError(f"{corner} parasitics not joined, {error}")
+    if len(summary["copies"]) != args.copies:
+        raise CheckError(f"{corner} parasitics name {len(summary['copies'])} partition copies, expected {args.copies}")
+    if summary["unjoined"]:
+        raise CheckError(f"{corner} parasitics leave {len(summary['unjoined'])} partition pins not joined, "
+                         f"{', '.join(summary['unjoined'][:4])}")
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
@@ -82,19 +104,21 @@ def main():
                         "default BUILD/gpm_top/6_final_CORNER.spef")
     parser.add_argument("--part-spef", help="default BUILD/gpm_part/6_final_CORNER.spef")
     parser.add_argument("--modes", nargs="+", help="default final_report_modes of the top's settings")
+    parser.add_argument("--corners", nargs="+", help="default final_report_corners of the top's settings")
     parser.add_argument("--ideal-clocks", action="store_true", help="for a layout without clock tree")
     parser.add_argument("--copies", type=int, default=4)
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--out", help="folder of the reports, logs and flat SPEF; default BUILD/gpm_top/flat_timing")
     args = parser.parse_args()
     build = Path(args.build)
-    out = build / "gpm_top" / "flat_timing"
+    out = Path(args.out) if args.out else build / "gpm_top" / "flat_timing"
     name = "flat_timing gpm_top"
 
     try:
         # The report modes and corners stand in the top's final-stage settings
         settings = Settings("final_gpm_top")
         modes = args.modes or settings.words("final_report_modes")
-        corners = settings.words("final_report_corners")
+        corners = args.corners or settings.words("final_report_corners")
         files = {"top netlist": Path(args.top_netlist or build / "gpm_top/6_final.v"),
                  "partition netlist": Path(args.part_netlist or build / "gpm_part/6_final.v")}
         for corner in corners:
@@ -119,7 +143,9 @@ def main():
         out.mkdir(parents=True, exist_ok=True)
         results = {}
         problems = []
+        joins = {}
         for corner in corners:
+            joins[corner] = join_parasitics(corner, files, args, out)
             for mode in modes:
                 print(f"flat_timing: {mode} at {corner}", flush=True)
                 results[(mode, corner)], found = run_session(mode, corner, files, args, out)
@@ -130,12 +156,14 @@ def main():
 
     # Write the table
     lines = [f"# Generated by checks/flat_timing.py from {files['top netlist']} and {files['partition netlist']}",
+             "# Parasitics joined at partition pins: " + ", ".join(
+                 f"{summary['nets']} nets ({summary['pins']} pins) at {corner}" for corner, summary in joins.items()),
              f"{'mode':<8} {'corner':<6} {'setup_ps':>10} {'setup_tns':>10} {'hold_ps':>10} {'hold_tns':>10}"]
     for (mode, corner), figures in results.items():
         lines.append(f"{mode:<8} {corner:<6} " + " ".join(f"{value:>10.1f}" for value in figures))
     table = out / "flat_timing.txt"
     table.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[1:]))
+    print("\n".join(lines[2:]))
 
     negative = [f"{mode} {corner} {side} {figures[index]:.1f} ps" for (mode, corner), figures in results.items()
                 for side, index in (("setup", 0), ("hold", 2)) if figures[index] < 0]

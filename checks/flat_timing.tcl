@@ -39,14 +39,10 @@ foreach cell [get_cells *] {
 puts "flat: linked gpm_top with [llength $copies] copies of $partition_master: [lsort $copies]"
 puts "flat: copies [llength $copies]"
 
-# Read the parasitics of every copy and of the top
-proc read_parasitics {copies} {
-  foreach copy $copies {
-    read_spef -path $copy $::env(FLAT_PART_SPEF)
-  }
-  read_spef $::env(FLAT_TOP_SPEF)
-}
-read_parasitics $copies
+# Read the flat parasitics
+# The nets across partition pins carry the wires of both levels, joined at the
+# pin by checks/spef_stitch.py.
+read_spef $::env(FLAT_SPEF)
 puts "flat: parasitics read"
 
 # Take the top's own port reference pins
@@ -95,12 +91,12 @@ source constraints/gpm_part/derates.tcl
 # pins are named and the mean-arrival lookup never times it, the partitions' nets
 # read up to 97.8 fF and setup -278.4 ps inside them (run sig-3).
 sta::worst_slack_cmd max
-read_parasitics $copies
+read_spef $::env(FLAT_SPEF)
 
 # Count annotated nets and constrained endpoints
-# Each level's parasitics stop at the partition pins, so a net that crosses one
-# keeps only the wire on its driver's side. Such nets are counted apart, and a
-# driver without load needs no parasitics.
+# A driver whose net lacks parasitics beyond a partition pin is counted apart,
+# since it shows a net that the flat parasitics did not join. A driver without
+# load needs no parasitics.
 proc level_of {pin copies} {
   set head [lindex [split $pin /] 0]
   return [expr {$head in $copies && [llength [split $pin /]] > 2 ? $head : "top"}]
@@ -142,7 +138,7 @@ foreach line [split $messages \n] {
 if {$driver ne ""} {
   incr [expr {$crossing ? "boundary" : "interior"}]
 }
-puts "flat: note: $boundary drivers across partition pins keep the wire on their own side only"
+puts "flat: unjoined drivers across partition pins $boundary"
 puts "flat: note: $unloaded drivers without load have no parasitics"
 puts "flat: unannotated drivers [expr {$unannotated + $interior}]"
 sta::redirect_string_begin

@@ -123,7 +123,7 @@ route: cts
 # Setup and hold repair on the extracted wires, with the changed nets routed again
 eco: route
 	$(STAGE) --name eco --log $(OUT)/logs/6_eco.log $(FAIL_ON) \
-		--inputs flow/scripts/eco.tcl flow/scripts/layers.tcl flow/scripts/clock_tools.tcl flow/scripts/eco_clock.tcl $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl $(OUT)/6_route.odb \
+		--inputs flow/scripts/eco.tcl flow/scripts/layers.tcl flow/scripts/clock_tools.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_cells.tcl $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl $(OUT)/6_route.odb \
 		--outputs $(OUT)/6_eco.odb \
 		-- $(OPENROAD) flow/scripts/eco.tcl
 

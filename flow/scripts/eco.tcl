@@ -4,6 +4,7 @@ source flow/settings/route_$::env(LEVEL).tcl
 source flow/settings/final_$::env(LEVEL).tcl
 source [file dirname [info script]]/clock_tools.tcl
 source [file dirname [info script]]/eco_clock.tcl
+source [file dirname [info script]]/eco_cells.tcl
 
 # An extraction session writes the parasitics of the routed wires.
 # Extraction drops the router's patches from the database, so the repair runs in
@@ -18,21 +19,62 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# A reference session writes the constraints as a session of the slow corner alone
+# reads them, with the port reference pins that it chooses.
+if {[info exists ::env(ECO_REFERENCE)]} {
+  set corners [lindex $repair_corners 0]
+  set design_input $::env(ECO_REFERENCE)
+  source [file dirname [info script]]/common.tcl
+  read_spef $build_dir/6_1_eco.spef
+  set ::clock_tree_built 1
+  read_checked_sdc constraints/$level/flow.sdc
+  write_sdc -no_timestamp $build_dir/6_1_eco_reference.sdc
+  exit
+}
+
 # Extract the routed wires
 proc extract_routed {design_input} {
   set ::env(ECO_EXTRACT) $design_input
   exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_EXTRACT)
 }
-extract_routed 6_route.odb
+
+# A post-route session reads the rerouted database, which the repair session has
+# extracted, and mends it by flavor swaps alone (see the end of this script).
+if {[info exists ::env(ECO_POST_ROUTE)]} {
+  set design_input 6_eco.odb
+} else {
+  extract_routed 6_route.odb
+  set design_input 6_route.odb
+}
 
 # Load both repair corners
 set corners $repair_corners
 suppress_message STA 1111
-set design_input 6_route.odb
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 source [file dirname [info script]]/layers.tcl
+
+# Take the slow corner's port reference pins in the post-route session
+# With both corners loaded the register nearest the mean clock arrival is another
+# one: on sig-3's final layout the port budgets then started from
+# u_store.u_bank11.ren_q_reg, and setup read -56.4 ps where sign-off, one corner
+# at a time, read -16.6 ps from u_writer.expect_first_reg.
+if {[info exists ::env(ECO_POST_ROUTE)]} {
+  set record [open $build_dir/6_1_eco_reference.sdc]
+  set text [read $record]
+  close $record
+  set ::port_reference_pins [dict create]
+  foreach {match clock pin} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set ::port_reference_pins $clock $pin
+  }
+  if {[dict size $::port_reference_pins] == 0} {
+    puts "FAIL $level eco: no port reference pin in 6_1_eco_reference.sdc"
+    exit 1
+  }
+  puts "eco: port reference pins $::port_reference_pins"
+}
 read_checked_sdc constraints/$level/flow.sdc
 
 # Read the parasitics
@@ -41,142 +83,31 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/6_1_eco.spef
 }
 file delete $build_dir/6_1_eco.spef
-puts "eco: timing of the routed wires"
+puts "eco: timing of the routed wires in $design_input"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Find the SLVT twin of an LVT or RVT cell
-# Clock tree and delay cells keep their flavor. An empty result means no swap.
-proc slvt_twin {inst} {
-  if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
-      || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
-    return ""
+# Swap flavors on the rerouted wires
+# The final stage's extraction is the first to see the new nets' wires, so setup and
+# hold are read once more here and mended by flavor swaps, which keep every wire. The
+# constraints are read afresh with the slow corner's reference pins, because in run
+# sig-3 the repair session's own post-route swaps read +1.2 ps where the final
+# reports read -16.6 ps.
+if {[info exists ::env(ECO_POST_ROUTE)]} {
+  swap_late_cells $eco_swap_passes $eco_setup_margin
+  swap_slow_edges $eco_swap_passes
+  slow_early_cells $eco_swap_passes $eco_setup_margin $eco_post_route_hold_margin
+  if {[info exists eco_leaf_levels]} {
+    slow_late_leaves $eco_swap_passes $eco_leaf_levels $eco_setup_margin $eco_post_route_hold_margin
   }
-  set faster [[ord::get_db] findMaster ${stem}SL]
-  if {$faster eq "NULL"} {
-    return ""
-  }
-  return $faster
-}
-
-# Swap cells on late paths to SLVT
-# repair_timing on a routed database read from disk stops in the global router
-# (RSZ-0074, or a crash in grt::GlobalRouter::addDirtyNet on a cell swap). The
-# three threshold flavors share one layout, so a swap of flavor needs no new
-# wires and the routing stays as it is.
-proc swap_late_cells {passes setup_margin} {
-  set swapped 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set candidates [dict create]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                        -slack_max $setup_margin] {
-      foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set faster [slvt_twin $inst]
-        if {$faster ne ""} {
-          dict set candidates [$inst getName] [list $inst $faster]
-        }
-      }
-    }
-    if {[dict size $candidates] == 0} {
-      break
-    }
-    dict for {name candidate} $candidates {
-      [lindex $candidate 0] swapMaster [lindex $candidate 1]
-    }
-    incr swapped [dict size $candidates]
-    puts "eco: pass $pass swapped [dict size $candidates] cells to SLVT, setup [format %.1f [worst_slack -max]] ps"
-  }
-  puts "eco: $swapped cells swapped to SLVT"
-}
-
-# Swap drivers of slow edges to SLVT
-# A net over the Liberty slew limit on its routed wires gets the faster flavor of its driver.
-proc swap_slow_edges {passes} {
-  set sped 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    utl::teeStringBegin
-    report_check_types -max_slew -violators
-    set report [utl::teeStringEnd]
-    set candidates [dict create]
-    foreach line [split $report \n] {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-        continue
-      }
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-      if {$pin eq ""} {
-        continue
-      }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        set faster [slvt_twin $inst]
-        if {$faster ne ""} {
-          dict set candidates [$inst getName] [list $inst $faster]
-        }
-      }
-    }
-    if {[dict size $candidates] == 0} {
-      break
-    }
-    dict for {name candidate} $candidates {
-      [lindex $candidate 0] swapMaster [lindex $candidate 1]
-    }
-    incr sped [dict size $candidates]
-    puts "eco: pass $pass swapped [dict size $candidates] slow-edge drivers to SLVT"
-  }
-  puts "eco: $sped drivers swapped to SLVT for slew"
-  report_check_types -max_slew -violators
-}
-
-# Swap cells on early paths to a slower flavor
-# Hold is kept with a margin inside the block, because flat timing at the top sees it
-# some 5 ps worse. A swap that costs setup below its margin, or that adds a pin over
-# the slew limit, is taken back.
-proc slow_early_cells {passes setup_margin hold_margin} {
-  set slower [dict create SL L L R]
-  set slowed 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set candidates [dict create]
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                        -slack_max $hold_margin] {
-      foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master_name [[$inst getMaster] getName]
-        if {[string match clk* [$inst getName]] || [string match delay* [$inst getName]]
-            || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} {
-          continue
-        }
-        set master [[ord::get_db] findMaster $stem[dict get $slower $flavor]]
-        if {$master ne "NULL"} {
-          dict set candidates [$inst getName] [list $inst [$inst getMaster] $master]
-        }
-      }
-    }
-    set count 0
-    dict for {name candidate} $candidates {
-      lassign $candidate inst kept master
-      set slew_misses [sta::max_slew_violation_count]
-      $inst swapMaster $master
-      if {[worst_slack -max] < $setup_margin || [sta::max_slew_violation_count] > $slew_misses} {
-        $inst swapMaster $kept
-      } else {
-        incr count
-      }
-    }
-    if {$count == 0} {
-      break
-    }
-    incr slowed $count
-    puts "eco: pass $pass slowed $count cells, hold [format %.1f [worst_slack -min]] ps"
-  }
-  puts "eco: $slowed cells slowed for hold"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  write_db $build_dir/6_eco.odb
+  exit
 }
 
 swap_late_cells $eco_swap_passes $eco_setup_margin
@@ -272,6 +203,14 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
     puts [format "eco: after the second gate clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   }
 
+  # Split the nets over the slew or capacitance limit
+  # The flavor swaps leave a few long nets over the limits (run sig-3: place5910/A at
+  # 342.3 ps against 320, at the end of a 180 um hop between two repeaters).
+  if {[info exists eco_split_cell]} {
+    split_long_nets $eco_split_cell
+    puts [format "eco: after the splits, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  }
+
   # A trial may stop here, before the legalizer and the router
   if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
     report_checks -path_delay max -fields {fanout slew cap} -digits 1
@@ -333,29 +272,6 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   }
 }
 
-# Swap flavors on the rerouted wires
-# The final stage's extraction is the first to see the new nets' wires, so setup and
-# hold are read once more here and mended by flavor swaps, which keep every wire.
-if {[info exists eco_post_route_swaps] && $eco_post_route_swaps} {
-  write_db $build_dir/6_eco.odb
-  extract_routed 6_eco.odb
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_1_eco.spef
-  }
-  file delete $build_dir/6_1_eco.spef
-  puts "eco: timing of the rerouted wires"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  swap_late_cells $eco_swap_passes $eco_setup_margin
-  swap_slow_edges $eco_swap_passes
-  slow_early_cells $eco_swap_passes $eco_setup_margin $eco_post_route_hold_margin
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-}
-
 # Route named nets again
 # Sign-off's routing check found one corner-spacing marker on M4 between two nets of the
 # partition that the detailed router had not reported (runs so-part-7 and sig-1). The nets
@@ -392,3 +308,13 @@ if {[info exists eco_reroute_nets]} {
 }
 
 write_db $build_dir/6_eco.odb
+
+# Mend the rerouted wires in a session of its own
+if {[info exists eco_post_route_swaps] && $eco_post_route_swaps} {
+  extract_routed 6_eco.odb
+  set ::env(ECO_REFERENCE) 6_eco.odb
+  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_REFERENCE)
+  set ::env(ECO_POST_ROUTE) 1
+  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+}

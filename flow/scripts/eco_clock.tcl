@@ -92,3 +92,82 @@ proc delay_late_gates {max_stages setup_margin buffer_delay master} {
     }
   }
 }
+
+# Slow the clock buffers of late registers
+# A register whose data misses setup can take its clock later where the paths that
+# it launches have slack to spare. The buffer that drives its clock pin, or one at
+# most max_levels up the tree, takes the slower flavor of the same layout, so no wire
+# changes. A swap is kept if it raises the total negative slack by a picosecond or
+# more, adds no pin over the slew limit, and moves the worst setup slack and the worst
+# hold slack below their floors by no more than 0.2 ps. The buffer's new input
+# capacitance moves its neighbours' edges and so paths that it does not clock (in a
+# trial on sig-3's layout, hold from 3.2 ps to 3.1 ps and setup from -16.6 ps to
+# -16.7 ps). Hold is held to the worse of hold_margin and its value at the start.
+proc slow_late_leaves {passes max_levels setup_margin hold_margin} {
+  set slower [dict create SL L L R]
+  set hold_floor [expr {min($hold_margin, [worst_slack -min]) - 0.2}]
+  set slowed 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    # Collect the late pins first: each later search frees the path ends of the one before
+    set late_pins {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $setup_margin] {
+      if {![[$path_end pin] is_top_level_port]} {
+        lappend late_pins [sta::sta_to_db_pin [$path_end pin]]
+      }
+    }
+
+    # Walk up from each clock pin to the first buffer with a slower flavor
+    set candidates [dict create]
+    foreach iterm $late_pins {
+      set clock_iterm [[$iterm getInst] findITerm CLK]
+      if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$clock_iterm getNet]
+      for {set level 0} {$level < $max_levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set buffer [$driver getInst]
+        if {![regexp {^(BUF[^_]*_ASAP7_75t_)(SL|L|R)$} [[$buffer getMaster] getName] -> stem flavor]} {
+          break
+        }
+        if {[dict exists $slower $flavor]} {
+          dict set candidates [$buffer getName] \
+            [list $buffer [$buffer getMaster] [[ord::get_db] findMaster $stem[dict get $slower $flavor]]]
+          break
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+    }
+
+    # Try each buffer alone, and keep the swaps that help
+    set count 0
+    dict for {name candidate} $candidates {
+      lassign $candidate buffer kept master
+      set setup [worst_slack -max]
+      set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+      set slew_misses [sta::max_slew_violation_count]
+      $buffer swapMaster $master
+      set new_setup [worst_slack -max]
+      set new_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+      set new_hold [worst_slack -min]
+      set figures [format "setup %.1f ps, TNS %.1f ps, hold %.1f ps" $new_setup $new_total $new_hold]
+      if {$new_total < $total + 1.0 || $new_setup < $setup - 0.2 || $new_hold < $hold_floor
+          || [sta::max_slew_violation_count] > $slew_misses} {
+        puts "eco: $name kept, as [$master getName] it gave $figures"
+        $buffer swapMaster $kept
+      } else {
+        incr count
+        puts "eco: $name to [$master getName], $figures"
+      }
+    }
+    if {$count == 0} {
+      break
+    }
+    incr slowed $count
+  }
+  puts "eco: $slowed clock buffers slowed for setup"
+}

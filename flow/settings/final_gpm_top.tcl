@@ -19,6 +19,10 @@ set eco_gate_skew_max_stages 3
 # Flavor swaps on the extracted wires after the reroute, with this hold margin (ps)
 set eco_post_route_swaps 1
 set eco_post_route_hold_margin 6
+# Late registers take a slower flavor of the clock buffer this many levels above them at most (eco_clock.tcl)
+set eco_leaf_levels 2
+# Repeater for nets over the slew or capacitance limit (eco_cells.tcl)
+set eco_split_cell BUFx6f_ASAP7_75t_SL
 
 # Final
 # Each threshold flavor takes fillers of its own implant.

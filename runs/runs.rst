@@ -526,6 +526,46 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF FAIL, 25 passed; 0 router violations, DRC and LVS pass
      - 3,684
      - `fifth pass`_
+   * - flat-joined
+     - gpm_top
+     - flat timing of sig-3's layout with joined parasitics, 20a49b0
+     - SS -51.0 (partition pin edges); top's own -16.6
+     - -574.6
+     - SS +16.3, FF +3.2 (was -19.1 and -10.9 with ``-path`` reads)
+     - 
+     - 
+     - 
+     - `sixth pass`_
+   * - pin-slew-1
+     - gpm_top
+     - placement trial, partition views with a 150 ps pin slew limit, ea307ca
+     - -94.9 (``u_merge``)
+     - -174.3
+     - not run
+     - 12
+     - 
+     - 
+     - `sixth pass`_
+   * - eco-top-6
+     - gpm_top
+     - post-route repair 80d6c69 (a first start was killed for memory in the router)
+     - -0.5 after the post-route session (-88.4 on the rerouted wires)
+     - -0.9
+     - +1.1
+     - 
+     - 0 router violations
+     - 
+     - `sixth pass`_
+   * - sig-5
+     - gpm_top
+     - final, GDS and sign-off of eco-top-6, 80d6c69
+     - SS -1.9 (func, bist, capture, tap)
+     - -3.4 (capture -4.8)
+     - SS +5.5, FF +1.1
+     - 0 (global route)
+     - SIGNOFF OPEN, 26 passed; DRC and LVS pass
+     - 3,685
+     - `sixth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -541,3 +581,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _third pass: third_pass.rst
 .. _fourth pass: fourth_pass.rst
 .. _fifth pass: fifth_pass.rst
+.. _sixth pass: sixth_pass.rst

@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after routing, run flow-part-2](runs/gpm_part_final.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition `gpm_part` is signed off: SIGNOFF PASS with 27 checks, and every project check passes (run sig-3, commit 14de90d, runs/fifth_pass.rst). The top is not signed off: its sign-off run passes 25 checks, DRC and LVS among them, and leaves setup (-16.6 ps at SS), capture-mode port skew and four electrical pins open. These items are listed below and in `signoff/pending`.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition `gpm_part` is signed off: SIGNOFF PASS with 27 checks, and every project check passes (run sig-3, commit 14de90d, runs/fifth_pass.rst). The top is not signed off: its sign-off run passes 26 checks, DRC and LVS among them, and leaves setup (-1.9 ps at SS), port skew (47.8 ps against 47.2 in func, 103.3 ps in capture) and two electrical pins open (run sig-5, commit 80d6c69, runs/sixth_pass.rst). These items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,16 +30,16 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 683c28d |
 | sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures recorded in runs/signoff.csv; the project's checks pass (SLVT 7.1%, utilization 66.8%, 9 chains, scan shift of 2,705 bits) | sig-3, 14de90d |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
-| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | clock-pin slew and port skew pass in func, bist, shift and tap (sign-off); capture-mode port skew 105.0 ps at SS (70 of 620 port registers, those that rst_n reaches) | sig-3, 14de90d |
-| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+18.7 ps at SS, +3.2 ps at FF); SS setup -16.6 ps in func, bist, capture and tap (14 endpoints, TNS -120 ps); shift +700.7 ps | sig-3, 14de90d |
-| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 25 checks passed, DRC, LVS, IR drop, routing, gatesim (22 of 22), crossings, constrained and power (333.7 mW) among them; open: slack, clocks (capture-mode port skew), electrical (3 slew pins, 1 capacitance pin); failed: levels and record, only because their pending rows had nothing left under them (rows removed) | sig-3, 14de90d |
+| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | clock-pin slew passes in every mode, port skew in shift; port skew 47.8 ps at SS in func, bist and tap (`u_merge.res_data[30]_reg`, 2 of 306 port registers), and 103.3 ps in capture (72 of 620, those that rst_n reaches) | sig-5, 80d6c69 |
+| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+5.5 ps at SS, +1.1 ps at FF); SS setup -1.9 ps in func, bist, capture and tap (3 endpoints, TNS -3.4 ps; in capture 5 endpoints, TNS -4.8 ps); shift +700.7 ps | sig-5, 80d6c69 |
+| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF OPEN with 26 checks passed, DRC, LVS, IR drop, routing, gatesim (22 of 22), crossings, constrained and power (333.7 mW) among them; open: slack, clocks (port skew), electrical (`input361/A` at 326.6 ps against 320, `_21114_/Y` at 23.33 fF against 23.04 at FF) | sig-5, 80d6c69 |
 | make signoff | runs from a clean checkout, every level and check | sig-1 ran from a clean checkout to both GDS and both sign-off runs in 3 h 7 min; sig-3's build was made by make at the commits named in runs/fifth_pass.rst, with the top's post-route repair run once by its stage command | sig-1, e7e4f37; sig-3, 14de90d |
 
 ## What is closed and what is open
 
 Closed: the partition's sign-off (SIGNOFF PASS, run sig-3) and its checks; the top's hold at every corner and mode; its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off; its clock-pin slew and its port skew in func, bist, shift and tap; the top's checks of SLVT share (13.3%), utilization, chains, scan shift (12,728 bits), four-state reset, both latencies and the power case (March heavier at the top, workload in the partition) on the final netlists; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all its runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
-Open, with figures in `signoff/pending` and runs/fifth_pass.rst: the top's setup at SS (-16.6 ps, 14 endpoints from `mc_tag` through the job compare into `u_sequencer.visit_timer`); the capture-mode port skew (105.0 ps at SS against 47.2), where the registers that `rst_n` reaches count as port registers and the clock tree balances only those of `mc_*` and `res_*` (two tries at balancing them too failed, cts-top-3 and cts-top-4); three pins over the slew limit and one over its capacitance limit at the top; the flat timing check, which after a fix to its parasitics reading reads the top's setup of -16.6 ps and a hold miss of 19.1 ps at SS from a partition output into `u_spine`, which the partition views do not show; the post-route setup repair by `repair_timing`, which stops on RSZ-0074 on one net of the top unless the database is in the state of flow-top-5; a run of `make signoff` from a clean checkout at the current commit; and six surviving mutants, each with its reason in runs/function.rst.
+Open, with figures in `signoff/pending` and runs/sixth_pass.rst: the top's setup at SS (-1.9 ps, 3 endpoints from `mc_tag` through the job compare into `u_sequencer.visit_timer`); the top's port skew in func, bist and tap (47.8 ps against 47.2), since the clock buffers that the post-route repair slows for setup raise the mean arrival and the swap rule does not yet hold the port registers; the capture-mode port skew (103.3 ps at SS), where the registers that `rst_n` reaches count as port registers and the clock tree balances only those of `mc_*` and `res_*` (two tries at balancing them too failed, cts-top-3 and cts-top-4); one pin over the slew limit (`scan_in[17]`'s input buffer, 110 um from its port) and one over its capacitance limit at TT and FF at the top; the flat timing check, which with the parasitics of both levels joined at the partition pins reads hold as met and setup -49 to -51 ps at SS through partition pins whose edges reach 400 ps and more (435 pins over 300 ps in sig-3), which the partition views, written with ideal input edges and no pin slew limit, do not time; the post-route setup repair by `repair_timing`, which stops on RSZ-0074 on one net of the top unless the database is in the state of flow-top-5; and six surviving mutants, each with its reason in runs/function.rst.
 
 ## Documents
 
@@ -90,7 +90,7 @@ The vectors in `tests/cases` are generated by `python3 model/gen_vectors.py test
 | `checks/chains.py` | both | `flow/check_floorplan.py --chains` on `6_final.odb`, and the traced chains against `scan_chains.txt` | every floorplan and chain item passes, and every chain matches its description |
 | `checks/scan_sim.sh`, `checks/four_state.sh`, `checks/latency.sh` | both | the netlist simulations | as each script states |
 
-Flat timing reads the top's mode constraints and adds the RAM derates of the partition's own constraints, because the top's constraints see only the partition views. Note that each level's parasitics end at the partition pins, so a net that crosses one keeps only the wire on its driver's side. The session prints how many nets this concerns.
+Flat timing reads the top's mode constraints and adds the RAM derates of the partition's own constraints, because the top's constraints see only the partition views. Each level's SPEF ends at the partition pins, so the check first writes one SPEF per corner in which every net that crosses a partition pin carries the wires of both levels, joined at the pin. A partition pin that is left unjoined fails the check. The coupling capacitors whose own end lies inside the partition on such a net (at most 0.09 fF on one net) are not counted, because OpenSTA reads them on the partition's side. The joined SPEF takes about 475 MB a corner in `build/gpm_top/flat_timing`.
 
 The power case simulates the testbench on the netlists with Verilator and writes the activity as SAIF. The BIST run holds `mc_ready` low during its March test, and the activity of that window is the difference between a run stopped where it starts and one stopped where it ends. Cell power comes from `report_power` without the macros. Each RAM and regfile is counted at the power that the limits give for an access every cycle, scaled by its measured access rate, with a regfile's read and write ports as half an access each. At least 95% of the pins must take their activity from the simulation. The result is written to `build/gpm_top/power_case.txt`. On the placed netlists the bench took about 20 minutes to build and the search run 26 minutes to simulate with its activity. Note that `signoff` takes the activity of one bench run (`[power] workload`, with `from_ns` and `to_ns` for a window) and adds the full `macro_mw` to every macro instance whatever its access rate. A partition's power at the top is that of its own run.
 

@@ -37,7 +37,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 
 ## What is closed and what is open
 
-Closed: the partition's sign-off (SIGNOFF PASS, run sig-3) and its checks; the top's hold at every corner and mode; its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off; its clock-pin slew and its port skew in func, bist, shift and tap; the top's checks of SLVT share (13.3%), utilization, chains, scan shift (12,728 bits), four-state reset, both latencies and the power case (March heavier at the top, workload in the partition) on the final netlists; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all its runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
+Closed: the partition's sign-off (SIGNOFF PASS, run sig-3) and its checks; the top's hold at every corner and mode, by sign-off and by flat timing; its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off; its clock-pin slew in every mode; the top's checks of SLVT share (13.6%), utilization, chains, scan shift (12,728 bits), four-state reset, both latencies and the power case (March heavier at the top, workload in the partition, 62.01 mW) on the final netlists of run sig-5; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all its runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
 
 Open, with figures in `signoff/pending` and runs/sixth_pass.rst: the top's setup at SS (-1.9 ps, 3 endpoints from `mc_tag` through the job compare into `u_sequencer.visit_timer`); the top's port skew in func, bist and tap (47.8 ps against 47.2), since the clock buffers that the post-route repair slows for setup raise the mean arrival and the swap rule does not yet hold the port registers; the capture-mode port skew (103.3 ps at SS), where the registers that `rst_n` reaches count as port registers and the clock tree balances only those of `mc_*` and `res_*` (two tries at balancing them too failed, cts-top-3 and cts-top-4); one pin over the slew limit (`scan_in[17]`'s input buffer, 110 um from its port) and one over its capacitance limit at TT and FF at the top; the flat timing check, which with the parasitics of both levels joined at the partition pins reads hold as met and setup -49 to -51 ps at SS through partition pins whose edges reach 400 ps and more (435 pins over 300 ps in sig-3), which the partition views, written with ideal input edges and no pin slew limit, do not time; the post-route setup repair by `repair_timing`, which stops on RSZ-0074 on one net of the top unless the database is in the state of flow-top-5; and six surviving mutants, each with its reason in runs/function.rst.
 

@@ -114,6 +114,6 @@ The repair session gave sig-3's figures up to the reroute (2,110 swaps, one buff
      - SIGNOFF FAIL, 25 passed
      - SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical
 
-The worst path is still ``mc_tag[5]`` into ``u_sequencer.visit_timer[7]_reg``. The new port-skew miss in func comes from the mean register arrival, which rose by 4.1 ps (864.6 to 868.7 ps) with the clock buffers slowed for setup, while ``u_merge.res_data[30]_reg`` moved only from 820.5 to 820.9 ps. The swap rule does not look at port skew yet. Holding every port register within the limit of the mean, with the port-register lists that the clock tree stage already uses, is the next change to it. The capacitance pin ``_21114_/Y`` breaks its limit only at TT and FF, and the repair session's split step did not report it.
+The worst path is still ``mc_tag[5]`` into ``u_sequencer.visit_timer[7]_reg``. The new port-skew miss in func comes from the mean register arrival, which rose by 4.1 ps (864.6 to 868.7 ps) with the clock buffers slowed for setup, while ``u_merge.res_data[30]_reg`` moved only from 820.5 to 820.9 ps. The swap rule does not look at port skew. A guard tried in a working tree on sig-3's post-route layout held the port registers (those of ``mc_*`` and ``res_*``, as the clock tree stage lists them) within 40 ps, or their value at the start, of the mean late arrival at SS. It kept no swap: by that measure the worst port register already stood 48.0 ps from the mean, where sign-off, which takes each register midway between its early and late arrival, read 44.1 ps, and every swap moved it up by a few tenths. The guard was not committed. A measure that follows sign-off's, with the early arrivals of the slow corner, is the next change to it. The capacitance pin ``_21114_/Y`` breaks its limit only at TT and FF, and the repair session's split step did not report it.
 
 The project's checks on sig-5's final netlists (``make -k checks LEVEL=gpm_top THREADS=4``) passed except flat timing: SLVT 13.6% and utilization 9.6%, 39 chains, scan shift of 12,728 bits, four-state reset on the RTL and the netlists, both latencies (6 and 4 edges against 6 and 5), and the power case (workload heavier in the partition, March at the top, 62.01 mW in all). Flat timing (runs/excerpts/flat_timing_sig5.txt) read hold as met (+5.5 ps at SS, +1.1 ps at FF) and setup -49.0 ps at SS through the partition pins' slow edges, as on sig-3's layout.

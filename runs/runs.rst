@@ -566,6 +566,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF OPEN, 26 passed; DRC and LVS pass
      - 3,685
      - `sixth pass`_
+   * - sig-4
+     - gpm_part
+     - ``make signoff`` from a clean checkout, dd6f0f8
+     - +6.1 (worst corner and mode)
+     - 
+     - +6.0
+     - 
+     - SIGNOFF PASS, 26 checks (lock does not apply there)
+     - 7,042
+     - `sixth pass`_
+   * - sig-4
+     - gpm_top
+     - ``make signoff`` from a clean checkout, dd6f0f8
+     - SS -16.6 (func, bist, capture, tap)
+     - -120.0
+     - SS +18.7, FF +3.2
+     - 0 (global route)
+     - SIGNOFF OPEN, 25 passed; 0 router violations, DRC and LVS pass
+     - 3,684
+     - `sixth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

@@ -117,3 +117,46 @@ The repair session gave sig-3's figures up to the reroute (2,110 swaps, one buff
 The worst path is still ``mc_tag[5]`` into ``u_sequencer.visit_timer[7]_reg``. The new port-skew miss in func comes from the mean register arrival, which rose by 4.1 ps (864.6 to 868.7 ps) with the clock buffers slowed for setup, while ``u_merge.res_data[30]_reg`` moved only from 820.5 to 820.9 ps. The swap rule does not look at port skew. A guard tried in a working tree on sig-3's post-route layout held the port registers (those of ``mc_*`` and ``res_*``, as the clock tree stage lists them) within 40 ps, or their value at the start, of the mean late arrival at SS. It kept no swap: by that measure the worst port register already stood 48.0 ps from the mean, where sign-off, which takes each register midway between its early and late arrival, read 44.1 ps, and every swap moved it up by a few tenths. The guard was not committed. A measure that follows sign-off's, with the early arrivals of the slow corner, is the next change to it. The capacitance pin ``_21114_/Y`` breaks its limit only at TT and FF, and the repair session's split step did not report it.
 
 The project's checks on sig-5's final netlists (``make -k checks LEVEL=gpm_top THREADS=4``) passed except flat timing: SLVT 13.6% and utilization 9.6%, 39 chains, scan shift of 12,728 bits, four-state reset on the RTL and the netlists, both latencies (6 and 4 edges against 6 and 5), and the power case (workload heavier in the partition, March at the top, 62.01 mW in all). Flat timing (runs/excerpts/flat_timing_sig5.txt) read hold as met (+5.5 ps at SS, +1.1 ps at FF) and setup -49.0 ps at SS through the partition pins' slow edges, as on sig-3's layout.
+
+``make signoff`` from a clean checkout, run sig-4
+-------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit dd6f0f8 (the commit of sig-3's layout with one comment changed in the post-route repair script) into an empty build folder, beside the work above. It built both levels from synthesis to GDS and ran both sign-off runs and every check, in 4 h 52 min (291.5 min of wall time, with the other runs of this pass sharing the machine). The target ended with status 1, as it must while the top is not signed off. Stage times (s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis
+     - floorplan
+     - power grid
+     - placement
+     - clock tree
+     - route
+     - post-route repair
+     - final
+     - GDS
+   * - gpm_part
+     - 53
+     - 14
+     - 6
+     - 271
+     - 257
+     - 2,434
+     - 1,136
+     - 461
+     - 7
+   * - gpm_top
+     - 24
+     - 15
+     - 11
+     - 848
+     - 183
+     - 2,441
+     - 2,258
+     - 578
+     - 18
+
+Its results equal sig-3's. The final netlists and DEF of the partition, its views, and the top's placement, tree and final netlist are byte for byte those of sig-3, and the sign-off figures written by ``--record`` left runs/signoff.csv unchanged. The partition ended **SIGNOFF PASS gpm_part, 26 passed** and its checks passed. The top ended **SIGNOFF OPEN gpm_top, 25 passed; open: slack, clocks, electrical** (setup -16.6 ps, capture-mode port skew 105.0 ps, 3 slew pins and 1 capacitance pin, as in sig-3). In that checkout the lock check does not apply, since the locked originals do not lie beside it, so the partition counts 26 checks against sig-3's 27. The top's count stays at 25 because its levels check passes there, the pending file of dd6f0f8 having lost the two rows that failed sig-3's. The top's checks passed except flat timing, which at dd6f0f8 still read the parasitics with ``-path`` (setup -16.6 ps, hold -19.1 ps at SS and -10.9 ps at FF, as in sig-3). The power case passed with 62.02 mW in all, March heavier at the top and the workload in the partition.
+
+On the main build the partition's post-route repair then ran again with the scripts of commit 80d6c69 and wrote the same database, so that ``make gds chains LEVEL=gpm_top THREADS=12`` at the last commit of this pass finds every stage of both levels up to date on the build of sig-3 and sig-5.

@@ -28,3 +28,8 @@ ir_drop_pct = 0.4
 
 [power]
 macro_mw.fakeram7_64x256 = 2.0
+
+# outline at 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 25450

@@ -104,3 +104,8 @@ max = 1100
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# outline of four partitions, spine, store and channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 149400

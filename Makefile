@@ -100,7 +100,7 @@ place: pdn
 abstract: place
 	@test "$(LEVEL)" = gpm_part || { echo "abstract: only gpm_part is hardened"; exit 1; }
 	$(STAGE) --name abstract --log $(OUT)/logs/5_abstract.log \
-		--inputs flow/scripts/abstract.tcl $(SCRIPT_INPUTS) $(wildcard constraints/$(LEVEL)/*.sdc) \
+		--inputs flow/scripts/abstract.tcl flow/scripts/part_model.tcl flow/scripts/part_model.py $(SCRIPT_INPUTS) $(wildcard constraints/$(LEVEL)/*.sdc) \
 		$(OUT)/4_place.odb \
 		--outputs $(VIEWS)/gpm_part.lef $(VIEWS)/gpm_part_slow.lib $(VIEWS)/gpm_part_fast.lib \
 		$(VIEWS)/gpm_part_typ.lib \
@@ -137,7 +137,7 @@ FINAL_VIEWS = $(foreach corner,slow fast typ,$(OUT)/views/$(LEVEL)_$(corner).lib
 
 final: eco
 	$(STAGE) --name final --log $(OUT)/logs/6_final.log $(FAIL_ON) \
-		--inputs flow/scripts/final.tcl flow/scripts/untimed.tcl $(FINAL_INPUTS) $(MODE_SDC) $(OUT)/6_eco.odb \
+		--inputs flow/scripts/final.tcl flow/scripts/untimed.tcl flow/scripts/part_model.tcl flow/scripts/part_model.py $(FINAL_INPUTS) $(MODE_SDC) $(OUT)/6_eco.odb \
 		--outputs $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v \
 		$(OUT)/6_final_slow.spef $(OUT)/6_final_fast.spef $(OUT)/6_final_typ.spef $(FINAL_VIEWS) \
 		-- $(OPENROAD) flow/scripts/final.tcl

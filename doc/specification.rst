@@ -119,7 +119,16 @@ Floorplan
 
 The partition is a rectangle of about 230 x 120 um. Its eight macros (33.25 x 46.8 um, pins on one short side on M4) stand in four columns of two. The line macros face a logic column holding the line register, window select and lanes, and the prefix macros face a second column holding the load path, edge unit and accumulators. Every port lies on the spine edge, with the broadcast and result pins over the two logic columns. The macros take 12,448 um2. The standard-cell area comes from synthesis and is placed at 52% utilization of the area left by the macros, which sets the partition's final size.
 
-The top is about 530 x 285 um (1.9:1), long side west to east. The store's 16 regfiles (8.36 x 33.6 um) stand on the west in four columns of four, pins facing the writer and pair reader, between the west pins and the spine's mouth. The four partitions stand in two rows with a spine about 40 um high between them, and the lower row is mirrored so that every partition's pin edge faces the spine. The spine carries the eastbound broadcast, the sequencer signals and the result path and ends in the merge at the middle of the east edge. Channels between partitions are plain and at most 10 um wide. The ring, TAP, scan and clock pins on the north edge reach the spine over the upper partitions on M7.
+The top is about 530 x 285 um (1.9:1), long side west to east. The store's 16 regfiles (8.36 x 33.6 um) stand on the west in four columns of four, pins facing the writer and pair reader, between the west pins and the spine's mouth. The four partitions stand in two rows with a spine about 40 um high between them, and the lower row is mirrored so that every partition's pin edge faces the spine. The spine carries the eastbound broadcast, the sequencer signals and the result path and ends in the merge at the middle of the east edge. Channels between partitions are plain and at most 10 um wide. The ring, TAP, scan and clock pins on the north edge reach the spine over the upper partitions on M7. A strip of four rows (1.08 um) between the upper partitions and the north edge holds those ports' buffers at their pins, so that each buffer, not the tester's driver, drives the 110 um of M7 down to the spine.
+
+Partition boundary
+------------------
+
+Each partition input gets half of the clock period outside and half inside (471 ps each at SS). The top launches the broadcast, sequencer and BIST start from registers at the west end of the spine, and its repeaters carry them up to 450 um east in one cycle.
+
+The edge at a partition pin depends on how far the last repeater stands from it, and the partition's input paths slow down with that edge, so both levels work to one pin transition budget of 150 ps at every corner. In run sig-5, whose top had no such limit, partition pins within 50 um of their driver saw a median edge of 73 ps at SS, pins 50 to 100 um away 110 ps and pins 100 to 150 um away 269 ps. With 150 ps the top's repair must therefore keep a repeater within about 100 um of every partition pin, which the spine's repeaters already nearly do. Inside the partition a 150 ps edge costs about 40 ps on the input paths against an ideal edge (the setup checks of the partition's slow view at both edges), which the inside half of the period absorbs.
+
+The partition's constraints time every input but the clock at the budget. Its views are timing models with scalar checks, so each input pin's setup check is written at the budget and its hold check at an ideal edge, which bounds both for every edge up to the budget, and each input pin carries the budget as its ``max_transition``. The top's repair and sign-off then hold every partition pin to it. The clock pin is left out, because the top's clock tree holds it to the clock-pin slew limit.
 
 Power grid
 ----------

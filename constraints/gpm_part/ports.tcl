@@ -1,7 +1,11 @@
 # Partition port budgets
 
 # Set drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Every input but the clock is timed at the pin transition budget, which the
+# partition's views give each such pin as its limit for the top's repair.
+set pin_transition 150
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+set_input_transition $pin_transition [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # Find the mean register clock arrival

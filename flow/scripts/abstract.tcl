@@ -31,5 +31,5 @@ rename set_driving_cell_kept set_driving_cell
 # Write the timing model of this corner
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name gpm_part_$corners -cell_name gpm_part $part_views/gpm_part_$corners.lib
-puts "abstract: wrote $part_views/gpm_part_$corners.lib"
+source [file dirname [info script]]/part_model.tcl
+write_part_model $corners $part_views/gpm_part_$corners.lib

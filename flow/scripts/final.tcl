@@ -71,8 +71,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_spef $build_dir/6_final_$corner.spef
 
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/views/${level}_$corner.lib
-  puts "final: wrote $build_dir/views/${level}_$corner.lib"
+  source [file dirname [info script]]/part_model.tcl
+  write_part_model $corner $build_dir/views/${level}_$corner.lib
   exit
 }
 

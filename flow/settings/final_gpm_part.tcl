@@ -8,10 +8,6 @@ set eco_swap_passes 20
 # Early paths are swapped to a slower flavor until they have this much hold slack.
 set eco_hold_margin 6
 
-# Nets routed again after the repair (eco.tcl): the two nets of sign-off's corner-spacing
-# marker on M4 at (43.209, 61.284) um in runs so-part-7 and sig-1
-set eco_reroute_nets {_07607_ net6499}
-
 # Final
 # Each threshold flavor takes fillers of its own implant.
 set filler_cells {}

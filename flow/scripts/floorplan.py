@@ -268,7 +268,8 @@ def plan_top(plan):
     channel = plan.to_dbu(settings.number("partition_channel"))
     east_x = snap_down(core.xMax() - width, step)
     west_x = snap_down(east_x - channel - width, step)
-    upper_y = core.yMin() + snap_down(core.yMax() - height - core.yMin(), row_height)
+    north_strip = plan.to_dbu(settings.number("north_strip"))
+    upper_y = core.yMin() + snap_down(core.yMax() - north_strip - height - core.yMin(), row_height)
     lower_y = core.yMin()
     for inst, x in zip(upper, (west_x, east_x)):
         plan.place(inst, x, upper_y, "R0")

@@ -51,7 +51,7 @@ if {$level eq "gpm_top"} {
   set part_width [ord::dbu_to_microns [$part_master getWidth]]
   set part_height [ord::dbu_to_microns [$part_master getHeight]]
   set die_width [expr {$store_width + 2 * $part_width + $partition_channel + 2 * $core_margin}]
-  set die_height [expr {2 * $part_height + $spine_height + 2 * $core_margin}]
+  set die_height [expr {2 * $part_height + $spine_height + $north_strip + 2 * $core_margin}]
 }
 
 # Create the rows and tracks

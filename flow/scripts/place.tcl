@@ -59,6 +59,46 @@ if {!$stitched} {
 
   # Place globally
   global_placement -timing_driven -routability_driven -density $place_density
+
+  # Place the port buffers at their pins
+  # The timing-driven placer left some port buffers far from their ports (run sig-5:
+  # the buffer of scan_in[17] 110 um away, with 326.6 ps at its input against 320).
+  # Each goes to the row point nearest its pin, and the legalizer then takes it to
+  # the nearest free site.
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [$row getBBox]
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set best ""
+      foreach box $rows {
+        set x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set y [$box yMin]
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $x $y]
+        }
+      }
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  puts "place: $moved port buffers placed at their pins"
   write_db $build_dir/4_0_gpl.odb
 
   # Stitch the chains by placement

@@ -9,6 +9,11 @@ set lower_partitions {2 3}
 set spine_height 40.0
 set partition_channel 4.32
 
+# Rows along the north edge take the north ports' buffers. The upper partitions
+# reached the core's edge there, which left those buffers 110 um of M7 from their
+# pins, at the spine (run sig-5).
+set north_strip 1.08
+
 # Partitions stand on this x step so that their pins meet the top's M3 and M5 tracks.
 set partition_step 0.432
 

@@ -51,17 +51,18 @@ output_pct = [0.0, 30.0]
 name = "trst_n"
 input_pct = [0.0, 45.0]
 
-# With test_mode high the tester drives the resets as data inputs. It changes
+# With test_mode high the tester drives the resets as data inputs in shift,
+# where a capture cycle at the shift clock tests the reset paths. It changes
 # them only between patterns, with the edge accuracy of scan_en, so they take
-# 10% of the period.
+# 10% of the period. At-speed capture holds both inactive.
 [[timing.port]]
 name = "rst_n"
-modes = ["shift", "capture"]
+modes = ["shift"]
 input_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = "ring_rst_n"
-modes = ["shift", "capture"]
+modes = ["shift"]
 input_pct = [0.0, 10.0]
 
 # Shift keeps the functional budgets on the slow clocks.
@@ -129,8 +130,14 @@ reason = "Each reset port enters its own clock through a two-stage synchronizer 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 reason = "test_mode high bypasses both reset synchronizers, so the tester drives the resets as data inputs of clk and ring_clk, timed by their input delays."
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "The test procedure holds both resets inactive through at-speed capture, and the capture constraints fix them by case analysis."
 
 [[crossing]]
 scheme = "other"

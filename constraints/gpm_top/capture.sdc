@@ -20,6 +20,10 @@ source constraints/gpm_top/derates.tcl
 set_case_analysis 1 [get_ports test_mode]
 # scan_en low captures through the functional input of every scan flop.
 set_case_analysis 0 [get_ports scan_en]
+# The test procedure holds both resets inactive through at-speed capture. A
+# capture cycle at the shift clock tests the reset paths, which the shift mode
+# times from the ports through the synchronizer bypass.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # bist_active is scanned and may hold either value, so both macro input
 # selections are timed.

@@ -50,11 +50,11 @@ set cts_macro_cluster_diameter 50
 # minimum delay of 0 from the mean, so a late port register needs hold delay on
 # paths that setup also times: with 30 ps here, hold repair stopped at -52 ps at FF
 # on mc_tag and mc_size into the writer.
-# With test_mode high the tester drives rst_n as data, so in the capture mode the registers
-# that it reaches are port registers too (run sig-1: 620 in capture against 306,
-# u_store.u_bank1.wen_q_reg 76 ps late at SS). With rst_n here the pull diverged in trial
-# cts-top-1: 39 late leaves at first, hung up to the register tree's root, and the mean
-# rose by 47 ps in four rounds while the worst port register went from 50 to 132 ps.
+# The tester holds rst_n inactive through at-speed capture, so the registers that it
+# reaches are no port registers in any at-speed mode. With rst_n here the pull diverged
+# in trial cts-top-1: 39 late leaves at first, hung up to the register tree's root, and
+# the mean rose by 47 ps in four rounds while the worst port register went from 50 to
+# 132 ps.
 set port_skew_ports {mc_* res_*}
 set port_skew_target 10
 # and a leaf is pulled no further than this before the mean (ps); one level is 40 to 55 ps

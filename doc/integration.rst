@@ -1,36 +1,250 @@
 Integration notes
 =================
 
-These notes are for the engineers who place Naastra-GPM in the encoder core and on the chip. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification.
+Naastra-GPM is delivered as one hard block, ``gpm_top``, which holds the store's 16 register files and four placed copies of the hardened partition ``gpm_part``. You place the block in the encoder core between motion compensation and mode decision, feed it one supply pair through bumps on M9, and test it through full scan and a March BIST that you start through the TAP. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification. Every figure below names the run that made it (sig-5 for the top, sig-3 for the partition).
 
-Placement in the core
----------------------
+Outline and pins
+----------------
 
-The block is a rectangle about 553 x 258 um, long side west to east. Motion compensation abuts the west edge, where the prediction input and ``mc_ready`` sit on M4. Mode decision lies east, where ``res_valid`` and ``res_data`` leave on M4 at the middle of the edge. The ring, TAP, scan, test, clock and reset pins lie on the north edge on M7. The block routes signals on M1 to M7 and brings its supplies out on M8 and M9, fed at bumps every 50 um per rail.
+The top is a rectangle of 573.04 x 258.16 um (run sig-5), long side west to east. Motion compensation abuts the west edge and mode decision lies east. The block routes signals on M1 to M7 and brings its supplies out on M8 and M9.
 
-.. list-table:: Port budgets outside the block
+.. list-table:: Pins of gpm_top (sig-5), positions along the edge in um
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - position
+   * - west
+     - M4
+     - ``mc_data``, ``mc_first``, ``mc_ready``, ``mc_size``, ``mc_tag``, ``mc_valid``
+     - 60.9 to 194.5 from the south end
+   * - east
+     - M4
+     - ``res_data``, ``res_valid``
+     - 110.5 to 147.7 from the south end
+   * - north
+     - M7
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - 2.9 to 14.0 from the west end
+   * - north
+     - M7
+     - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``
+     - 17.6 to 257.0
+   * - north
+     - M7
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``
+     - 260.7 to 282.8
+   * - north
+     - M7
+     - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - 286.5 to 570.1
+   * - whole area
+     - M8, M9
+     - ``VDD``, ``VSS``
+     - straps and bumps (see Power)
+
+The partition is 233.28 x 108.00 um (run sig-3). All of its 585 signal pins lie on one long edge, the south edge of its own view, on M5 between 36.5 and 196.7 um from its west end. The broadcast and sequencer inputs come first, the clock, reset, test and chain pins lie among the ``bc_data`` pins between 92.7 and 140.6 um, and the results and BIST pins end the row at 189.9 to 196.7 um. Its supplies are M6 straps. The top places the four copies in two rows around a spine 40 um high, and mirrors the lower row so that every pin edge faces the spine.
+
+.. list-table:: Partition copies in gpm_top (sig-5)
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+     - pin edge
+   * - ``u_part0``
+     - 100.656, 149.040
+     - N
+     - south
+   * - ``u_part1``
+     - 338.256, 149.040
+     - N
+     - south
+   * - ``u_part2``
+     - 100.656, 1.080
+     - FS
+     - north
+   * - ``u_part3``
+     - 338.256, 1.080
+     - FS
+     - north
+
+Port budgets
+------------
+
+Each budget is the time that the logic outside the block may take. It counts from the mean clock arrival at the block's registers (see Clock latencies), not from the clock port.
+
+.. list-table:: Port budgets of gpm_top
    :header-rows: 1
 
    * - ports
      - clock
+     - modes
      - budget
    * - ``mc_*`` inputs, ``mc_ready``
      - ``clk``
+     - every mode
      - 380 ps
    * - ``res_valid``, ``res_data``
      - ``clk``
+     - every mode
      - 470 ps, 10 fF
    * - ``ring_*``
      - ``ring_clk``
+     - every mode
      - 2.0 ns
-   * - ``tms``, ``tdi``, ``tdo``
+   * - ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - ``tck``
+     - every mode
      - 45% of the TCK period
-   * - every other port
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - shift
+     - 30% of the shift period
+   * - ``rst_n``, ``ring_rst_n`` with ``test_mode`` high
+     - ``clk``, ``ring_clk``
+     - shift
+     - 10% of the period
+   * - every port
      - 
-     - driven by a BUFx2 equivalent, 5 fF load
+     - 
+     - driven by a BUFx2 equivalent, 5 fF load unless given above
 
-Budgets count from the mean clock arrival at the block's registers.
+The partition's budgets matter only inside the top, but you need them if you place the partition yourself.
+
+.. list-table:: Port budgets of gpm_part
+   :header-rows: 1
+
+   * - ports
+     - budget outside the partition
+   * - ``bc_*``, ``seq_*``, ``bist_start``, ``rst_n``
+     - 50% of the ``clk`` period
+   * - ``best_*``, ``bist_done``, ``bist_fail``
+     - 50% of the ``clk`` period, 5 fF
+   * - ``part_id``
+     - 10% of the ``clk`` period, tied at the top
+   * - ``scan_in``
+     - 50% of the ``clk`` period
+   * - ``scan_out``
+     - 50% of the ``clk`` period from the falling edge, because every chain leaves through a lockup latch
+
+Every partition input but ``clk`` must see an edge of at most 150 ps at every corner. The partition's views carry this pin transition budget as each input pin's ``max_transition``, with setup checks written at that edge and hold checks at an ideal edge, so the views bound both checks only for edges up to the budget. A top that reuses the partition must meet the limit at every such pin. The specification derives the figure.
+
+Clock latencies
+---------------
+
+The block has no clock output. Its registers see each clock well after the port, and the port budgets above start from that mean arrival.
+
+.. list-table:: Mean register clock arrival of gpm_top (sig-5 sign-off), ps
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 868.7
+     - 663.4
+     - 548.4
+   * - ``ring_clk``
+     - 172.1
+     - 122.3
+     - 94.9
+   * - ``tck``
+     - 181.3
+     - 129.7
+     - 101.0
+
+The partition's Liberty views give the range of its clock tree from the ``clk`` pin to its registers, as the earliest and latest register clock arrival. Its mean register arrival is 410.5 ps at SS, 296.7 ps at TT and 234.4 ps at FF (sig-3 sign-off).
+
+.. list-table:: Clock tree of the gpm_part views (sig-3), ps
+   :header-rows: 1
+
+   * - view
+     - ``clk`` pin capacitance
+     - earliest, rise / fall
+     - latest, rise / fall
+   * - slow (0.63 V, 100 C)
+     - 19.78 fF
+     - 261.6 / 292.6
+     - 372.5 / 417.6
+   * - typical (0.70 V, 25 C)
+     - 19.96 fF
+     - 200.9 / 216.0
+     - 288.7 / 313.0
+   * - fast (0.77 V, 0 C)
+     - 20.24 fF
+     - 165.4 / 173.2
+     - 242.1 / 256.4
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and every rail carries the whole power of its level. Sign-off takes the heavier workload of each level at the typical corner, which is the search in the partition and the March test of the BIST run at the top. The top's figure includes the four partitions, the register files and its own cells.
+
+.. list-table:: Power and static IR drop at the typical corner (0.70 V)
+   :header-rows: 1
+
+   * - level
+     - run
+     - workload
+     - power
+     - current per rail
+     - worst drop, VDD
+     - worst drop, VSS
+     - limit
+   * - ``gpm_part``
+     - sig-3
+     - search (``test=workload``)
+     - 52.3 mW
+     - 74.7 mA
+     - 1.67 mV (0.24%)
+     - 1.86 mV (0.27%)
+     - 0.4%
+   * - ``gpm_top``
+     - sig-5
+     - March test of the BIST run (``test=bist``, 3,017.9 to 8,097.9 ns)
+     - 333.7 mW
+     - 476.7 mA
+     - 12.7 mV (1.82%)
+     - 12.2 mV (1.74%)
+     - 2.0%
+
+Of the top's 333.7 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.1 mW. The drops of the two levels add, so the worst path from a bump to a partition cell loses at most 2.06% on ``VDD`` and 2.01% on ``VSS``, against the 2.4% that the Naastra-GPM specification derives (Power grid). Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 62.0 mW in the search workload and 58.6 mW in the March test (sig-5 power case), so the sign-off figures above are the conservative ones.
+
+Bumps are 16 um pads, placed every 50 um on each rail, with the ``VSS`` grid shifted by 25 um in both directions. Each pad sits on one M9 strap of its own net and feeds it at four points.
+
+.. list-table:: Bump map of gpm_top (sig-5), pad centres in um from the south-west corner
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - x
+     - y
+     - mean current per bump at sign-off power
+   * - ``VDD``
+     - 60 (12 x 5)
+     - 8.08 + 50 i, i = 0 to 11
+     - 12.5 + 50 j, j = 0 to 4
+     - 7.9 mA
+   * - ``VSS``
+     - 55 (11 x 5)
+     - 33.08 + 50 i, i = 0 to 10
+     - 37.5 + 50 j, j = 0 to 4
+     - 8.7 mA
+
+SLVT cells make up 13.6% of the top's standard cells (sig-5) and 7.1% of the partition's (sig-3), against a limit of 35%.
+
+Figures from typical macro views
+--------------------------------
+
+The kit gives ``fakeram7_64x256`` and ``fakeregfile_128x64`` a typical view only (0.70 V, 25 C), and every corner reads it. The following figures are therefore estimates:
+
+* every timing figure at SS and FF of a path that starts or ends at a macro, which the constraints cover by derating the macros by 10% each way instead of 5%
+* the macro power, which rests on the typical view and on a fixed figure per macro (2.0 mW for a RAM and 1.2 mW for a register file, as for an access every cycle)
+* the power per rail, the current per bump and the static IR drop, which rest on that macro power
+* the macro share of the sig-5 power case (32.4 mW of the 58.6 mW March case, 5.3 mW of the 62.0 mW search case)
 
 Bring-up
 --------
@@ -47,11 +261,134 @@ The reported split and width mean a prediction that the encoder must rebuild exa
 Production test
 ---------------
 
-A March test of all 48 macros is started through the TAP: shift 0100 into the instruction register, shift a 1 through BIST_CTRL and pass Update-DR, then shift 0101 and read BIST_STATUS until bit 0 (done) is set. Bits 48 to 1 then give one fail bit per macro, in the order of the interface document. The test takes about 5,400 ``clk`` cycles. ``mc_ready`` is low while it runs, and the writer is in its discard state afterwards.
+Test modes
+~~~~~~~~~~
 
-Full scan covers the ``clk`` and ``ring_clk`` domains with test mode set. The TAP and its BIST registers are not scanned, so hold ``trst_n`` low during scan to keep the TAP in Test-Logic-Reset. The chain description is handed over as a file written by the flow from the stitched layout.
+Full scan covers the ``clk`` and ``ring_clk`` domains. The TAP and its BIST registers are not scanned, so hold ``trst_n`` low during scan to keep the TAP in Test-Logic-Reset. ``test_mode`` is static and must be set before a test phase begins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``ring_clk``
+     - ``tck``, ``trst_n``
+   * - ``func``
+     - 0
+     - 0
+     - 0.943 ns
+     - 5 ns
+     - any
+   * - ``bist``
+     - 0
+     - 0
+     - 0.943 ns
+     - 5 ns
+     - 20 ns, high
+   * - ``tap``
+     - 0
+     - 0
+     - 0.943 ns
+     - 5 ns
+     - 20 ns, high
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns, in phase with ``ring_clk``
+     - 10 ns, in phase with ``clk``
+     - stopped, low
+   * - ``capture``
+     - 1
+     - 0
+     - pulses 0.943 ns apart
+     - pulses at least 5 ns apart
+     - stopped, low
+
+With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act at the next clock edge like data inputs, and the partitions keep their RAM inputs on the search side whatever state the scanned March engines hold.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+In shift you clock ``clk`` and ``ring_clk`` together at 10 ns, rising at 0 and falling at 5 ns. The chain that starts with the ``ring_clk`` registers changes to ``clk`` through a lockup latch, and that path is timed only with the two clocks in phase. Drive ``scan_in`` no later than 3 ns after a rising edge, and strobe ``scan_out`` in the last 3 ns before the next rising edge. The top has 39 chains: 36 of 829 or 830 flip-flops through the partitions and the top's own 3 of 858 (sig-5), so a full load takes 858 shift cycles. Each chain's length, ends, lockups and inversions are in the chain description that the flow writes from the stitched layout (``scan_chains.txt``).
+
+An at-speed capture gives ``clk`` pulses 0.943 ns apart, high for 0.4715 ns, with ``scan_en`` low, so that the second edge captures what the first launched. The capture constraints time ``ring_clk`` at its functional period of 5 ns, and they time the paths between ``clk`` and ``ring_clk`` only as bounded crossings with no edge relation, so pulse only one of the two clocks in a capture.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+The chains hold 37 lockup latches (``DLLx1``, open while their clock is low). Each of the 36 partition chains ends in one (``scan_lockup_k_end`` in each copy), so its last bit leaves on the falling edge of ``clk``, half a period after the last flip-flop has shifted, which keeps the hold margin across the clock skew between the two levels. The top's chain 36 has one (``scan_lockup_36_domain``) where it changes from ``ring_clk`` to ``clk``. A lockup latch adds no shift cycle, but it needs the 50% duty cycle that shift is timed with.
+
+Settle time after a scan_en change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches every scan flip-flop and clock gate through one buffer tree that runs on through each partition, and no mode of the sign-off constraints times it against a clock. Its delay was measured with OpenSTA at SS on the final netlists of sig-5, with the parasitics of both levels joined at the partition pins and the port driven by a BUFx2.
+
+.. list-table:: scan_en arrival at SS (sig-5)
+   :header-rows: 1
+
+   * - pins
+     - worst arrival
+     - with the 5% late derate
+   * - every SE pin (32,434 scan flip-flops, 107 clock gates)
+     - 2,527.6 ps at ``u_part3/u_lanes.difference[72]_reg``
+     - 2,654.0 ps
+   * - SE pins of the top's own cells
+     - 1,855.2 ps at ``u_writer.beat_data[30]_reg``
+     - 1,948.0 ps
+   * - partition ``scan_en`` pins
+     - 409.7 ps (``u_part0``) to 523.7 ps (``u_part3``)
+     - 430.2 to 549.9 ps
+   * - SE pins of one partition, from its pin (with ``u_part3``'s 102.3 ps edge)
+     - 2,004.0 ps
+     - 2,104.2 ps
+
+These arrivals leave out the clock latency at the receiving flip-flop. Timed against ``clk`` and ``ring_clk`` propagated from their ports, with the constraints' derates and no clock uncertainty, ``scan_en`` must be stable 2,002.5 ps before the next clock edge at the port (``u_part3/u_accum.bank[84]_reg``) and must not change within 658.8 ps after the last one (``u_bist.status_fail[28]_reg``) at SS. At FF the two figures are 1,096.6 ps and 437.7 ps (sig-5, the fast parasitics joined the same way).
+
+Change ``scan_en`` only while both scanned clocks are quiet, at least 1 ns after the last clock edge and at least 3 ns before the next. The 3 ns cover even the derated arrival from the port edge.
+
+Resets during capture
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold ``rst_n`` and ``ring_rst_n`` inactive (high) through every at-speed capture cycle, because the capture constraints fix both at 1 and time no reset path at speed. To test the reset paths, assert a reset during a capture cycle at the shift clock period (10 ns). With ``test_mode`` high each reset acts through its synchronizer bypass as a data input, and the shift mode times those paths from the ports with 10% of the period for your edge.
+
+BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~
+
+A March test of all 48 macros runs in the ``bist`` mode, with ``rst_n`` released and ``clk`` at its functional period. Start it and read its result through the TAP as follows. Scans shift bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP action
+     - ``tck`` cycles
+   * - 1
+     - reset the TAP (``trst_n`` low for 10 ns, or ``tms`` high for 5 cycles) and go to Run-Test/Idle
+     - 1 or 6
+   * - 2
+     - IR scan of 0100 (BIST_CTRL)
+     - 10
+   * - 3
+     - DR scan of one bit, ``tdi`` = 1, through Update-DR, where the run starts on the falling edge of ``tck``
+     - 6
+   * - 4
+     - IR scan of 0101 (BIST_STATUS)
+     - 10
+   * - 5
+     - wait in Run-Test/Idle
+     - 250 or more
+   * - 6
+     - DR scan of 49 bits, repeated until bit 0 (done) is 1
+     - 54 each
+   * - 7
+     - read bits 48 to 1, one fail bit per macro as listed in the interface document (Fail bit of each macro)
+     - 
+
+``mc_ready`` is low while the test runs, and a CU that has begun is received and searched before the test starts, so poll rather than wait for a fixed time. In the sign-off bench run of sig-5 (``test=bist`` at 0.943 ns) ``mc_ready`` was low for 5,387 ``clk`` cycles (5.08 us, or 254 ``tck`` cycles), and the first status scan that showed done captured 6,012 ``clk`` cycles after Update-DR, against a limit of 20,000. ``rst_n`` during the test aborts it, and the status then never shows done. After the test the writer is in its discard state and the partitions' RAMs hold test data.
 
 Hand-off views
 --------------
 
-The flow writes LEF and Liberty views of ``gpm_part`` for the top, one corner per session, from constraints without a driving cell. The partition's macros have typical views only, so the block's timing at the slow and fast corners carries a 10% derate on them.
+The flow writes LEF and Liberty views of ``gpm_part`` for the top, one corner per session, from constraints without a driving cell. ``make handoff LEVEL=gpm_part`` collects the partition's GDS, LEF, Liberty, netlist, SPEF, constraints and chain description.

@@ -335,7 +335,7 @@ The prediction of a position outside the band is P0 below it and P1 above it. Ba
 Cost and best choice
 ~~~~~~~~~~~~~~~~~~~~
 
-The cost of (pair, split, width) is the sum over every sample of the CU of |source - prediction|. It fits in 20 bits (at most 1,047,552).
+The cost of (pair, split, width) is the sum over every sample of the CU of ``|source - prediction|``. It fits in 20 bits (at most 1,047,552).
 
 For each CU the result gives the lowest cost over all N pairs, 64 splits and 4 widths. Ties go to the lower pair index, then the lower split, then the lower width code.
 
@@ -464,36 +464,117 @@ The ring node sits on a daisy-chained ring in ``ring_clk``. Every valid word is 
 
 A node that executes a word sets done. For a read it returns the register value in the data field, and for a write it returns the data field unchanged. A word to an unused address is executed, returns 0 for a read and has no effect.
 
+Unused bits read 0, and writes to them have no effect. The committed set cannot be read.
+
 .. list-table:: Ring registers
    :header-rows: 1
 
    * - address
      - name
+     - width
      - access
      - reset
      - description
    * - 0x00
      - ID
+     - 16
      - R
      - 0x4750
      - identification
    * - 0x01
      - CTRL
+     - 2
      - R/W
-     - 0
-     - write bit 0 = 1 to commit; write bit 1 = 1 to clear overrun. Read: bit 0 pending, bit 1 overrun
+     - 0x0000
+     - commit and its status
    * - 0x02
      - PAIR_COUNT
+     - 5
      - R/W
-     - 20
-     - N in bits 4:0; a written 16-bit value below 1 is stored as 1 and one above 20 as 20
+     - 0x0014
+     - pair count N
    * - 0x10 + j (j = 0 to 19)
      - PAIR_j
+     - 6
      - R/W
      - see below
-     - P0 in bits 2:0, P1 in bits 6:4; a written index above 4 is stored as 4
+     - candidates of pair j
+   * - every other address
+     - 
+     - 
+     - 
+     - 
+     - reads 0, writes have no effect
 
-The reset values of PAIR_0 to PAIR_19 are the 20 ordered pairs of distinct candidates in increasing order of (P0, P1): (0, 1), (0, 2), (0, 3), (0, 4), (1, 0), (1, 2) and so on to (4, 3).
+.. list-table:: Ring register fields
+   :header-rows: 1
+
+   * - register
+     - bits
+     - field
+     - access
+     - reset
+     - description
+   * - CTRL
+     - 0
+     - pending / commit
+     - R, W1
+     - 0
+     - Read: a commit or a resend to ``clk`` is in progress. Write 1: copy the shadow registers into the committed set and start the transfer. A commit written while pending is ignored and sets overrun.
+   * - CTRL
+     - 1
+     - overrun
+     - R, W1C
+     - 0
+     - A commit was written while pending. Write 1 to clear it. A write that is itself an ignored commit leaves it set.
+   * - PAIR_COUNT
+     - 4:0
+     - count
+     - R/W
+     - 20
+     - N. A written 16-bit value of 0 is stored as 1, and one above 20 as 20.
+   * - PAIR_j
+     - 2:0
+     - p0
+     - R/W
+     - see below
+     - P0 of pair j. A written value above 4 is stored as 4.
+   * - PAIR_j
+     - 6:4
+     - p1
+     - R/W
+     - see below
+     - P1 of pair j. A written value above 4 is stored as 4.
+
+After ``ring_rst_n`` the PAIR registers hold the 20 ordered pairs of distinct candidates in increasing order of (P0, P1).
+
+.. list-table:: Reset values of PAIR_0 to PAIR_19
+   :header-rows: 1
+
+   * - P0
+     - registers
+     - P1
+     - reset values
+   * - 0
+     - PAIR_0 to PAIR_3
+     - 1, 2, 3, 4
+     - 0x0010, 0x0020, 0x0030, 0x0040
+   * - 1
+     - PAIR_4 to PAIR_7
+     - 0, 2, 3, 4
+     - 0x0001, 0x0021, 0x0031, 0x0041
+   * - 2
+     - PAIR_8 to PAIR_11
+     - 0, 1, 3, 4
+     - 0x0002, 0x0012, 0x0032, 0x0042
+   * - 3
+     - PAIR_12 to PAIR_15
+     - 0, 1, 2, 4
+     - 0x0003, 0x0013, 0x0023, 0x0043
+   * - 4
+     - PAIR_16 to PAIR_19
+     - 0, 1, 2, 3
+     - 0x0004, 0x0014, 0x0024, 0x0034
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -505,7 +586,23 @@ After every ``rst_n`` the ``clk`` side has no active set. It asks the ring node 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0101. Test-Logic-Reset selects IDCODE. ``tdo`` is driven on the falling edge of ``tck`` from bit 0 of the selected register in Shift-DR or Shift-IR, and is 0 otherwise. Registers shift towards bit 0.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block has no boundary-scan register. ``tdo`` is driven on the falling edge of ``tck`` from bit 0 of the selected register in Shift-DR or Shift-IR, and is 0 in every other state. Every register shifts towards bit 0, so bit 0 leaves first and ``tdi`` enters at the top bit.
+
+.. list-table:: Instruction register
+   :header-rows: 1
+
+   * - item
+     - behaviour
+   * - length
+     - 4 bits
+   * - Capture-IR
+     - loads 0101
+   * - Update-IR
+     - the shifted code becomes the instruction at the rising edge of ``tck`` that leaves Update-IR
+   * - Test-Logic-Reset, ``trst_n``
+     - the instruction is IDCODE (0001)
+
+Capture-IR loads the code of BIST_STATUS, so an IR scan that passes no Shift-IR state selects BIST_STATUS.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -515,42 +612,225 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - data register
    * - 0001
      - IDCODE
-     - 32 bits, 0x14750001
+     - IDCODE, 32 bits
    * - 0100
      - BIST_CTRL
-     - 1 bit; Update-DR with 1 starts a March test
+     - BIST_CTRL, 1 bit
    * - 0101
      - BIST_STATUS
-     - 49 bits: bit 0 done, bits 48:1 fail bits of the 48 macros
+     - BIST_STATUS, 49 bits
    * - 1111
      - BYPASS
-     - 1 bit, captures 0
-   * - others
+     - BYPASS, 1 bit
+   * - 0000, 0010, 0011, 0110 to 1110
      - BYPASS
-     - 1 bit, captures 0
+     - BYPASS, 1 bit
 
-.. list-table:: Fail bit of each macro
+.. list-table:: Data registers
    :header-rows: 1
 
-   * - status bits
-     - macro
-   * - 16:1
-     - store bank 0 to 15
-   * - 24:17
-     - partition 0, macros 0 to 7
-   * - 32:25
-     - partition 1, macros 0 to 7
-   * - 40:33
-     - partition 2, macros 0 to 7
-   * - 48:41
-     - partition 3, macros 0 to 7
+   * - register
+     - length
+     - Capture-DR
+     - Update-DR
+   * - IDCODE
+     - 32
+     - loads 0x14750001
+     - no action
+   * - BIST_CTRL
+     - 1
+     - loads 0
+     - bit 0 = 1 starts a March test on the falling edge of ``tck`` in Update-DR, and 0 does nothing
+   * - BIST_STATUS
+     - 49
+     - loads the status register (bit 0 done, bits 48:1 the fail bits of the 48 macros)
+     - no action
+   * - BYPASS
+     - 1
+     - loads 0
+     - no action
 
-In a partition, macros 0 to 3 hold the line words and macros 4 to 7 the prefix words.
+.. list-table:: IDCODE fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0x4750
+   * - 11:1
+     - manufacturer
+     - 0x000
+   * - 0
+     - fixed
+     - 1
+
+The status register reads 0 after ``trst_n`` and after every start. When the run that the latest start began is done, the TAP copies done and the 48 fail bits into it once, and they stay there until the next start or ``trst_n``. A fail bit is 1 when any read of its macro returned a word other than the one expected.
+
+Fail bit of each macro
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 16 to 1 belong to the store's register files and bits 48 to 17 to the partitions' RAMs, eight per partition. Instance paths are given as in the final netlists, where the top is flat and each partition is one instance, so ``u_store.u_bank0.u_macro`` is the RTL instance ``u_store/u_bank0/u_macro``. Bank b holds the sample positions (r, c) with (r + c) mod 16 = b. In a partition, RAMs 0 to 3 hold the line words and RAMs 4 to 7 the prefix words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status bit
+     - instance
+     - macro
+   * - 1
+     - ``u_store.u_bank0.u_macro``
+     - fakeregfile_128x64, store bank 0
+   * - 2
+     - ``u_store.u_bank1.u_macro``
+     - fakeregfile_128x64, store bank 1
+   * - 3
+     - ``u_store.u_bank2.u_macro``
+     - fakeregfile_128x64, store bank 2
+   * - 4
+     - ``u_store.u_bank3.u_macro``
+     - fakeregfile_128x64, store bank 3
+   * - 5
+     - ``u_store.u_bank4.u_macro``
+     - fakeregfile_128x64, store bank 4
+   * - 6
+     - ``u_store.u_bank5.u_macro``
+     - fakeregfile_128x64, store bank 5
+   * - 7
+     - ``u_store.u_bank6.u_macro``
+     - fakeregfile_128x64, store bank 6
+   * - 8
+     - ``u_store.u_bank7.u_macro``
+     - fakeregfile_128x64, store bank 7
+   * - 9
+     - ``u_store.u_bank8.u_macro``
+     - fakeregfile_128x64, store bank 8
+   * - 10
+     - ``u_store.u_bank9.u_macro``
+     - fakeregfile_128x64, store bank 9
+   * - 11
+     - ``u_store.u_bank10.u_macro``
+     - fakeregfile_128x64, store bank 10
+   * - 12
+     - ``u_store.u_bank11.u_macro``
+     - fakeregfile_128x64, store bank 11
+   * - 13
+     - ``u_store.u_bank12.u_macro``
+     - fakeregfile_128x64, store bank 12
+   * - 14
+     - ``u_store.u_bank13.u_macro``
+     - fakeregfile_128x64, store bank 13
+   * - 15
+     - ``u_store.u_bank14.u_macro``
+     - fakeregfile_128x64, store bank 14
+   * - 16
+     - ``u_store.u_bank15.u_macro``
+     - fakeregfile_128x64, store bank 15
+   * - 17
+     - ``u_part0/u_ram0.u_macro``
+     - fakeram7_64x256, partition 0, line RAM 0
+   * - 18
+     - ``u_part0/u_ram1.u_macro``
+     - fakeram7_64x256, partition 0, line RAM 1
+   * - 19
+     - ``u_part0/u_ram2.u_macro``
+     - fakeram7_64x256, partition 0, line RAM 2
+   * - 20
+     - ``u_part0/u_ram3.u_macro``
+     - fakeram7_64x256, partition 0, line RAM 3
+   * - 21
+     - ``u_part0/u_ram4.u_macro``
+     - fakeram7_64x256, partition 0, prefix RAM 4
+   * - 22
+     - ``u_part0/u_ram5.u_macro``
+     - fakeram7_64x256, partition 0, prefix RAM 5
+   * - 23
+     - ``u_part0/u_ram6.u_macro``
+     - fakeram7_64x256, partition 0, prefix RAM 6
+   * - 24
+     - ``u_part0/u_ram7.u_macro``
+     - fakeram7_64x256, partition 0, prefix RAM 7
+   * - 25
+     - ``u_part1/u_ram0.u_macro``
+     - fakeram7_64x256, partition 1, line RAM 0
+   * - 26
+     - ``u_part1/u_ram1.u_macro``
+     - fakeram7_64x256, partition 1, line RAM 1
+   * - 27
+     - ``u_part1/u_ram2.u_macro``
+     - fakeram7_64x256, partition 1, line RAM 2
+   * - 28
+     - ``u_part1/u_ram3.u_macro``
+     - fakeram7_64x256, partition 1, line RAM 3
+   * - 29
+     - ``u_part1/u_ram4.u_macro``
+     - fakeram7_64x256, partition 1, prefix RAM 4
+   * - 30
+     - ``u_part1/u_ram5.u_macro``
+     - fakeram7_64x256, partition 1, prefix RAM 5
+   * - 31
+     - ``u_part1/u_ram6.u_macro``
+     - fakeram7_64x256, partition 1, prefix RAM 6
+   * - 32
+     - ``u_part1/u_ram7.u_macro``
+     - fakeram7_64x256, partition 1, prefix RAM 7
+   * - 33
+     - ``u_part2/u_ram0.u_macro``
+     - fakeram7_64x256, partition 2, line RAM 0
+   * - 34
+     - ``u_part2/u_ram1.u_macro``
+     - fakeram7_64x256, partition 2, line RAM 1
+   * - 35
+     - ``u_part2/u_ram2.u_macro``
+     - fakeram7_64x256, partition 2, line RAM 2
+   * - 36
+     - ``u_part2/u_ram3.u_macro``
+     - fakeram7_64x256, partition 2, line RAM 3
+   * - 37
+     - ``u_part2/u_ram4.u_macro``
+     - fakeram7_64x256, partition 2, prefix RAM 4
+   * - 38
+     - ``u_part2/u_ram5.u_macro``
+     - fakeram7_64x256, partition 2, prefix RAM 5
+   * - 39
+     - ``u_part2/u_ram6.u_macro``
+     - fakeram7_64x256, partition 2, prefix RAM 6
+   * - 40
+     - ``u_part2/u_ram7.u_macro``
+     - fakeram7_64x256, partition 2, prefix RAM 7
+   * - 41
+     - ``u_part3/u_ram0.u_macro``
+     - fakeram7_64x256, partition 3, line RAM 0
+   * - 42
+     - ``u_part3/u_ram1.u_macro``
+     - fakeram7_64x256, partition 3, line RAM 1
+   * - 43
+     - ``u_part3/u_ram2.u_macro``
+     - fakeram7_64x256, partition 3, line RAM 2
+   * - 44
+     - ``u_part3/u_ram3.u_macro``
+     - fakeram7_64x256, partition 3, line RAM 3
+   * - 45
+     - ``u_part3/u_ram4.u_macro``
+     - fakeram7_64x256, partition 3, prefix RAM 4
+   * - 46
+     - ``u_part3/u_ram5.u_macro``
+     - fakeram7_64x256, partition 3, prefix RAM 5
+   * - 47
+     - ``u_part3/u_ram6.u_macro``
+     - fakeram7_64x256, partition 3, prefix RAM 6
+   * - 48
+     - ``u_part3/u_ram7.u_macro``
+     - fakeram7_64x256, partition 3, prefix RAM 7
 
 BIST run
 ~~~~~~~~
 
-A start takes effect on the falling edge of ``tck`` in Update-DR. It clears the TAP's status register and raises one of two run request lines, the one that the previous start did not use, and drops the other. A line stays high until the status has been copied or ``trst_n`` clears it. The ``clk`` side sees the lines through a synchronizer and starts a run on the rising edge of either line, so a start never needs a further ``tck`` edge. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, and keeps them (``rst_n`` does not clear them) until the next start. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of the run that its request started. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends. ``trst_n`` never starts a run, and after it the status register reads 0 until a run started after it is done. A run whose request line ``trst_n`` has cleared still completes but never reports done.
+A start takes effect on the falling edge of ``tck`` in Update-DR. It clears the TAP's status register and raises one of two run request lines, the one that the previous start did not use, and drops the other. A line stays high until the status has been copied or ``trst_n`` clears it. The ``clk`` side sees the lines through a synchronizer and starts a run on the rising edge of either line, so a start never needs a further ``tck`` edge. It drops ``mc_ready``, lets a CU that has begun arrive, waits for the engine to become free, then runs the March tests of all 48 macros at once. At the end it sets done with the run's tag and the fail bits, which ``rst_n`` does not clear. The TAP copies done and the fail bits into its status register once, when it sees done with the tag of the run that its request started, and then drops its request line, which clears done on the ``clk`` side. A paused ``tck`` therefore delays the copy but cannot miss it. A run aborted by ``rst_n`` never reports done, and a start seen while ``rst_n`` is asserted is ignored. A start during a run begins a new run when the current one ends. ``trst_n`` never starts a run, and after it the status register reads 0 until a run started after it is done. A run whose request line ``trst_n`` has cleared still completes but never reports done.
 
 After a run the writer is in the discard state, both store buffers are empty and the partitions' macros hold test data. The configuration is kept.
 

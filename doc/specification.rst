@@ -30,7 +30,7 @@ The writer takes 160-bit beats from motion compensation, frames them into CUs by
 
 When a CU's final beat is accepted, the sequencer starts its job. For each configured pair the pair reader reads every row segment and every column segment of the CU once, unskews the 16 banks' words, keeps the source, P0 and P1 fields, and launches the 480-bit segment from a register at the west end of the spine. The spine runs east past all four partitions in one cycle, and each partition takes the segments of its kind.
 
-A partition turns each line into two 1,024-bit words. The line word holds, for each of the line's 32 samples, the differences P0 - source and P1 - P0 (11 bits each), which are all that a lane needs. The prefix word holds 32 inclusive prefix sums of |source - P0| and of |source - P1|, built in carry-save form over two pipeline stages, with entries past the line end holding the line total. Each group of four macros keeps two pair slots of 32 lines, so the next pair is loaded while the current one is visited.
+A partition turns each line into two 1,024-bit words. The line word holds, for each of the line's 32 samples, the differences P0 - source and P1 - P0 (11 bits each), which are all that a lane needs. The prefix word holds 32 inclusive prefix sums of ``|source - P0|`` and of ``|source - P1|``, built in carry-save form over two pipeline stages, with entries past the line end holding the line total. Each group of four macros keeps two pair slots of 32 lines, so the next pair is loaded while the current one is visited.
 
 A visit reads each line's two words once into registers and takes the 16 splits in turn, two cycles each. For each split the geometry unit gives the sample edge b of the boundary on that line, a five-level window select cuts the 16 samples around b, and the 16 lanes blend the width-8 band in the first cycle and the width-4, width-2 and width-1 bands in the second. Each lane's weight is a constant, so a blend is a few shifts and adds. Fixed adder trees give one band sum per width. The edge unit reads the prefix entries at the band edges and adds the cost outside the band. Each of the 64 accumulators (16 splits, 4 widths) is updated once per line, and the first line of a pair replaces instead of adding. During the last line the best search compares each split's four totals as they are formed, so no accumulator is ever read and written in the same cycle, and a timer loads the partition's result register at a fixed count after the visit.
 

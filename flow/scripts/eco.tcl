@@ -32,11 +32,11 @@ if {[info exists ::env(ECO_REFERENCE)]} {
   exit
 }
 
-# Extract the routed wires
-proc extract_routed {design_input} {
-  set ::env(ECO_EXTRACT) $design_input
+# Run this script in a session of its own, with one variable set
+proc run_session {variable value} {
+  set ::env($variable) $value
   exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
-  unset ::env(ECO_EXTRACT)
+  unset ::env($variable)
 }
 
 # A post-route session reads the rerouted database, which the repair session has
@@ -44,7 +44,7 @@ proc extract_routed {design_input} {
 if {[info exists ::env(ECO_POST_ROUTE)]} {
   set design_input 6_eco.odb
 } else {
-  extract_routed 6_route.odb
+  run_session ECO_EXTRACT 6_route.odb
   set design_input 6_route.odb
 }
 
@@ -82,7 +82,10 @@ read_checked_sdc constraints/$level/flow.sdc
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_1_eco.spef
 }
-file delete $build_dir/6_1_eco.spef
+set buffer_repair [expr {![info exists ::env(ECO_POST_ROUTE)] && [info exists eco_buffer_repair] && $eco_buffer_repair}]
+if {!$buffer_repair} {
+  file delete $build_dir/6_1_eco.spef
+}
 puts "eco: timing of the routed wires in $design_input"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -99,7 +102,8 @@ if {[info exists ::env(ECO_POST_ROUTE)]} {
   swap_slow_edges $eco_swap_passes
   slow_early_cells $eco_swap_passes $eco_setup_margin $eco_post_route_hold_margin
   if {[info exists eco_leaf_levels]} {
-    slow_late_leaves $eco_swap_passes $eco_leaf_levels $eco_setup_margin $eco_post_route_hold_margin
+    slow_late_leaves $eco_swap_passes $eco_leaf_levels $eco_setup_margin $eco_post_route_hold_margin \
+      $eco_port_skew_limit $eco_port_skew_ports
   }
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
@@ -129,7 +133,7 @@ report_tns -min -digits 1
 # eco-top-1), so every signal wire is routed again from the updated guides, with the
 # access points found anew. This also takes the nets that the route stage left above
 # the top signal layer (29 on M8 in run flow-top-3).
-if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
+if {$buffer_repair} {
   set block [ord::get_db_block]
   puts "eco: [llength [nets_above $max_routing_layer]] nets with wires above $max_routing_layer"
   set masters [dict create]
@@ -138,6 +142,19 @@ if {[info exists eco_buffer_repair] && $eco_buffer_repair} {
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global_route -start_incremental
+
+  # Take the new nets' parasitics from the global routes
+  # Without this the resizer built its trees from routes that reached only the driver
+  # and stopped (RSZ-0074: run sig-2 on net8280 of the top, also on new global routes,
+  # and sig-5's partition on net4232, a net of two pins). With the estimate made once
+  # from the global routes it ran through on that partition. The extracted parasitics
+  # are read again over the estimate, so only changed nets are estimated.
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_1_eco.spef
+  }
+  file delete $build_dir/6_1_eco.spef
+
   # Clock late the gates whose enable misses setup
   # In runs sig-1 and flow-top-4 setup repair stopped at -20 ps on the enable of
   # u_sequencer.u_job_gate.u_icg: a twelve-bit compare of mc_size and mc_tag, from
@@ -311,10 +328,7 @@ write_db $build_dir/6_eco.odb
 
 # Mend the rerouted wires in a session of its own
 if {[info exists eco_post_route_swaps] && $eco_post_route_swaps} {
-  extract_routed 6_eco.odb
-  set ::env(ECO_REFERENCE) 6_eco.odb
-  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
-  unset ::env(ECO_REFERENCE)
-  set ::env(ECO_POST_ROUTE) 1
-  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  run_session ECO_EXTRACT 6_eco.odb
+  run_session ECO_REFERENCE 6_eco.odb
+  run_session ECO_POST_ROUTE 1
 }

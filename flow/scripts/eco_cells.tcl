@@ -14,6 +14,29 @@ proc slvt_twin {inst} {
   return $faster
 }
 
+# Find the nets of the pins over the Liberty limits
+proc limit_nets {args} {
+  utl::teeStringBegin
+  report_check_types {*}$args -violators
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$pin eq ""} {
+      puts "FAIL eco: no pin or port $pin_name from the limit report"
+      exit 1
+    }
+    lappend nets [get_nets -of_objects $pin]
+  }
+  return $nets
+}
+
 # Swap cells on late paths to SLVT
 # repair_timing on a routed database read from disk stops in the global router
 # (RSZ-0074, or a crash in grt::GlobalRouter::addDirtyNet on a cell swap). The
@@ -53,19 +76,9 @@ proc swap_late_cells {passes setup_margin} {
 proc swap_slow_edges {passes} {
   set sped 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    utl::teeStringBegin
-    report_check_types -max_slew -violators
-    set report [utl::teeStringEnd]
     set candidates [dict create]
-    foreach line [split $report \n] {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-        continue
-      }
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-      if {$pin eq ""} {
-        continue
-      }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    foreach net [limit_nets -max_slew] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         set faster [slvt_twin $inst]
         if {$faster ne ""} {
@@ -138,23 +151,9 @@ proc slow_early_cells {passes setup_margin hold_margin} {
 # halfway between its driver and the centre of its loads, which the reroute wires.
 # Each net is split once, from the limits that its extracted wires give.
 proc split_long_nets {master} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set report [utl::teeStringEnd]
   set nets [dict create]
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    }
-    if {$pin eq ""} {
-      puts "FAIL eco: no pin or port $pin_name from the limit report"
-      exit 1
-    }
-    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  foreach net [limit_nets -max_slew -max_capacitance] {
+    dict set nets [get_full_name $net] 1
   }
 
   # Place each repeater halfway to the loads' centre

@@ -103,9 +103,16 @@ proc delay_late_gates {max_stages setup_margin buffer_delay master} {
 # capacitance moves its neighbours' edges and so paths that it does not clock (in a
 # trial on sig-3's layout, hold from 3.2 ps to 3.1 ps and setup from -16.6 ps to
 # -16.7 ps). Hold is held to the worse of hold_margin and its value at the start.
-proc slow_late_leaves {passes max_levels setup_margin hold_margin} {
+# The registers of skew_ports are held within skew_limit of their clock's mean arrival, or to
+# their start where they began outside it. Sign-off measures each register midway
+# between its early and late arrival at each corner, and a trial on sig-3's layout
+# that used late arrivals alone read 48.0 ps where sign-off read 44.1 ps.
+proc slow_late_leaves {passes max_levels setup_margin hold_margin skew_limit skew_ports} {
   set slower [dict create SL L L R]
   set hold_floor [expr {min($hold_margin, [worst_slack -min]) - 0.2}]
+  set port_registers [port_registers $skew_ports]
+  set skew_floor [expr {max($skew_limit, [port_skew $port_registers])}]
+  puts [format "eco: port skew %.1f ps at the start, held to %.1f ps" [port_skew $port_registers] $skew_floor]
   set slowed 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     # Collect the late pins first: each later search frees the path ends of the one before
@@ -154,9 +161,11 @@ proc slow_late_leaves {passes max_levels setup_margin hold_margin} {
       set new_setup [worst_slack -max]
       set new_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
       set new_hold [worst_slack -min]
-      set figures [format "setup %.1f ps, TNS %.1f ps, hold %.1f ps" $new_setup $new_total $new_hold]
+      set new_skew [port_skew $port_registers]
+      set figures [format "setup %.1f ps, TNS %.1f ps, hold %.1f ps, port skew %.1f ps" \
+        $new_setup $new_total $new_hold $new_skew]
       if {$new_total < $total + 1.0 || $new_setup < $setup - 0.2 || $new_hold < $hold_floor
-          || [sta::max_slew_violation_count] > $slew_misses} {
+          || [sta::max_slew_violation_count] > $slew_misses || $new_skew > $skew_floor} {
         puts "eco: $name kept, as [$master getName] it gave $figures"
         $buffer swapMaster $kept
       } else {
@@ -170,4 +179,38 @@ proc slow_late_leaves {passes max_levels setup_margin hold_margin} {
     incr slowed $count
   }
   puts "eco: $slowed clock buffers slowed for setup"
+}
+
+# Find the registers on port paths
+# Every register that one of the named ports reaches, or that reaches one of them.
+proc port_registers {patterns} {
+  set names [dict create]
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+    }
+    foreach cell $cells {
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  return $names
+}
+
+# Measure the worst port register's distance from its clock's mean arrival
+proc port_skew {port_registers} {
+  set worst 0.0
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_full_name $clock]] name pins means
+    dict for {pin corners} $pins {
+      if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      dict for {corner time} $corners {
+        set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
+      }
+    }
+  }
+  return [sta::time_sta_ui $worst]
 }

@@ -21,6 +21,10 @@ set eco_post_route_swaps 1
 set eco_post_route_hold_margin 6
 # Late registers take a slower flavor of the clock buffer this many levels above them at most (eco_clock.tcl)
 set eco_leaf_levels 2
+# and keep the registers of these ports within this distance of the mean arrival (ps),
+# under the specification's 5% of the period (47.15 ps)
+set eco_port_skew_ports {mc_* res_* ring_in_* ring_out_* tms tdi tdo}
+set eco_port_skew_limit 46.0
 # Repeater for nets over the slew or capacitance limit (eco_cells.tcl)
 set eco_split_cell BUFx6f_ASAP7_75t_SL
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the requirement and the plan. Each finding below was shown with a failing case. The table gives the case, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (``test=bist`` is the run started with ``+test=bist``). Rows R15 to R19 come from a second reading of the plan and were settled in the specification before the RTL was written. Row R20 was found by the four-state simulation of the placed netlist.
+The architecture plan was reviewed before design work by reviewers who had only the requirement and the plan. Each finding below was shown with a failing case. The table gives the case, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (``test=bist`` is the run started with ``+test=bist``). Rows R15 to R19 come from a second reading of the plan and were settled in the specification before the RTL was written. Row R20 was found by the four-state simulation of the placed netlist. Rows R21 to R23 come from the same kind of reading of two later changes to the specification, the partition pin transition budget and the resets held through at-speed capture, by a reviewer who had only the requirement, the specification, the interface and the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,18 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - high
      - The ``clk`` side watches ``ring_rst_n`` through its own two-stage synchronizer and takes no request while it is asserted. The ring reset's minimum of 4 ``ring_clk`` cycles outlasts the 3 edges that it needs to clear the request.
      - ``test=resets`` (both resets at minimum length while a commit request is high), four-state simulation of the placed netlists (``checks/four_state.sh``); both fail without the fix
+   * - R21
+     - The partition's constraints set the 150 ps pin transition budget for minimum analysis too, so its own hold analysis takes every input at the slowest edge. A pin within 50 um of its repeater sees about 73 ps at SS (sig-5), and its input path is then about 20 ps shorter than that analysis takes.
+     - high
+     - The partition's views write every hold check at an ideal edge, so the top's timing and flat timing take each input at its fastest edge. The partition's own minimum edge is still 150 ps and is to be set to 0 at its next rebuild.
+     - top sign-off hold at SS and FF on the views; flat timing at FF (``checks/flat_timing.py``)
+   * - R22
+     - The views are written with an ideal edge at the partition's clock pin, while the top's tree delivers a real one. The partition's clock root then runs later than the views say, which makes the top's own hold checks into the partition optimistic by about a quarter of that edge.
+     - medium
+     - No change to the views yet. Flat timing times the real clock edge with both levels' parasitics and must pass, and the clock-pin slew limit keeps the edge under 60 ps at TT.
+     - flat timing at SS and FF; sign-off's clock-pin slew check at the top
+   * - R23
+     - With the resets held inactive through at-speed capture, a reset asserted in a capture cycle at the shift clock might be timed in no mode, and a tester could change a reset, ``scan_en`` or ``trst_n`` where no check covers it.
+     - medium
+     - The shift mode times every path from both resets into D as well as SI, because the scan flip-flops' checks on D do not depend on ``scan_en`` (sig-5: ``rst_n`` into ``u_merge.res_data[45]_reg/D`` with 8.15 ns to spare). The integration notes give the test procedure: resets held through at-speed capture, ``trst_n`` low, one of the two scanned clocks per capture, and the ``scan_en`` settle time. The flow constraints still time the bypass at speed, which only over-constrains the implementation.
+     - sign-off shift mode; the test procedure in the integration notes

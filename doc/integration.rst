@@ -308,6 +308,8 @@ Full scan covers the ``clk`` and ``ring_clk`` domains. The TAP and its BIST regi
 
 With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act at the next clock edge like data inputs, and the partitions keep their RAM inputs on the search side whatever state the scanned March engines hold.
 
+Hold ``trst_n`` low through scan test. The TAP is in no chain, and its reset keeps the BIST request lines that it drives into the scanned logic at their reset values.
+
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 

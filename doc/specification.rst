@@ -85,7 +85,7 @@ The three clocks are asynchronous. Every crossing is a two-stage synchronizer on
 
 Five modes are timed. ``func`` and ``bist`` run at 943 ps with the macros' inputs taken from the functional registers or from the March engines. ``shift`` runs both scanned domains at 10 ns. ``capture`` runs the functional clock at speed with test mode set. ``tap`` times the TAP's ports at 45% of the TCK period.
 
-The tester holds ``rst_n`` and ``ring_rst_n`` inactive (high) through every at-speed capture cycle, and the capture constraints fix both at 1. The reset paths are tested instead by a capture cycle at the shift clock (10 ns) with the reset asserted, in which each reset acts through the synchronizer bypass. The shift mode times those paths from the ports, at 10% of the period for the tester's edge. In run sig-5 the latest of them, from ``rst_n`` into ``u_part3``, arrived 2.38 ns after the clock edge with 8.15 ns to spare at SS. The 620 registers that ``rst_n`` reaches therefore need no balancing against the port registers of ``mc_*`` and ``res_*``, which an at-speed reset would have required.
+The tester holds ``rst_n`` and ``ring_rst_n`` inactive (high) through every at-speed capture cycle, and the capture constraints fix both at 1. The reset paths are tested instead by a capture cycle at the shift clock (10 ns) with the reset asserted, in which each reset acts through the synchronizer bypass. The shift mode times those paths from the ports, at 10% of the period for the tester's edge, into the functional inputs as well as the scan inputs, because the scan flip-flops' setup and hold checks on D do not depend on ``scan_en``. In run sig-5 the latest of them, from ``rst_n`` into ``u_part3``, arrived 2.38 ns after the clock edge with 8.15 ns to spare at SS. The 620 registers that ``rst_n`` reaches therefore need no balancing against the port registers of ``mc_*`` and ``res_*``, which an at-speed reset would have required.
 
 Memories, BIST and test
 -----------------------

@@ -5,8 +5,23 @@
 set eco_setup_margin 5
 set eco_swap_passes 20
 
-# Early paths are swapped to a slower flavor until they have this much hold slack.
-set eco_hold_margin 6
+# Early paths are swapped to a slower flavor, and hold is repaired, until they have
+# this much hold slack.
+set eco_hold_margin 10
+
+# Repair by new and resized cells on the extracted wires, with every wire routed
+# again (eco.tcl): setup, then hold with at most this share of cells as buffers (%).
+# The flavor swaps left run flow-part-3 at -37.0 ps (a select net of u_edge with 119
+# loads on one BUFx24) and hold at -8.4 ps at FF.
+set eco_buffer_repair 1
+set eco_setup_repair 1
+set eco_hold_buffer_percent 5
+set eco_repair_rounds 3
+# Repeater for nets over the slew or capacitance limit (eco_cells.tcl)
+set eco_split_cell BUFx6f_ASAP7_75t_SL
+# Flavor swaps on the extracted wires after the reroute, with this hold margin (ps)
+set eco_post_route_swaps 1
+set eco_post_route_hold_margin 6
 
 # Final
 # Each threshold flavor takes fillers of its own implant.

@@ -276,12 +276,31 @@ checks-latency: $(FINAL_TOP) $(FINAL_PART)
 	BUILD=$(BUILD) THREADS=$(THREADS) checks/latency.sh $(FINAL_TOP) $(FINAL_PART)
 
 # Hand-off views
-# GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of a level.
+# The GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and chain
+# description of a level go to HANDOFF with a manifest, and every view is read back
+# once from there. Without LEVEL on the command line both levels are handed off.
 .PHONY: handoff
 HANDOFF = $(BUILD)/handoff/$(LEVEL)
 
-handoff: gds chains
-	mkdir -p $(HANDOFF)
-	cp $(OUT)/6_final.gds $(OUT)/6_final.v $(OUT)/6_final_slow.spef $(OUT)/6_final_fast.spef \
-		$(OUT)/6_final_typ.spef $(FINAL_VIEWS) $(OUT)/scan_chains.txt $(HANDOFF)/
-	@ls $(HANDOFF)
+ifeq ($(origin LEVEL),file)
+handoff:
+	$(MAKE) handoff LEVEL=gpm_part BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) handoff LEVEL=gpm_top BUILD=$(BUILD) THREADS=$(THREADS)
+else
+# The top's read-back takes the partition as a macro from its Liberty view, and
+# compares the partition in the top's GDS with the partition's own.
+ifeq ($(LEVEL),gpm_top)
+HANDOFF_NEEDS = part-views
+HANDOFF_PART = --part-views $(VIEWS) --part-gds $(PART_GDS)
+endif
+
+handoff: gds chains $(HANDOFF_NEEDS)
+	$(PYTHON) flow/scripts/handoff.py $(LEVEL) --build $(OUT) --out $(HANDOFF) --logs $(OUT)/logs/handoff \
+		--platform $(PLATFORM_DIR) --modes $(MODES) --jobs $(THREADS) $(HANDOFF_PART)
+endif
+
+# Mutant proofs
+# Equivalence proofs of the partition mutants that no testbench run can see.
+.PHONY: formal
+formal:
+	BUILD=$(BUILD) tests/formal/run.sh

@@ -52,6 +52,15 @@ Four directed CUs (records 36 to 39 of ``directed.vec``) are now won by splits w
 
 ``signoff run signoff/gpm_part.toml --only lock,design,bench,mutants`` on that state (commit 0f53da3) caught 44 mutants and passed its bars. The draw no longer held the prefix mutant. Six survivors remain: 0, 12, 96 and 106 for the reasons above, 92 (an inverted ``compare_valid`` delays each split's compare by one cycle within the timer's 37 spare cycles, which no port can show), and 99, which only the partition's unit bench catches, because the sign-off command runs the top's bench.
 
+Run mutants-3
+-------------
+
+The six partition survivors of mutants-2 (0, 12, 92, 96, 99, 106) change nothing at the ports of ``gpm_top``, and the sign-off bench sees only those ports, so no testbench run can catch them. ``make formal`` (``tests/formal``) now proves each one equivalent with sby on smtbmc z3, running a mutant copy beside the original under the visit's schedule rules, which it also proves on ``gpm_part_visit`` itself. Mutants 0, 12, 92, 96 and 106 leave the partition's outputs unchanged. Mutant 99 changes the partition's result fields only between ``best_valid`` pulses, which the top's merge never reads and the partition unit bench catches. Each proof is paired with a run on an observable change that must fail with a trace, and each of those failed. All runs ended ``PASS  formal`` in 14 min 48 s on one core.
+
+The proofs rest on three rules of the top: no line write lands on a read edge (stated in the interface), no March test runs during a visit, and after ``rst_n`` a visit reads only lines loaded since. The last is implied by the latency table of the interface but not stated in words. The proofs start from all registers at zero with ``rst_n`` low in the first cycle, and hold ``scan_en`` and ``test_mode`` low, so they cover the ``func`` and ``bist`` modes only.
+
+``signoff run --only lock,design,bench,mutants`` on that state passed at both levels with the bars unchanged: gpm_part 28 of 30 and 16 of 20 (the same six survivors), gpm_top 29 of 30 and 18 of 20 (survivors 28, 90 and 106 of the top's own draw, not worked on). ``--only coverage`` gave gpm_part 458 of 458 lines and 162 of 162 branches, gpm_top 1,204 of 1,204 lines and 545 of 546 branches.
+
 Coverage
 --------
 

@@ -237,7 +237,8 @@ signoff-level: gds chains
 
 LEVEL_CHECKS = checks-netlist-share checks-chains checks-scan-sim
 ifeq ($(LEVEL),gpm_top)
-LEVEL_CHECKS += checks-four-state checks-latency checks-flat-timing checks-power-case
+LEVEL_CHECKS += checks-four-state checks-latency checks-flat-timing checks-power-case \
+	checks-netlist-bist checks-netlist-capture
 endif
 
 checks: $(LEVEL_CHECKS)
@@ -298,6 +299,20 @@ handoff: gds chains $(HANDOFF_NEEDS)
 	$(PYTHON) flow/scripts/handoff.py $(LEVEL) --build $(OUT) --out $(HANDOFF) --logs $(OUT)/logs/handoff \
 		--platform $(PLATFORM_DIR) --modes $(MODES) --jobs $(THREADS) $(HANDOFF_PART)
 endif
+
+# Test results on the final netlists
+# BIST through the TAP (all 48 macros, single stuck bits, the masked-write fault and the
+# paused TCK) and one scan load, capture and unload through every chain, on the final
+# netlists of the top and the partition together.
+.PHONY: checks-netlist-bist checks-netlist-capture
+NETLIST_CHAINS = $(BUILD)/gpm_top/scan_chains.txt $(BUILD)/gpm_part/scan_chains.txt
+
+checks-netlist-bist: $(FINAL_TOP) $(FINAL_PART)
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/netlist/bist.sh $(FINAL_TOP) $(FINAL_PART)
+
+checks-netlist-capture: $(FINAL_TOP) $(FINAL_PART) $(NETLIST_CHAINS)
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/netlist/capture.sh $(FINAL_TOP) $(BUILD)/gpm_top/scan_chains.txt \
+		$(FINAL_PART) $(BUILD)/gpm_part/scan_chains.txt
 
 # Mutant proofs
 # Equivalence proofs of the partition mutants that no testbench run can see.

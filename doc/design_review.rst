@@ -115,7 +115,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - R21
      - The partition's constraints set the 150 ps pin transition budget for minimum analysis too, so its own hold analysis takes every input at the slowest edge. A pin within 50 um of its repeater sees about 73 ps at SS (sig-5), and its input path is then about 20 ps shorter than that analysis takes.
      - high
-     - The partition's views write every hold check at an ideal edge, so the top's timing and flat timing take each input at its fastest edge. The partition's own minimum edge is still 150 ps and is to be set to 0 at its next rebuild.
+     - The partition's views write every hold check at an ideal edge, so the top's timing and flat timing take each input at its fastest edge. The partition's implementation constraints now take an ideal edge for hold as well (the partition of run flow-part-3 was built before that).
      - top sign-off hold at SS and FF on the views; flat timing at FF (``checks/flat_timing.py``)
    * - R22
      - The views are written with an ideal edge at the partition's clock pin, while the top's tree delivers a real one. The partition's clock root then runs later than the views say, which makes the top's own hold checks into the partition optimistic by about a quarter of that edge.

@@ -130,7 +130,7 @@ Each partition input gets half of the clock period outside and half inside (471 
 
 The edge at a partition pin depends on how far the last repeater stands from it, and the partition's input paths slow down with that edge, so both levels work to one pin transition budget of 150 ps at every corner. In run sig-5, whose top had no such limit, partition pins within 50 um of their driver saw a median edge of 73 ps at SS, pins 50 to 100 um away 110 ps and pins 100 to 150 um away 269 ps. With 150 ps the top's repair must therefore keep a repeater within about 100 um of every partition pin, which the spine's repeaters already nearly do. Inside the partition a 150 ps edge costs about 40 ps on the input paths against an ideal edge (the setup checks of the partition's slow view at both edges), which the inside half of the period absorbs.
 
-The partition's constraints time every input but the clock at the budget. Its views are timing models with scalar checks, so each input pin's setup check is written at the budget and its hold check at an ideal edge, which bounds both for every edge up to the budget, and each input pin carries the budget as its ``max_transition``. The top's repair and sign-off then hold every partition pin to it. The clock pin is left out, because the top's clock tree holds it to the clock-pin slew limit.
+The partition's implementation constraints close every input but the clock against the budget for setup and against an ideal edge for hold, while its mode constraints keep a BUFx2 driver on every input, as sign-off's constraint check requires. Its views are timing models with scalar checks, so each input pin's setup check is written at the budget and its hold check at an ideal edge, which bounds both for every edge up to the budget, and each input pin carries the budget as its ``max_transition``. The top's repair and sign-off then hold every partition pin to it. The clock pin is left out, because the top's clock tree holds it to the clock-pin slew limit.
 
 Power grid
 ----------

@@ -1,11 +1,18 @@
 # Partition port budgets
 
 # Set drivers and loads
-# Every input but the clock is timed at the pin transition budget, which the
-# partition's views give each such pin as its limit for the top's repair.
+# Every input but the clock may see an edge up to the pin transition budget, which
+# the views give each such pin as its limit for the top's repair. The implementation
+# (pin_edges set) closes the partition against that edge for setup and an ideal one
+# for hold; the modes keep a driver on every input.
 set pin_transition 150
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-set_input_transition $pin_transition [all_inputs -no_clocks]
+if {[info exists pin_edges] && $pin_edges} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+  set_input_transition -max $pin_transition [all_inputs -no_clocks]
+  set_input_transition -min 0 [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Find the mean register clock arrival

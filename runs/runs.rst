@@ -586,6 +586,36 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF OPEN, 25 passed; 0 router violations, DRC and LVS pass
      - 3,684
      - `sixth pass`_
+   * - rsz-probe
+     - gpm_part
+     - ``repair_timing -setup`` with 40 ps of margin on sig-5's routed partition, with and without ``estimate_parasitics -global_routing``
+     - -11.5 to +17.5 with the estimate; stopped on RSZ-0074 without it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `seventh pass`_
+   * - flow-part-3
+     - gpm_part
+     - floorplan to GDS with the pin budget, 3997518 (post-route repair by cells)
+     - SS -10.3 (1 endpoint; -37.0 after the flavor swaps alone)
+     - -10.3
+     - SS +18.1, FF +5.1
+     - 
+     - 0 router violations
+     - 6,985
+     - `seventh pass`_
+   * - so-part-8
+     - gpm_part
+     - sign-off and checks of flow-part-3
+     - SS -10.3
+     - 
+     - FF +5.1
+     - 
+     - SIGNOFF FAIL, 26 passed (slack, sdc failed); DRC and LVS pass
+     - 6,985
+     - `seventh pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -602,3 +632,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _fourth pass: fourth_pass.rst
 .. _fifth pass: fifth_pass.rst
 .. _sixth pass: sixth_pass.rst
+.. _seventh pass: seventh_pass.rst

@@ -616,6 +616,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF FAIL, 26 passed (slack, sdc failed); DRC and LVS pass
      - 6,985
      - `seventh pass`_
+   * - flow-top-6
+     - gpm_top
+     - floorplan to route on flow-part-3's views, 3997518; stopped in the route stage's hold repair
+     - placed -0.2, tree +7.9
+     - placed -0.2
+     - tree SS +10.3, FF +7.9; global routes -198.8
+     - 18
+     - not run
+     - 3,014 (placed)
+     - `seventh pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

@@ -95,3 +95,21 @@ Partition sign-off so-part-8
     FAIL  sdc     fail driver/func: bc_data[0], bc_data[100], bc_data[101] and 527 more: no set_driving_cell for both edges, min and max
 
 The second is the pin budget's own fault: sign-off wants a driving cell on every input, and commit 570ff8f had replaced it by ``set_input_transition``. CI's early check failed on the same item at that state. Commit d3e700c keeps the BUFx2 driver in every mode and lets only the implementation constraints (``flow.sdc``, which sets ``pin_edges``) time the inputs at the budget for setup and at an ideal edge for hold, which also mends review row R21. The early check then passes (``sdc 38 of 38``). The same commit limits fanout to 32 in the implementation constraints for the slack miss. A placement of the partition with that limit alone had no net over 40 pins, where flow-part-3's placement had 253 (126 at most, ``net6150``), and read -4.8 ps against -6.6 ps.
+
+Top in run flow-top-6
+---------------------
+
+``make gds chains LEVEL=gpm_top THREADS=8`` at commit 3997518 built the top on flow-part-3's views, with the pin budget, the north strip and the new port-buffer placement.
+
+- Placement (631 s): 2,132 buffers from the timing-driven placement's repair, which now meets the partition pins' 150 ps limit, and 126 more after it. Setup -0.2 ps in func (``u_merge.running_pair[2]_reg`` into ``u_merge.res_data[34]_reg``), a total overflow of 18 (sig-5's placement: 64). ``place: 379 port buffers placed at their pins``.
+- Tree (168 s): setup +7.9 ps and hold +10.3 ps at SS, hold +7.9 ps at FF, port registers within 24.8 ps of the mean (914.7 ps at the end of the balancing rounds), mean register arrival 862.5 ps at SS.
+- Route: the global routes read hold -198.8 ps (TNS -190,316 ps, 1,880 endpoints), where sig-5's read -64.3 ps. The hold repair on them made no step in 52 minutes, and the run was stopped there.
+
+A probe of the tree stage's database, routed globally as the route stage does, shows the cause on the worst endpoint at FF. The buffer that the tree stage adds for a regfile's clock pin reads 225.6 ps into 25.7 fF on the global routes::
+
+    80.4   14.0   42.9  529.4 ^ delaybuf_37_clk/Y (BUFx12_ASAP7_75t_L)
+    25.7   33.2  225.6  755.0 ^ clkbuf_macro_31/Y (BUFx12_ASAP7_75t_L)
+           26.9    4.9  759.9 ^ u_store.u_bank9.u_macro/rclk (fakeregfile_128x64)
+                                -167.2   slack (VIOLATED)
+
+With placement parasitics the same pin arrives at 560.7 ps at FF, and the bank1 endpoint of the stopped repair reads +107.1 ps of hold at SS. The regfile clock nets that the tree stage hangs on the register tree therefore take some 200 ps more on the global routes than in the tree stage's estimate, and the hold repair then chases a miss that extraction may not show (sig-5: -64.3 ps on global routes, -41.8 ps after routing and repair). The top was not taken further on this pass, so its latest sign-off figures stay those of sig-5.

@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after routing, run flow-part-2](runs/gpm_part_final.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition `gpm_part` is signed off: SIGNOFF PASS with 27 checks, and every project check passes (run sig-3, commit 14de90d, runs/fifth_pass.rst, and again in run sig-4, `make signoff` from a clean checkout of commit dd6f0f8, runs/sixth_pass.rst). The top is not signed off: its sign-off run passes 26 checks, DRC and LVS among them, and leaves setup (-1.9 ps at SS), port skew (47.8 ps against 47.2 in func, 103.3 ps in capture) and two electrical pins open (run sig-5, commit 80d6c69, runs/sixth_pass.rst). These items are listed below and in `signoff/pending`.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. Neither level is signed off at the last commit. The partition was signed off (SIGNOFF PASS, 27 checks, and every project check, run sig-3 at commit 14de90d and run sig-4 from a clean checkout of dd6f0f8). Its rebuild with a 150 ps transition budget on its input pins, which the top's repair must now meet (run flow-part-3, commit 3997518), misses setup by 10.3 ps on one net of 119 loads and fails sign-off's driver check (run so-part-8); commit d3e700c mends both in the constraints but has not been rebuilt. The top's latest sign-off is run sig-5 (commit 80d6c69): SIGNOFF OPEN with 26 checks passed, DRC and LVS among them. Its rebuild on the new partition views (run flow-top-6) placed with every partition pin within the budget and stopped in the route stage, whose global routes read -198.8 ps of hold through the regfiles' clock buffers. Every miss is listed below, in `signoff/pending` and in runs/seventh_pass.rst.
 
 ## Targets and results
 
@@ -21,31 +21,40 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | cells, gpm_part | planned 26,000 | 41,037 (corrected plan 41,000) | ci-1, 5970794 |
 | cells, gpm_top | planned 15,000 | 21,304 (corrected plan 21,300) | ci-1, 5970794 |
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
-| mutants, gpm_part draw | 26 of 30 and 14 of 20 | passed, 7 survivors listed | ci-1, 5970794 |
+| mutants, gpm_part draw | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20; the six survivors change nothing at the top's ports and are proved equivalent where the rest of the design reads them (`make formal`, 7 proofs, each with a rejected change that fails) | mutants-3, 37383a0 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
 | routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +6.1 ps, hold +6.0 ps at the worst corner and mode (sign-off) | sig-3, 14de90d |
 | detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check passes (6 of 6 items) after the post-route repair routes the two nets of its former corner-spacing marker again | so-part-fp1, 656739f; trial drc-part-1 |
 | static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 683c28d |
 | partition clock tree | clock-pin slew at most 60 ps at TT | 49.8 ps; mean arrival 428.5 ps at SS | flow-part-1, 87b0158 |
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.1%; cells take 66.8% of the core less macros and halos | flow-part-2, 683c28d |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures recorded in runs/signoff.csv; the project's checks pass (SLVT 7.1%, utilization 66.8%, 9 chains, scan shift of 2,705 bits) | sig-3, 14de90d |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (sig-3, 14de90d; again in sig-4, dd6f0f8). The rebuild with the pin transition budget fails: SIGNOFF FAIL, 26 passed, setup -10.3 ps at SS on a 119-load net and sign-off's driver check on 530 inputs; commit d3e700c mends both in the constraints, not yet rebuilt | so-part-8 on flow-part-3, 3997518 |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | clock-pin slew passes in every mode, port skew in shift; port skew 47.8 ps at SS in func, bist and tap (`u_merge.res_data[30]_reg`, 2 of 306 port registers), and 103.3 ps in capture (72 of 620, those that rst_n reaches) | sig-5, 80d6c69 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+5.5 ps at SS, +1.1 ps at FF); SS setup -1.9 ps in func, bist, capture and tap (3 endpoints, TNS -3.4 ps; in capture 5 endpoints, TNS -4.8 ps); shift +700.7 ps | sig-5, 80d6c69 |
 | sign-off, gpm_top | SIGNOFF PASS | SIGNOFF OPEN with 26 checks passed, DRC, LVS, IR drop, routing, gatesim (22 of 22), crossings, constrained and power (333.7 mW) among them; open: slack, clocks (port skew), electrical (`input361/A` at 326.6 ps against 320, `_21114_/Y` at 23.33 fF against 23.04 at FF) | sig-5, 80d6c69 |
+| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone; paused-TCK second run and `rst_n` abort); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-5's netlists, runs/excerpts/netlist_tests_sig5.txt |
+| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | placed top: 2,132 buffers from the timing-driven repair, setup -0.2 ps, overflow 18 (sig-5: 1,110 pins over 150 ps, flat setup -49.0 ps); not yet routed | flow-top-6, 3997518 |
 | make signoff | runs from a clean checkout, every level and check | sig-4: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, both levels to GDS, both sign-off runs and every check in 4 h 52 min, with results equal to sig-3's (partition SIGNOFF PASS; top SIGNOFF OPEN, 25 passed; status 1 at the end); sig-5's top repair, final and GDS ran by their stage commands, and make then found every stage up to date at the commit named | sig-4, dd6f0f8; sig-5, 80d6c69 |
 
 ## What is closed and what is open
 
-Closed: the partition's sign-off (SIGNOFF PASS, run sig-3) and its checks; the top's hold at every corner and mode, by sign-off and by flat timing; its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off; its clock-pin slew in every mode; the top's checks of SLVT share (13.6%), utilization, chains, scan shift (12,728 bits), four-state reset, both latencies and the power case (March heavier at the top, workload in the partition, 62.01 mW) on the final netlists of run sig-5; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification, interface and review table (R1 to R20); the bit-exact reference model and its vectors; the testbench, which passes all its runs; mutants on the partition draw; constraints for every mode at both levels; and CI.
+Closed: the top's hold at every corner and mode, by sign-off and by flat timing, its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off, its clock-pin slew in every mode, and its checks (SLVT 13.6%, chains, scan shift of 12,728 bits, four-state reset, both latencies, power case 62.01 mW), all on run sig-5; BIST through the TAP and one scan load, capture and unload through every chain on sig-5's final netlists; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget and the test procedure for resets in capture, the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build, both levels read back; the make target itself has not run); constraints for every mode at both levels; and CI.
 
-Open, with figures in `signoff/pending` and runs/sixth_pass.rst: the top's setup at SS (-1.9 ps, 3 endpoints from `mc_tag` through the job compare into `u_sequencer.visit_timer`); the top's port skew in func, bist and tap (47.8 ps against 47.2), since the clock buffers that the post-route repair slows for setup raise the mean arrival and the swap rule does not yet hold the port registers; the capture-mode port skew (103.3 ps at SS), where the registers that `rst_n` reaches count as port registers and the clock tree balances only those of `mc_*` and `res_*` (two tries at balancing them too failed, cts-top-3 and cts-top-4); one pin over the slew limit (`scan_in[17]`'s input buffer, 110 um from its port) and one over its capacitance limit at TT and FF at the top; the flat timing check, which with the parasitics of both levels joined at the partition pins reads hold as met and setup -49 to -51 ps at SS through partition pins whose edges reach 400 ps and more (435 pins over 300 ps in sig-3), which the partition views, written with ideal input edges and no pin slew limit, do not time; the post-route setup repair by `repair_timing`, which stops on RSZ-0074 on one net of the top unless the database is in the state of flow-top-5; and six surviving mutants, each with its reason in runs/function.rst.
+Open, with figures in `signoff/pending` and runs/seventh_pass.rst:
+
+- The partition's rebuild (flow-part-3) misses setup by 10.3 ps at SS through one BUFx24 that drives 119 loads, and its modes lacked a driving cell on the inputs. Commit d3e700c limits fanout to 32 and restores the drivers, and needs a new partition build.
+- The top has not been routed on the new partition views. Its route stage's hold repair reads -198.8 ps on the global routes, through the clock buffers that the tree stage adds for the regfiles (225.6 ps into 25.7 fF there, against their arrival in the tree's own estimate).
+- The top's sig-5 figures stand for its own sign-off: setup -1.9 ps at SS, port skew 47.8 ps against 47.2 in func, bist and tap, two electrical pins, and flat setup -49.0 ps. Commits since then hold both resets in capture (sig-5's capture skew of 103.3 ps came from the registers that `rst_n` reaches), place the north port buffers at their pins, hold the port registers in the post-route clock swaps and end the RSZ-0074 stop of `repair_timing`, none yet on a routed top.
+- A capacitance pin over its limit at TT and FF only (sig-5) has no repair step yet that reads the routed wires after the reroute.
 
 ## Documents
 
 - `doc/specification.rst`: the design, its floorplan and clocking, and the derivation of its sizes and margins.
 - `doc/interface.rst`: every port and register, the algorithm, the result format, the latency and the reset behaviour, written to verify from.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
+- `doc/integration.rst`: outlines and pins, port budgets, clock latencies, power, IR drop and the test procedure, for chip integration and test.
+- `tests/formal/README.rst` and `tests/netlist/README.rst`: the mutant proofs and the netlist tests.
 - `runs/`: the runs table and a record of each run that decided something.
 - `checks/README.rst`: the simulation checks of the netlists (scan shift, four-state reset and the two fixed latencies).
 

@@ -112,4 +112,4 @@ A probe of the tree stage's database, routed globally as the route stage does, s
            26.9    4.9  759.9 ^ u_store.u_bank9.u_macro/rclk (fakeregfile_128x64)
                                 -167.2   slack (VIOLATED)
 
-With placement parasitics the same pin arrives at 560.7 ps at FF, and the bank1 endpoint of the stopped repair reads +107.1 ps of hold at SS. The regfile clock nets that the tree stage hangs on the register tree therefore take some 200 ps more on the global routes than in the tree stage's estimate, and the hold repair then chases a miss that extraction may not show (sig-5: -64.3 ps on global routes, -41.8 ps after routing and repair). The top was not taken further on this pass, so its latest sign-off figures stay those of sig-5.
+The net itself is short. The buffer stands 1.2 um from the pin, and the global routes give it 0.65 fF of wire beside the pin's 25.0 fF (``report_net clknet_macro_31`` after the same global route, guides on M1 to M4 within 2.9 um). A BUFx12 needs some 12 kOhm in series to take 225 ps into 25.65 fF, so the delay comes from how the global-route estimate models this net, not from a wire. With placement parasitics the same pin arrives at 560.7 ps at FF, and the bank1 endpoint of the stopped repair reads +107.1 ps of hold at SS. The regfile clock nets that the tree stage hangs on the register tree therefore read some 200 ps later on the global routes than in the tree stage's estimate, and the route stage's hold repair chases that miss with 1,880 endpoints (sig-5: -64.3 ps on global routes, -41.8 ps after routing and repair). The top was not taken further on this pass, so its latest sign-off figures stay those of sig-5.

@@ -25,7 +25,10 @@ Commit 570ff8f sets a pin transition budget of 150 ps, derived in the specificat
     75 to 100 um            35     111.8 ps
     100 to 150 um          762     269.0 ps
 
-The partition's constraints time every input but the clock at that edge. The final stage writes each corner's model twice in its own session, at an ideal edge and at the budget, and ``flow/scripts/part_model.py`` merges them: setup from the budget, hold from the ideal edge, and ``max_transition : 150`` on every input pin but ``clk``. It refuses two models whose lines differ in more than their values. Read into sig-5's top, the new slow view moved the worst broadcast path from +45.3 to +5.2 ps before any repair for the limit.
+The partition's constraints time every input but the clock at that edge. The final stage writes each corner's model twice in its own session, at an ideal edge and at the budget, and ``flow/scripts/part_model.py`` merges them: setup from the budget, hold from the ideal edge, and ``max_transition : 150`` on every input pin but ``clk``. It refuses two models whose lines differ in more than their values, seen on a truncated ideal model and on one with a pin's direction changed::
+
+    FAIL part_model: gpm_part_slow.lib has 14223 lines and trunc.lib 8451
+    FAIL part_model: line 128 differs in more than its values: 'direction : input;' Read into sig-5's top, the new slow view moved the worst broadcast path from +45.3 to +5.2 ps before any repair for the limit.
 
 An independent reading of the change found that the partition's constraints also put the budget on minimum analysis, so the partition's own hold at its inputs takes the slowest edge (review row R21). The views write hold at an ideal edge, so the top and flat timing are bounded, and the partition's own minimum edge stays open until its next rebuild.
 
@@ -113,3 +116,35 @@ A probe of the tree stage's database, routed globally as the route stage does, s
                                 -167.2   slack (VIOLATED)
 
 The net itself is short. The buffer stands 1.2 um from the pin, and the global routes give it 0.65 fF of wire beside the pin's 25.0 fF (``report_net clknet_macro_31`` after the same global route, guides on M1 to M4 within 2.9 um). A BUFx12 needs some 12 kOhm in series to take 225 ps into 25.65 fF, so the delay comes from how the global-route estimate models this net, not from a wire. With placement parasitics the same pin arrives at 560.7 ps at FF, and the bank1 endpoint of the stopped repair reads +107.1 ps of hold at SS. The regfile clock nets that the tree stage hangs on the register tree therefore read some 200 ps later on the global routes than in the tree stage's estimate, and the route stage's hold repair chases that miss with 1,880 endpoints (sig-5: -64.3 ps on global routes, -41.8 ps after routing and repair). The top was not taken further on this pass, so its latest sign-off figures stay those of sig-5.
+
+Trial flow-part-4
+-----------------
+
+A clone of commit 37383a0 with the constraint changes that commit d3e700c then made (drivers in every mode, the pin budget in the implementation constraints only, setup at the budget and hold at an ideal edge, fanout at most 32) rebuilt the partition from synthesis in a build folder of its own at 4 threads, beside flow-top-6. The fanout limit changed the partition's nets and little else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-part-3
+     - flow-part-4 trial
+   * - nets over 40 pins after placement
+     - 253 (126 at most)
+     - 0
+   * - placed setup at SS
+     - -6.6 ps
+     - -4.8 ps
+   * - routed, global-route estimate after repair
+     - setup -24.8 ps, hold +8.8 ps
+     - setup -11.0 ps, hold +6.1 ps
+   * - extracted, before the post-route repair
+     - setup -49.1 ps, hold -8.4 ps
+     - setup -40.7 ps, hold +0.4 ps
+   * - after the flavor swaps
+     - setup -37.0 ps, hold -8.4 ps
+     - setup +5.4 ps, hold +6.7 ps
+   * - repair by cells on the old wires
+     - +2.3 ps, hold +10.0 ps (163 cells)
+     - +5.4 ps, hold +10.0 ps (5 cells)
+
+The stage then routes all 52,978 nets again.

@@ -28,7 +28,9 @@ Commit 570ff8f sets a pin transition budget of 150 ps, derived in the specificat
 The partition's constraints time every input but the clock at that edge. The final stage writes each corner's model twice in its own session, at an ideal edge and at the budget, and ``flow/scripts/part_model.py`` merges them: setup from the budget, hold from the ideal edge, and ``max_transition : 150`` on every input pin but ``clk``. It refuses two models whose lines differ in more than their values, seen on a truncated ideal model and on one with a pin's direction changed::
 
     FAIL part_model: gpm_part_slow.lib has 14223 lines and trunc.lib 8451
-    FAIL part_model: line 128 differs in more than its values: 'direction : input;' Read into sig-5's top, the new slow view moved the worst broadcast path from +45.3 to +5.2 ps before any repair for the limit.
+    FAIL part_model: line 128 differs in more than its values: 'direction : input;'
+
+Read into sig-5's top, the new slow view moved the worst broadcast path from +45.3 to +5.2 ps before any repair for the limit.
 
 An independent reading of the change found that the partition's constraints also put the budget on minimum analysis, so the partition's own hold at its inputs takes the slowest edge (review row R21). The views write hold at an ideal edge, so the top and flat timing are bounded, and the partition's own minimum edge stays open until its next rebuild.
 

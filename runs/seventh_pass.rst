@@ -32,7 +32,7 @@ The partition's constraints time every input but the clock at that edge. The fin
 
 Read into sig-5's top, the new slow view moved the worst broadcast path from +45.3 to +5.2 ps before any repair for the limit.
 
-An independent reading of the change found that the partition's constraints also put the budget on minimum analysis, so the partition's own hold at its inputs takes the slowest edge (review row R21). The views write hold at an ideal edge, so the top and flat timing are bounded, and the partition's own minimum edge stays open until its next rebuild.
+An independent reading of the change found that the partition's constraints also put the budget on minimum analysis, so the partition's own hold at its inputs takes the slowest edge (review row R21). The views write hold at an ideal edge, so the top and flat timing are bounded. Commit d3e700c gives the implementation constraints an ideal edge for hold, which flow-part-3 was built without.
 
 Resets in capture
 -----------------

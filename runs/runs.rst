@@ -626,6 +626,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - not run
      - 3,014 (placed)
      - `seventh pass`_
+   * - flow-part-4 (trial)
+     - gpm_part
+     - synthesis to the post-route repair with the constraints of d3e700c, in a clone of 37383a0, 4 threads
+     - +6.5 after the post-route repair (flow constraints); -40.7 extracted before it
+     - 
+     - +6.3 (both corners)
+     - 0
+     - 0 router violations
+     - 6,375 (placed)
+     - `seventh pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

@@ -149,4 +149,4 @@ A clone of commit 37383a0 with the constraint changes that commit d3e700c then m
      - +2.3 ps, hold +10.0 ps (163 cells)
      - +5.4 ps, hold +10.0 ps (5 cells)
 
-The stage then routes all 52,978 nets again.
+The stage then routed all 52,978 nets again with 0 violations. The new wires read +2.2 ps of setup and +8.5 ps of hold, and the flavor swaps after them gave +6.5 ps and +6.3 ps (31 cells to SLVT, 4 slowed), in the stage's own session with the flow constraints and both repair corners. The final stage and sign-off of the trial were not run before this record was written, and the trial lies outside the build that make rebuilds, so the partition needs its rebuild at commit d3e700c.

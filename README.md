@@ -43,7 +43,7 @@ Closed: the top's hold at every corner and mode, by sign-off and by flat timing,
 
 Open, with figures in `signoff/pending` and runs/seventh_pass.rst:
 
-- The partition's rebuild (flow-part-3) misses setup by 10.3 ps at SS through one BUFx24 that drives 119 loads, and its modes lacked a driving cell on the inputs. Commit d3e700c limits fanout to 32 and restores the drivers, and needs a new partition build.
+- The partition's rebuild (flow-part-3) misses setup by 10.3 ps at SS through one BUFx24 that drives 119 loads, and its modes lacked a driving cell on the inputs. Commit d3e700c limits fanout to 32 and restores the drivers. A trial of those constraints in a build of its own (flow-part-4) reached +6.5 ps of setup and +6.3 ps of hold after its post-route repair, before its final stage and sign-off, so the partition needs its rebuild at that commit.
 - The top has not been routed on the new partition views. Its route stage's hold repair reads -198.8 ps on the global routes, through the clock buffers that the tree stage adds for the regfiles (225.6 ps into 25.7 fF there, against their arrival in the tree's own estimate).
 - The top's sig-5 figures stand for its own sign-off: setup -1.9 ps at SS, port skew 47.8 ps against 47.2 in func, bist and tap, two electrical pins, and flat setup -49.0 ps. Commits since then hold both resets in capture (sig-5's capture skew of 103.3 ps came from the registers that `rst_n` reaches), place the north port buffers at their pins, hold the port registers in the post-route clock swaps and end the RSZ-0074 stop of `repair_timing`, none yet on a routed top.
 - A capacitance pin over its limit at TT and FF only (sig-5) has no repair step yet that reads the routed wires after the reroute.

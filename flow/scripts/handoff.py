@@ -3,7 +3,6 @@
 
 import argparse
 import csv
-import hashlib
 import json
 import os
 import re
@@ -15,7 +14,9 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from flow_settings import Settings  # noqa: E402
+from stage import file_digest  # noqa: E402
 
 CORNERS = ("slow", "fast", "typ")
 SESSION_SECONDS = 1800
@@ -25,14 +26,6 @@ MANIFEST_FIELDS = ("file", "level", "view", "corner", "mode", "stage", "stage_so
 
 class HandoffError(Exception):
     pass
-
-
-def file_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 # List the views of a level with the stage that writes each

@@ -504,8 +504,12 @@ if {[info exists clock_max_wire_length]} {
 # fed through clock buffers instead (run sig-1: u_merge.res_data[34]_reg 56 ps early
 # at SS after routing, on a leaf that the late pull had taken one level up), as long
 # as none of its port registers then comes later than port_skew_target.
+# The tree is legalized before each measurement: in run sig-6 the partition's port
+# registers read 31 ps after the mean on the unlegalized tree and 59 ps once the
+# stage had legalized it, since the tree builder leaves buffers over macros and rows.
 if {[info exists port_skew_ports]} {
   read_checked_sdc constraints/$level/flow.sdc
+  detailed_placement -max_displacement $detail_max_displacement
   estimate_parasitics -placement
 
   set register_pins [clk_register_pins]
@@ -513,7 +517,7 @@ if {[info exists port_skew_ports]} {
   puts "cts: [llength $port_pins] port registers on clk"
   set delay_master [[ord::get_db] findMaster $clock_root_buffer]
 
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
     set mean [mean_arrival $register_pins]
 
     # The earliest and latest port register of each leaf buffer's net
@@ -555,7 +559,8 @@ if {[info exists port_skew_ports]} {
     }
     puts [format "cts: port skew round %d, mean %.1f ps, worst port register %.1f ps from it, %d late and %d early leaves" \
       $round $mean $worst [dict size $late] [dict size $early]]
-    if {[dict size $late] == 0 && [dict size $early] == 0} {
+    # The fifth round only measures the fourth's changes
+    if {$round == 5 || ([dict size $late] == 0 && [dict size $early] == 0)} {
       break
     }
 
@@ -602,6 +607,7 @@ if {[info exists port_skew_ports]} {
       feed_through_buffers [[$block findInst $name] findITerm A] $stages $delay_master port_delay
       puts [format "cts: %s %.1f ps early, fed through %d buffers" $name [expr {-$offset}] $stages]
     }
+    detailed_placement -max_displacement $detail_max_displacement
     estimate_parasitics -placement
   }
 }
@@ -625,7 +631,11 @@ detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
-repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+# Where the settings ask, the setup repair keeps every buffer: at the top in run sig-6 it
+# removed 482, and a partition pin then hung at the end of a 320 um hop from the spine
+# (u_part3/bc_data[313], 196 ps of slew against its 150 ps limit and -110 ps of setup).
+set keep_buffers [expr {[info exists setup_repair_keeps_buffers] && $setup_repair_keeps_buffers ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -skip_last_gasp {*}$keep_buffers -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 # At the top the hold repair stopped after 24 buffers on an endpoint it could not
 # mend, with 1,400 endpoints still failing; called again, it went on with the rest.

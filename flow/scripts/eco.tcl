@@ -177,8 +177,16 @@ if {$buffer_repair} {
   # setup read -63.2 ps where the repair had left -19.9 ps. Slow edges are met by the
   # flavor swap above.
   # Setup next: the flavor swaps leave paths whose cells need a larger size
-  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < 0} {
-    repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+  # Where the settings ask, the repair keeps every buffer and repairs to a margin. On run
+  # sig-6's top it removed 11 buffers, and a partition pin pair (bc_data[221] of u_part1
+  # and u_part3) then hung on one BUFx3 with 351 ps of slew against its 150 ps limit;
+  # the removal merges two nets, which is also where the second round stopped on GRT-0013.
+  # Setup went from -5.0 ps after the repair to -14.6 ps on the rerouted wires.
+  set keep_buffers [expr {[info exists setup_repair_keeps_buffers] && $setup_repair_keeps_buffers ? "-skip_buffer_removal" : ""}]
+  set setup_margin [expr {[info exists eco_setup_repair_margin] ? $eco_setup_repair_margin : 0}]
+  if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < $setup_margin} {
+    repair_timing -setup -skip_last_gasp {*}$keep_buffers -setup_margin $setup_margin \
+      -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
   }
   if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin \
@@ -193,12 +201,13 @@ if {$buffer_repair} {
   # repair keeps every buffer, so that the two repairs do not undo each other.
   if {[info exists eco_repair_rounds]} {
     for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-      if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+      if {[worst_slack -max] >= $setup_margin && [worst_slack -min] >= 0} {
         break
       }
-      set keep [expr {$round > 1 ? "-skip_buffer_removal" : ""}]
-      if {[worst_slack -max] < 0} {
-        repair_timing -setup -skip_last_gasp {*}$keep -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+      set keep [expr {$round > 1 ? "-skip_buffer_removal" : $keep_buffers}]
+      if {[worst_slack -max] < $setup_margin} {
+        repair_timing -setup -skip_last_gasp {*}$keep -setup_margin $setup_margin \
+          -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
       }
       if {[worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin \

@@ -15,10 +15,14 @@ set eco_hold_margin 20
 set eco_buffer_repair 1
 set eco_setup_repair 1
 set eco_hold_buffer_percent 5
-# No further rounds of setup and hold repair after the first (eco_repair_rounds). On run
-# sig-6 the first round's setup repair stopped in the incremental global route on
-# GRT-0013 (a net missing from the router's structures when it merged two nets), with
-# setup at -5.0 ps and hold at +14.1 ps after the first repair.
+# The setup repair works to this margin (ps), since the reroute after it moved setup from
+# -5.0 ps to -14.6 ps in run sig-6.
+set eco_setup_repair_margin 10
+# Rounds of setup and hold repair after the first. On run sig-6 the first round's setup
+# repair, which then removed buffers, stopped in the incremental global route on GRT-0013
+# (a net missing from the router's structures when it merged two nets); the setup
+# repairs now keep every buffer (route_gpm_top.tcl).
+set eco_repair_rounds 2
 # No clock gate is clocked later for its enable (eco_gate_skew_max_stages). On run sig-6's
 # routed top the resizer's insert_buffer stopped the stage with a floating-point signal
 # in the detailed placer's legal position search (dpl::Opendp::pointOffMacro), while it

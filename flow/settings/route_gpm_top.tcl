@@ -28,10 +28,15 @@ set cts_hold_margin 10
 # Calls of the hold repair at the tree stage, while hold still fails (cts.tcl)
 set cts_hold_rounds 4
 
+# The setup repairs at the tree stage and after routing keep every buffer (cts.tcl, eco.tcl)
+set setup_repair_keeps_buffers 1
+
 # Routing
-# Slew and capacitance margins (percent) of the repair on the global routes
-set route_slew_margin 20
-set route_cap_margin 10
+# Slew and capacitance margins (percent) of the repair on the global routes. At 20 and 10,
+# run sig-6's rerouted top had six pins at up to 343 ps of slew against 320 (place10284/A),
+# and run sig-5's final layout one net at 23.07 fF against 23.04 at TT.
+set route_slew_margin 35
+set route_cap_margin 20
 # No setup repair on the global routes, whose setup estimate is too pessimistic here;
 # hold is repaired there (route.tcl)
 set route_repair_setup 0

@@ -30,17 +30,3 @@ set route_congestion_iterations 30
 set route_antenna_iterations 3
 set route_end_iteration 64
 
-# Port registers no later than this after the mean register arrival (ps, late arrival
-# at SS). Sign-off allows 47.15 ps either way. After the leaf pull, run sig-6 clocked
-# the segment and start registers at the line column's pins some 62 ps after the mean
-# at SS (leaves clkbuf_leaf_40 to 42 and 45), and sign-off's port skew failed there.
-# rst_n, scan and test_mode ports are left out: their registers are no port registers
-# in an at-speed mode.
-set port_skew_ports {bc_* seq_* best_* bist_* part_id*}
-set port_skew_target 10
-# and a leaf is pulled no further than this before the mean (ps)
-set port_skew_window 35
-# A leaf whose port registers all come more than this before the mean is fed through
-# clock buffers of about clock_buffer_delay ps (ps, late arrival at SS)
-set port_skew_early 25
-set clock_buffer_delay 24.0

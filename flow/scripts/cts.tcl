@@ -492,6 +492,72 @@ if {[info exists clock_max_wire_length]} {
   repair_clock_nets -max_wire_length $clock_max_wire_length
 }
 
+# Balance the free register tree against the mean register arrival
+# The tree builder feeds the tree of the free registers through a chain of delay
+# buffers. In the partition of run sig-6 that tree came 38 ps after the mean at SS
+# on average, and its port registers up to 59 ps, over the port skew bound. While a
+# tree's registers lie more than clock_root_balance ps late on average, its root
+# buffer takes its input one delay buffer higher up the chain.
+if {[info exists clock_root_balance]} {
+  read_checked_sdc constraints/$level/flow.sdc
+  detailed_placement -max_displacement $detail_max_displacement
+  estimate_parasitics -placement
+  for {set round 1} {$round <= 4} {incr round} {
+    set register_pins [clk_register_pins]
+    set mean [mean_arrival $register_pins]
+
+    # Group the registers without a clock gate by the root buffer of their tree
+    set trees [dict create]
+    foreach pin $register_pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set root ""
+      set net [[$inst findITerm CLK] getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+          break
+        }
+        set root [$driver getInst]
+        set net [[$root findITerm A] getNet]
+      }
+      if {$root ne "" && $driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+        dict lappend trees [$root getName] [get_property $pin arrival_max_rise]
+      }
+    }
+
+    # Move each late root one delay buffer up
+    set changed 0
+    dict for {name arrivals} $trees {
+      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      if {$offset <= $clock_root_balance} {
+        continue
+      }
+      set input [[$block findInst $name] findITerm A]
+      set delay_buffer [[[$input getNet] getFirstOutput] getInst]
+      set upper [[$delay_buffer findITerm A] getNet]
+      set lower [$input getNet]
+      $input disconnect
+      $input connect $upper
+      puts [format "cts: %s with %d registers %.1f ps late, moved above %s" $name [llength $arrivals] \
+        $offset [$delay_buffer getName]]
+      incr changed
+
+      # Remove the delay buffer if it drives nothing now
+      if {[llength [$lower getITerms]] == 1 && [llength [$lower getBTerms]] == 0} {
+        puts "cts: [$delay_buffer getName] drives nothing now, removed"
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $lower
+      }
+    }
+    puts [format "cts: root balance round %d, mean %.1f ps, %d roots moved" $round $mean $changed]
+    if {$changed == 0} {
+      break
+    }
+    detailed_placement -max_displacement $detail_max_displacement
+    estimate_parasitics -placement
+  }
+}
+
 # Pull port registers toward the mean arrival
 # Registers at the ports must be clocked near the mean register arrival, since the
 # port budgets count from it. At the top, the tree's west leaves, which clock the

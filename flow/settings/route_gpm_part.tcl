@@ -30,3 +30,8 @@ set route_congestion_iterations 30
 set route_antenna_iterations 3
 set route_end_iteration 64
 
+
+# The free register tree's root moves up its delay chain while the tree's registers lie
+# this late on average (ps at SS). In run sig-6 they came 38 ps after the mean, and the
+# port registers among them up to 62.6 ps in sign-off, against the 47.15 ps bound.
+set clock_root_balance 12

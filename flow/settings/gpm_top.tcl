@@ -38,7 +38,10 @@ set pin_layers_north {M7 M5}
 set pin_length 0.192
 set pins_west {mc_*}
 set pins_east {res_*}
-set pins_north {clk ring_clk rst_n ring_rst_n ring_* tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
+# rst_n feeds all four partitions, whose reset pins face the spine at about 195 and 433 um
+# from the west end, so it stands near the middle of the edge. At the west end (trial
+# flow-top-7), its path to u_part3 ran 573 um and missed setup by 22 ps after the post-route repair.
+set pins_north {clk ring_clk ring_rst_n ring_* tck tms tdi tdo trst_n test_mode scan_en rst_n scan_in* scan_out*}
 
 # Routing layers
 set min_routing_layer M2

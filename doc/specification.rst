@@ -99,6 +99,8 @@ ASAP7's wires are resistive (about 19 ohm per um on M5), so the wire delay of a 
 
 In run sig-6 hold on the global routes then read -28.4 ps before the route stage's repair, against -198.8 ps in run flow-top-6.
 
+Inside the partition the registers without a clock gate hang on one tree, which the tree builder feeds through a chain of delay buffers to balance it against the gated branches. Most of the partition's port registers are on that tree, and they must lie within 5% of the period of the mean arrival. The tree stage therefore moves that tree's root up the chain, one delay buffer at a time, while its registers lie more than 12 ps after the mean on average. In run sig-6, without this step, they lay 38 ps after it and the port registers up to 62.6 ps.
+
 Memories, BIST and test
 -----------------------
 

@@ -113,7 +113,9 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {
 }
 
 # Repair slew, capacitance and fanout
-repair_design
+# Where the settings give a wire length, longer nets get repeaters as well (see gpm_top.tcl).
+set wire_limit [expr {[info exists repair_max_wire_length] ? [list -max_wire_length $repair_max_wire_length] : {}}]
+repair_design {*}$wire_limit
 
 # Repair setup
 if {$place_repair_timing} {

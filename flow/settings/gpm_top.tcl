@@ -88,6 +88,12 @@ set place_repair_tns 20
 set place_repair_passes 40
 set congestion_iterations 5
 
+# Nets longer than this get repeaters (um). In run sig-7's placement one net ran 370 um from
+# u_merge.running_pair[1]_reg at the east to the pair table's select logic beside u_config
+# at the west, driven by one BUFx24 with 69 fF and no repeater. Its slew stayed within the
+# limit, so the slew repair left it, and its 447 ps of wire delay left setup at -130.6 ps.
+set repair_max_wire_length 150
+
 # Repair can drop a wire buffer over the middle of a partition, up to 112 um from the nearest row.
 set detail_max_displacement 120
 

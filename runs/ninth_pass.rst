@@ -29,3 +29,45 @@ Buffer removal at the top
 -------------------------
 
 The top's setup repairs removed buffers. At the tree stage of sig-6 the repair removed 482, and ``u_part3/bc_data[313]`` then hung at the end of a 320 um hop from the spine (196 ps of edge against its 150 ps limit, -110.5 ps of setup). After routing it removed 11, and ``bc_data[221]`` of ``u_part1`` and ``u_part3`` hung on one BUFx3 with 351 ps of edge. A removal merges two nets, which is where the incremental global route had stopped on GRT-0013. The top's setup repairs now keep every buffer (``setup_repair_keeps_buffers``), the post-route repair works to a 10 ps margin with two further rounds, and the route stage's repair keeps 35% of slew and 20% of capacitance in hand.
+
+Partition rebuild and sign-off
+------------------------------
+
+The partition was rebuilt from its tree stage at commit 1a6d0f2 (run sig-7, 8 threads). The tree stage reproduced the trial exactly. Its post-route repair swapped 301 cells to SLVT and slowed 261 for hold, and the reroute of 52,529 nets ended with 0 violations::
+
+    final func slow: worst slack max 9.3, tns max 0.0, worst slack min 14.3, tns min 0.0
+    final func fast: worst slack max 214.5, tns max 0.0, worst slack min 6.3, tns min 0.0
+
+Sign-off is SIGNOFF OPEN with 27 checks passed, and only ``clocks`` open::
+
+    port_skew/func/SS/clk 0.059636 ns (at most 0.04715), scan_lockup_6_end/CLK at 0.4735, mean 0.4138; 2 of 580 port registers over
+    port_skew/func/TT/clk 0.042118 ns (at most 0.04715), scan_lockup_6_end/CLK at 0.3404, mean 0.2983; 0 of 580 port registers over
+    port_skew/func/FF/clk 0.033243 ns (at most 0.04715), u_bist.fail[2]_reg/CLK at 0.2022, mean 0.2355; 0 of 580 port registers over
+    slew/func/TT 43.963 ps (at most 60), u_accum.bank[1042]_reg/CLK; 0 of 7474 pins over
+
+::
+
+    run     port skew at SS   over      setup SS   hold FF   clock-pin slew TT
+    sig-6   62.6 ps           23 of 580   +6.2       +8.5      41.8 ps
+    sig-7   59.6 ps            2 of 580   +9.3       +6.3      44.0 ps
+
+The worst port register is now a chain-end scan lockup. Each chain ends on a lockup latch that drives ``scan_out``, and the latch takes the clock of its chain's last register, here from the ``u_ram0.data_clk`` tree, which lies some 34 ps after the mean. Those latches are port registers to sign-off, but the tree stage does not treat them apart. Moving them to a leaf near the mean, or balancing the late gated trees as the top does with its clock gates, is the next partition change. It was not made in this pass, because the top had already started on sig-7's partition views. The project checks pass (SLVT 7.2%, utilization 67.0%, 9 chains, scan shift of 2,705 bits).
+
+Top setup in sessions with three corners
+----------------------------------------
+
+Trial flow-top-7 took the top's new setup repairs (every buffer kept, a 10 ps margin, two more rounds) through routing and the post-route repair on sig-6's placement and partition views. The tree stage read -67.1 ps at SS (sig-6: -110.5 ps), hold on the global routes -64.8 ps before the repair and -2.9 ps after it, and the post-route repair ran both further rounds without a stop. Its repair session and the post-route session, which load SS, FF and TT together, left -22.2 and -27.0 ps on ``rst_n`` into ``u_part3/rst_n``. A session with SS alone read the same rerouted layout at +30.2 ps, its worst paths the ``mc_*`` inputs into the writer. A probe session with the three corners and the flow constraints chose ``u_store.u_bank11.raddr_q[2]_reg`` as port reference, whose clock came 63 ps after the mean, and read -93.5 ps on that path. The post-route session takes the slow corner's reference pin (``u_writer.beat_data[20]_reg``) and still read -27.0 ps, so part of the difference lies elsewhere; it was not found. The repair sessions therefore see the port paths some 60 ps worse than a session of one corner does, and repair them with margin to spare. The final stage times one corner at a time, as sign-off does.
+
+The ``rst_n`` port stood at the west end of the north edge, 573 um from ``u_part3/rst_n``. It now stands after ``scan_en``, about 283 um from the west end, which shortens that path to some 190 um (commit e9f8b95). This was decided on the three-corner figure above; it stays, since it shortens the reset's longest path by 380 um.
+
+Top placement: one long unbuffered net
+--------------------------------------
+
+The top's rebuild on sig-7's partition views (run sig-7) read -130.6 ps at placement with ideal clocks and -104.0 ps at the tree stage, where sig-6's placement had read +29.9 ps. All seven failing endpoints were ``u_merge.res_data[29..38]`` from ``u_merge.running_pair[1]_reg``, through the pair table's select logic, which the placer put beside ``u_config`` at the west (x = 95 um) while the merge stands at the east (x = 430 to 470 um)::
+
+     1   69.0   27.1   34.7   76.5 v place12451/Y (BUFx24_ASAP7_75t_SL)
+     6   12.8   63.7  447.2  523.6 v place12447/Y (BUFx12f_ASAP7_75t_SL)
+     1   34.1   30.9  132.8  844.3 v place8945/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.9   21.7  128.3  972.6 v place8943/Y (BUFx6f_ASAP7_75t_SL)
+
+One BUFx24 drove 69 fF over 370 um, with 447 ps of wire delay and a 64 ps edge. The edge was within the limit, so the slew repair left the net as it was. The select logic stood at the west in sig-6's placement too. The placement and route-stage repairs now add repeaters to nets over 150 um at the top (commit a24d0fb), and the rebuild was started again from placement.

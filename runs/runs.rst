@@ -706,6 +706,36 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 0 router violations
      - 
      - `eighth pass`_
+   * - flow-top-7 (trial)
+     - gpm_top
+     - tree stage to the post-route repair on sig-6's placement and partition views, scripts of 4110967 (setup repairs keep their buffers); final stage stopped
+     - tree -67.1; extracted after the reroute -27.0 with three corners loaded, +30.2 at SS alone
+     - -86.2 (three corners)
+     - global routes -64.8 before repair, -2.9 after; extracted after the reroute +0.1
+     - 0
+     - 0 router violations, no slew or capacitance violation after the reroute
+     - 
+     - `ninth pass`_
+   * - sig-7
+     - gpm_part
+     - tree stage to GDS, sign-off and checks, 1a6d0f2, 8 threads
+     - SS +9.3
+     - 0
+     - FF +6.3, SS +14.3
+     - 0
+     - SIGNOFF OPEN, 27 passed (clocks: port skew 59.6 ps at SS, 2 of 580 over); DRC, LVS, IR pass
+     - 7,060
+     - `ninth pass`_
+   * - sig-7
+     - gpm_top
+     - floorplan to the route stage on sig-7's partition views, e9f8b95; stopped
+     - placed -130.6, tree -104.0 (u_merge.running_pair[1]_reg into res_data, one 370 um net)
+     - -795.6 (placed)
+     - 
+     - 
+     - 
+     - 
+     - `ninth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -724,3 +754,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _sixth pass: sixth_pass.rst
 .. _seventh pass: seventh_pass.rst
 .. _eighth pass: eighth_pass.rst
+.. _ninth pass: ninth_pass.rst

@@ -88,10 +88,15 @@ set place_repair_tns 20
 set place_repair_passes 40
 set congestion_iterations 5
 
-# Nets longer than this get repeaters (um). In run sig-7's placement one net ran 370 um from
-# u_merge.running_pair[1]_reg at the east to the pair table's select logic beside u_config
-# at the west, driven by one BUFx24 with 69 fF and no repeater. Its slew stayed within the
-# limit, so the slew repair left it, and its 447 ps of wire delay left setup at -130.6 ps.
+# Every setup repair keeps its buffers (place.tcl, cts.tcl, eco.tcl). Their buffer removal
+# merged the repeaters of long nets: in run sig-7's placement one 385 um net was left
+# between two buffers, and in sig-6 a partition pin hung at the end of a 320 um hop.
+set setup_repair_keeps_buffers 1
+
+# Nets longer than this get repeaters (um). A long net can meet the slew limit and still
+# cost hundreds of ps of wire delay: in run sig-7's placement one BUFx24 drove 69 fF over
+# 385 um, from u_merge.running_pair[1]_reg to the pair table's select logic at the west,
+# with 447 ps of wire delay and setup at -130.6 ps.
 set repair_max_wire_length 150
 
 # Repair can drop a wire buffer over the middle of a partition, up to 112 um from the nearest row.

@@ -28,9 +28,6 @@ set cts_hold_margin 10
 # Calls of the hold repair at the tree stage, while hold still fails (cts.tcl)
 set cts_hold_rounds 4
 
-# The setup repairs at the tree stage and after routing keep every buffer (cts.tcl, eco.tcl)
-set setup_repair_keeps_buffers 1
-
 # Routing
 # Slew and capacitance margins (percent) of the repair on the global routes. At 20 and 10,
 # run sig-6's rerouted top had six pins at up to 343 ps of slew against 320 (place10284/A),

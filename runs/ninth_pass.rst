@@ -70,4 +70,11 @@ The top's rebuild on sig-7's partition views (run sig-7) read -130.6 ps at place
      1   34.1   30.9  132.8  844.3 v place8945/Y (BUFx12f_ASAP7_75t_SL)
      1    0.9   21.7  128.3  972.6 v place8943/Y (BUFx6f_ASAP7_75t_SL)
 
-One BUFx24 drove 69 fF over 370 um, with 447 ps of wire delay and a 64 ps edge. The edge was within the limit, so the slew repair left the net as it was. The select logic stood at the west in sig-6's placement too. The placement and route-stage repairs now add repeaters to nets over 150 um at the top (commit a24d0fb), and the rebuild was started again from placement.
+One BUFx24 drove 69 fF over 385 um, with 447 ps of wire delay and a 64 ps edge. The edge was within the limit, so the slew repair left the net as it was. The select logic stood at the west in sig-6's placement too. The placement and route-stage repairs now add repeaters to nets over 150 um at the top (commit a24d0fb). On the second try the slew repair found 65 long nets and added 137 buffers, yet setup read -147.8 ps on the same paths: the setup repair that follows it removed 15 buffers, and the long net was again one hop between two buffers. The placement's setup repair now keeps every buffer as well, as the tree and post-route repairs already did (commit 160173d)::
+
+    try                                   placed setup   tree stage setup   tree stage hold (FF)
+    sig-7, first                             -130.6          -104.0               -
+    repeaters over 150 um                    -147.8          not run              -
+    and no buffer removal at placement        +37.0           +0.1              -57.9
+
+The worst placed paths are still the merge's, now at +37.0 ps. The tree stage's hold repair stopped at -57.9 ps at FF on ``mc_size[0]`` into ``u_writer.pending_size[0]_reg``, whose setup leaves it no room; the route stage repairs hold on the global routes, as in trial flow-top-7.

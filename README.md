@@ -2,7 +2,7 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_part after routing, run sig-6](runs/gpm_part_final_sig6.png)
+![gpm_part after routing, run sig-7](runs/gpm_part_final_sig7.png)
 
 The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. Neither level is signed off at the last commit. The partition was signed off before its pin transition budget (SIGNOFF PASS, 27 checks, runs sig-3 and sig-4). Rebuilt with the budget (run sig-6, commit 3515a69), it meets setup (+6.2 ps at SS) and hold (+8.5 ps at FF) in sign-off, and every project check passes, but its port skew is 62.6 ps against 47.15 (SIGNOFF FAIL, 26 passed). Later commits changed its route and post-route scripts (5447d41, 3c10e80), so make rebuilds it from the route stage on. The top's latest sign-off is run sig-5 (commit 80d6c69, SIGNOFF OPEN with 26 checks passed, DRC and LVS among them). Its rebuild on sig-6's partition views was routed with 0 violations and read setup -14.6 ps and hold -0.2 ps on the extracted wires, and it stopped in the post-route session on a name lookup, mended since in commit 5447d41; its final stage and sign-off did not run. Every miss is listed below, in `signoff/pending` and in runs/eighth_pass.rst.
 
@@ -23,12 +23,12 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20; the six survivors change nothing at the top's ports and are proved equivalent where the rest of the design reads them (`make formal`, 7 proofs, each with a rejected change that fails) | mutants-3, 37383a0 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +6.2 ps at SS, hold +8.5 ps at FF, at the worst mode (sign-off), with the 150 ps pin transition budget | sig-6, 3515a69 |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +9.3 ps at SS, hold +6.3 ps at FF, at the worst mode (sign-off), with the 150 ps pin transition budget | sig-7, 1a6d0f2 |
 | detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check passes (6 of 6 items) after the post-route repair routes the two nets of its former corner-spacing marker again | so-part-fp1, 656739f; trial drc-part-1 |
 | static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 683c28d |
-| partition clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.15 ps of the mean | slew 41.8 ps; port skew 62.6 ps at SS (23 of 580 port registers over, `segment_line[4]_reg` late), open | sig-6, 3515a69 |
-| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.8%; cells take 67.1% of the core less macros and halos | sig-6, 3515a69 |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, before the pin transition budget (sig-3, 14de90d; again in sig-4, dd6f0f8). With the budget: SIGNOFF FAIL with 26 passed, DRC, LVS, slack and IR drop among them; open: port skew (clocks), and slack failed only on its pending row, since removed | sig-6, 3515a69 |
+| partition clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.15 ps of the mean | slew 44.0 ps; port skew 42.1 ps at TT and 33.2 ps at FF; 59.6 ps at SS (2 of 580 port registers over, the chain-end scan lockup `scan_lockup_6_end`), open | sig-7, 1a6d0f2 |
+| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.2%; cells take 67.0% of the core less macros and halos | sig-7, 1a6d0f2 |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, before the pin transition budget (sig-3, 14de90d; again in sig-4, dd6f0f8). With the budget: SIGNOFF OPEN with 27 passed, DRC, LVS, slack, IR drop and mutants among them; open: port skew at SS (clocks) | sig-7, 1a6d0f2 |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | clock-pin slew passes in every mode, port skew in shift; port skew 47.8 ps at SS in func, bist and tap (`u_merge.res_data[30]_reg`, 2 of 306 port registers), and 103.3 ps in capture (72 of 620, those that rst_n reaches) | sig-5, 80d6c69 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+5.5 ps at SS, +1.1 ps at FF); SS setup -1.9 ps in func, bist, capture and tap (3 endpoints, TNS -3.4 ps; in capture 5 endpoints, TNS -4.8 ps); shift +700.7 ps | sig-5, 80d6c69 |

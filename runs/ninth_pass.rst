@@ -78,3 +78,48 @@ One BUFx24 drove 69 fF over 385 um, with 447 ps of wire delay and a 64 ps edge. 
     and no buffer removal at placement        +37.0           +0.1              -57.9
 
 The worst placed paths are still the merge's, now at +37.0 ps. The tree stage's hold repair stopped at -57.9 ps at FF on ``mc_size[0]`` into ``u_writer.pending_size[0]_reg``, whose setup leaves it no room; the route stage repairs hold on the global routes, as in trial flow-top-7.
+
+Top rebuild to GDS
+------------------
+
+The top was then built from placement to GDS on sig-7's partition views at commit 160173d (run sig-7, 8 threads, ``make gds chains LEVEL=gpm_top THREADS=8 PART_VIEWS_FROM=synth``, so that the partition's stages, stale only in scripts whose changes it does not read, were not run again). Its stage figures::
+
+    stage                                   setup (SS)     hold (FF)
+    placement, ideal clocks                   +37.0            -
+    tree stage                                 +0.1           -57.9
+    global routes, before and after repair   -124.4, -105.7   -84.0, -18.6
+    extracted, before the post-route repair   -72.1           -12.1   (three corners)
+    after the repair and two rounds           -35.4           +17.6   (three corners)
+    extracted after the reroute               -26.4            -0.2   (three corners)
+    after the post-route swaps                -17.6            -0.2   (three corners)
+    final stage, one corner a session         -20.2            -0.2   (func, bist, capture, tap)
+
+The reroute of 26,969 nets ended with 0 violations and no wire above M7, and no pin was over its slew or capacitance limit after it. In the shift mode hold read -5.8 ps at FF, on ``mc_valid`` into ``u_writer.job_cause[0]_reg``.
+
+The final stage's worst setup path is ``mc_tag[1]`` into ``u_sequencer.seq_next_pair[3]_reg``, 20.2 ps short::
+
+                      876.2  876.2   clock network delay (propagated)
+                      380.0 1256.2 ^ input external delay
+                             1662.2   data arrival time
+                      746.1 1689.1   clock network delay (propagated)
+                              -20.2   slack (VIOLATED)
+
+The input's 380 ps count from the port reference register (``u_config.staged_pairs[118]_reg``, at the mean late arrival of 874 ps), while the capturing register's clock is taken early, 130 ps before it. Its late arrival lies only 22 ps before the mean; the rest is the 5% derate of each side over some 870 ps of clock latency, which no common path takes back, because the launch is the reference pin's clock. Nine levels of the job compare (``XNOR2``, ``OR4``, ``OR5``, ``OR5``, ``OR2``, ``OR3``, ``AND2``, ``OA211``) then take 340 ps. The same class of path was sig-5's -1.9 ps. It is a port-path budget question (logic depth after a west input against the tree's latency under OCV), and no repair of sizes or flavors has closed it in three rebuilds.
+
+Top sign-off
+------------
+
+Sign-off of sig-7's top (``signoff run -j 8 signoff/gpm_top.toml --record``) gave SIGNOFF FAIL with 24 checks passed, DRC, LVS, IR drop, routing, parasitics, gate-level runs and power (334.0 mW) among them::
+
+    slack setup/func/SS -0.020227 ns (at least 0), mc_tag[1] to u_sequencer.seq_next_pair[3]_reg/D; 21 of 9555 endpoints miss
+    slack hold/func/FF -0.000201 ns (at least 0), tms to u_tap.state[11]_reg/D; 1 of 9543 endpoints miss
+    clocks port_skew/func/SS/clk 0.049499 ns (at most 0.04715), u_writer.write_field[2]_reg/CLK at 0.872, mean 0.8225; 58 of 306 port registers over
+    clocks slew/func/TT 180.88 ps (at most 60), u_config.staged_pairs[6]_reg/CLK; 1 of 2705 pins over
+    electrical pending/* nothing fails under the pending row gpm_top:electrical: remove the row
+    crossings other/rst_n: ring_rst_n: matches no crossing that an earlier entry has not taken
+
+Electrical now passes at every corner, the partition pins' 150 ps budget included, so its pending row was removed. Capture-mode port skew equals func (sig-5: 103.3 ps), since the resets are held inactive in capture. The crossing entry for the shift mode named ``ring_rst_n``, which the shift constraints time against ``ring_clk`` by its input delay. Without it, ``signoff run --only crossings`` on the same build passed 20 of 20 items. The entry was changed in the configuration, and the full sign-off was not run again.
+
+Flat timing (``checks/flat_timing.py``) read setup -20.2 ps at SS in func, bist, capture and tap (TNS -172.8 ps), the top's own ``mc_tag[1]`` path, and hold -0.2 ps at FF and -5.8 ps in shift at FF. Sig-5 had read -49.0 ps through a partition pin, which the 150 ps pin budget removed. The other top checks passed (SLVT 11.9%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles).
+
+Not run in this pass: ``make signoff`` from a clean checkout, the partition's stages after its tree stage at the last commit (their scripts changed only in lines that only the top's settings reach), and the hand-off target.

@@ -726,15 +726,25 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF OPEN, 27 passed (clocks: port skew 59.6 ps at SS, 2 of 580 over); DRC, LVS, IR pass
      - 7,060
      - `ninth pass`_
-   * - sig-7
+   * - sig-7 (first try)
      - gpm_top
      - floorplan to the route stage on sig-7's partition views, e9f8b95; stopped
-     - placed -130.6, tree -104.0 (u_merge.running_pair[1]_reg into res_data, one 370 um net)
+     - placed -130.6, tree -104.0 (u_merge.running_pair[1]_reg into res_data, one 385 um net)
      - -795.6 (placed)
      - 
      - 
      - 
      - 
+     - `ninth pass`_
+   * - sig-7
+     - gpm_top
+     - placement to GDS, sign-off and checks, 160173d, 8 threads
+     - placed +37.0, tree +0.1, sign-off -20.2 (mc_tag[1] into u_sequencer)
+     - -162.9
+     - sign-off FF -0.2 (tms into u_tap), SS +22.6
+     - 0
+     - SIGNOFF FAIL, 24 passed (crossings: a configuration entry, mended since; electrical: its stale pending row only; open: slack, clocks, levels); DRC, LVS, IR pass
+     - 3,880
      - `ninth pass`_
 
 .. _synthesis: synthesis.rst

@@ -127,11 +127,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func", "bist", "tap"]
 reason = "Each reset port enters its own clock through a two-stage synchronizer while test_mode is low."
 
+# ring_rst_n matched no crossing here in run sig-7, since the shift constraints time it
+# against ring_clk by its input delay, so it is left to them.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode high bypasses both reset synchronizers, so the tester drives the resets as data inputs of clk and ring_clk, timed by their input delays."
+reason = "test_mode high bypasses the core reset synchronizer, so the tester drives rst_n as a data input of clk, timed by its input delay."
 
 [[crossing]]
 scheme = "static"

@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_part after routing, run sig-7](runs/gpm_part_final_sig7.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. Neither level is signed off at the last commit. The partition was signed off before its pin transition budget (SIGNOFF PASS, 27 checks, runs sig-3 and sig-4). Rebuilt with the budget (run sig-6, commit 3515a69), it meets setup (+6.2 ps at SS) and hold (+8.5 ps at FF) in sign-off, and every project check passes, but its port skew is 62.6 ps against 47.15 (SIGNOFF FAIL, 26 passed). Later commits changed its route and post-route scripts (5447d41, 3c10e80), so make rebuilds it from the route stage on. The top's latest sign-off is run sig-5 (commit 80d6c69, SIGNOFF OPEN with 26 checks passed, DRC and LVS among them). Its rebuild on sig-6's partition views was routed with 0 violations and read setup -14.6 ps and hold -0.2 ps on the extracted wires, and it stopped in the post-route session on a name lookup, mended since in commit 5447d41; its final stage and sign-off did not run. Every miss is listed below, in `signoff/pending` and in runs/eighth_pass.rst.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. Neither level is signed off. The partition was signed off before its pin transition budget (SIGNOFF PASS, 27 checks, runs sig-3 and sig-4). Rebuilt with the budget and a shorter delay chain on its free register tree (run sig-7, commit 1a6d0f2), it meets setup (+9.3 ps at SS) and hold (+6.3 ps at FF), and every project check passes. Its sign-off is SIGNOFF OPEN with 27 checks passed, with port skew at SS (59.6 ps against 47.15, 2 of 580 port registers, a chain-end scan lockup) the only miss. The top was rebuilt on those views (run sig-7, commit 160173d) with 0 router violations, and its sign-off is SIGNOFF FAIL with 24 passed, DRC, LVS, IR drop and gate-level runs among them. Its misses are setup -20.2 ps at SS on an `mc_tag` path into the sequencer, hold -0.2 ps at FF on `tms`, port skew 49.5 ps at SS and one clock pin at 180.9 ps of slew. Of its two failed checks, electrical failed only on a stale pending row, since removed, and crossings on one configuration entry, mended since and passing on the same build. Flat timing reads -20.2 ps of setup, the top's own path. Every miss is listed below, in `signoff/pending` and in runs/ninth_pass.rst.
 
 ## Targets and results
 
@@ -30,23 +30,25 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.2%; cells take 67.0% of the core less macros and halos | sig-7, 1a6d0f2 |
 | sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, before the pin transition budget (sig-3, 14de90d; again in sig-4, dd6f0f8). With the budget: SIGNOFF OPEN with 27 passed, DRC, LVS, slack, IR drop and mutants among them; open: port skew at SS (clocks) | sig-7, 1a6d0f2 |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
-| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | clock-pin slew passes in every mode, port skew in shift; port skew 47.8 ps at SS in func, bist and tap (`u_merge.res_data[30]_reg`, 2 of 306 port registers), and 103.3 ps in capture (72 of 620, those that rst_n reaches) | sig-5, 80d6c69 |
-| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | hold met everywhere (+5.5 ps at SS, +1.1 ps at FF); SS setup -1.9 ps in func, bist, capture and tap (3 endpoints, TNS -3.4 ps; in capture 5 endpoints, TNS -4.8 ps); shift +700.7 ps | sig-5, 80d6c69 |
-| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF OPEN with 26 checks passed, DRC, LVS, IR drop, routing, gatesim (22 of 22), crossings, constrained and power (333.7 mW) among them; open: slack, clocks (port skew), electrical (`input361/A` at 326.6 ps against 320, `_21114_/Y` at 23.33 fF against 23.04 at FF) | sig-5, 80d6c69 |
+| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 49.5 ps at SS and 47.4 ps at TT in func, bist, capture and tap (58 of 306 port registers at SS, `u_writer.write_field[2]_reg` late); capture now equals func (sig-5: 103.3 ps); clock-pin slew 180.9 ps at TT on one pin (`u_config.staged_pairs[6]_reg/CLK`), 2,704 of 2,705 pass | sig-7, 160173d |
+| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | SS setup -20.2 ps in func, bist, capture and tap (21 endpoints, TNS -162.9 ps, `mc_tag[1]` into `u_sequencer.seq_next_pair[3]_reg`); hold +22.6 ps at SS, -0.2 ps at FF (`tms` into `u_tap.state[11]_reg`, 1 endpoint); shift setup +622.7 ps | sig-7, 160173d |
+| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed, DRC, LVS, IR drop, routing, gatesim (22 of 22), constrained and power (334.0 mW) among them; failed: crossings (one configuration entry, mended since, 20 of 20 on the same build with `--only crossings`) and electrical (only its stale pending row: every pin within its slew and capacitance limits); open: slack, clocks, levels | sig-7, 160173d |
 | BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone; paused-TCK second run and `rst_n` abort); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-5's netlists, runs/excerpts/netlist_tests_sig5.txt |
-| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | placed top within the budget (flow-top-6: 2,132 buffers, setup -0.2 ps); on sig-6's rerouted top one pin (`u_part1/bc_data[221]`) was over it when the post-route session stopped | flow-top-6, 3997518; sig-6, 68e6111 |
+| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: sign-off's electrical check finds no pin over its limit on the final top | sig-7, 160173d |
 | make signoff | runs from a clean checkout, every level and check | sig-4: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, both levels to GDS, both sign-off runs and every check in 4 h 52 min, with results equal to sig-3's (partition SIGNOFF PASS; top SIGNOFF OPEN, 25 passed; status 1 at the end); sig-5's top repair, final and GDS ran by their stage commands, and make then found every stage up to date at the commit named | sig-4, dd6f0f8; sig-5, 80d6c69 |
 
 ## What is closed and what is open
 
-Closed: the top's hold at every corner and mode, by sign-off and by flat timing, its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, crossings, constrained paths, gate-level runs and power passing sign-off, its clock-pin slew in every mode, and its checks (SLVT 13.6%, chains, scan shift of 12,728 bits, four-state reset, both latencies, power case 62.01 mW), all on run sig-5; BIST through the TAP and one scan load, capture and unload through every chain on sig-5's final netlists; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget and the test procedure for resets in capture, the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build, both levels read back; the make target itself has not run); constraints for every mode at both levels; and CI.
+Closed: the top's electrical limits (slew, capacitance and every partition pin's 150 ps transition budget, all corners), its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, constrained paths, gate-level runs and power passing sign-off, and its checks (SLVT 11.9%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles), all on run sig-7; the partition's timing, DRC, LVS, IR drop, mutants and checks on run sig-7; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
 
-Open, with figures in `signoff/pending` and runs/eighth_pass.rst:
+Open, with figures in `signoff/pending` and runs/ninth_pass.rst:
 
-- The partition's port skew: 62.6 ps at SS against 47.15 (23 of 580 port registers, `segment_line[4]_reg` late), since its leaf buffers now stand at their registers (clock-pin slew 130.1 to 41.8 ps at TT). Its tree has no port-skew pull as the top's has.
-- The top on the new views: the tree stage now adds repeaters to clock nets over 100 um and routes clocks from M5, which took hold on the global routes from -198.8 ps (flow-top-6) to -28.4 ps. The post-route repair met the gate enables (-36.4 to +0.2 ps) and left -5.0 ps; after the reroute it read -14.6 ps of setup and -0.2 ps of hold, and stopped on a partition bus pin that its limit lookup did not find (mended). Its final stage, sign-off, checks and flat timing are the next run. Two OpenROAD stops (a floating-point signal in `insert_buffer -location`, GRT-0013 in the incremental route) made the top leave out its gate step, its second repair round and its repeater splits for now.
-- The top's sig-5 figures stand for its own sign-off: setup -1.9 ps at SS, port skew 47.8 ps against 47.2 in func, bist and tap, two electrical pins, and flat setup -49.0 ps.
-- No `make signoff` from a clean checkout ran at the last commit.
+- The top's setup: -20.2 ps at SS on `mc_tag[1]` through the nine-level job compare into `u_sequencer.seq_next_pair[3]_reg`. The input's 380 ps count from the port reference register, while the capturing register's clock is taken early under the 5% derate, 130 ps before it. Flat timing reads the same path.
+- The top's hold at FF: -0.2 ps on `tms` into `u_tap.state[11]_reg`, and -5.8 ps in shift in flat timing (`mc_valid` into `u_writer.job_cause[0]_reg`).
+- The top's clocks: port skew 49.5 ps at SS against 47.2 (58 of 306 port registers), and one clock pin (`u_config.staged_pairs[6]_reg/CLK`) at 180.9 ps of slew at TT.
+- The partition's port skew: 59.6 ps at SS against 47.15, 2 of 580 port registers, the worst the chain-end scan lockup `scan_lockup_6_end`, which takes the clock of its chain's last register on the late `u_ram0.data_clk` tree.
+- The partition's route, post-route and final stages are stale at the last commit only in scripts whose new lines it does not read (settings that only the top sets); make rebuilds them. No `make signoff` from a clean checkout ran at the last commit.
+- The tree stage's gate balance measures before legalization; the root step and the port-skew pull legalize first.
 
 ## Documents
 

@@ -122,4 +122,4 @@ Electrical now passes at every corner, the partition pins' 150 ps budget include
 
 Flat timing (``checks/flat_timing.py``) read setup -20.2 ps at SS in func, bist, capture and tap (TNS -172.8 ps), the top's own ``mc_tag[1]`` path, and hold -0.2 ps at FF and -5.8 ps in shift at FF. Sig-5 had read -49.0 ps through a partition pin, which the 150 ps pin budget removed. The other top checks passed (SLVT 11.9%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles).
 
-Not run in this pass: ``make signoff`` from a clean checkout, the partition's stages after its tree stage at the last commit (their scripts changed only in lines that only the top's settings reach), and the hand-off target.
+Not run in this pass: the top's power case and netlist capture checks, which had not finished when this record was written; ``make signoff`` from a clean checkout, the partition's stages after its tree stage at the last commit (their scripts changed only in lines that only the top's settings reach), and the hand-off target.

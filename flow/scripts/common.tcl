@@ -13,6 +13,10 @@ if {![info exists corners]} {
   set corners {slow}
 }
 
+# Repair options that the settings ask for
+set keep_buffers [expr {[info exists setup_repair_keeps_buffers] && $setup_repair_keeps_buffers ? "-skip_buffer_removal" : ""}]
+set wire_limit [expr {[info exists repair_max_wire_length] ? [list -max_wire_length $repair_max_wire_length] : {}}]
+
 suppress_message STA 1212
 
 set part_views [file dirname $build_dir]/gpm_part/views

@@ -700,7 +700,6 @@ estimate_parasitics -placement
 # Where the settings ask, the setup repair keeps every buffer: at the top in run sig-6 it
 # removed 482, and a partition pin then hung at the end of a 320 um hop from the spine
 # (u_part3/bc_data[313], 196 ps of slew against its 150 ps limit and -110 ps of setup).
-set keep_buffers [expr {[info exists setup_repair_keeps_buffers] && $setup_repair_keeps_buffers ? "-skip_buffer_removal" : ""}]
 repair_timing -setup -skip_last_gasp {*}$keep_buffers -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 # At the top the hold repair stopped after 24 buffers on an endpoint it could not

@@ -182,7 +182,6 @@ if {$buffer_repair} {
   # and u_part3) then hung on one BUFx3 with 351 ps of slew against its 150 ps limit;
   # the removal merges two nets, which is also where the second round stopped on GRT-0013.
   # Setup went from -5.0 ps after the repair to -14.6 ps on the rerouted wires.
-  set keep_buffers [expr {[info exists setup_repair_keeps_buffers] && $setup_repair_keeps_buffers ? "-skip_buffer_removal" : ""}]
   set setup_margin [expr {[info exists eco_setup_repair_margin] ? $eco_setup_repair_margin : 0}]
   if {[info exists eco_setup_repair] && $eco_setup_repair && [worst_slack -max] < $setup_margin} {
     repair_timing -setup -skip_last_gasp {*}$keep_buffers -setup_margin $setup_margin \

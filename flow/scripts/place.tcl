@@ -114,13 +114,11 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {
 
 # Repair slew, capacitance and fanout
 # Where the settings give a wire length, longer nets get repeaters as well (see gpm_top.tcl).
-set wire_limit [expr {[info exists repair_max_wire_length] ? [list -max_wire_length $repair_max_wire_length] : {}}]
 repair_design {*}$wire_limit
 
 # Repair setup
 # Where the settings ask, it keeps every buffer, the repeaters of long nets among them.
 if {$place_repair_timing} {
-  set keep_buffers [expr {[info exists setup_repair_keeps_buffers] && $setup_repair_keeps_buffers ? "-skip_buffer_removal" : ""}]
   repair_timing -setup -skip_last_gasp {*}$keep_buffers -repair_tns $place_repair_tns -max_passes $place_repair_passes
 }
 

@@ -83,7 +83,6 @@ puts "route: global route [write_timing_report $file]"
 # repaired at the tree stage and after routing. Hold read -86.6 ps on the global
 # routes of run flow-top-2 and -75.7 ps extracted, so it is repaired here.
 global_route -start_incremental
-set wire_limit [expr {[info exists repair_max_wire_length] ? [list -max_wire_length $repair_max_wire_length] : {}}]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin {*}$wire_limit
 if {![info exists route_repair_setup] || $route_repair_setup} {
   repair_timing -setup -skip_last_gasp -repair_tns $cts_repair_tns -max_passes $cts_repair_passes

@@ -118,8 +118,8 @@ Sign-off of sig-7's top (``signoff run -j 8 signoff/gpm_top.toml --record``) gav
     electrical pending/* nothing fails under the pending row gpm_top:electrical: remove the row
     crossings other/rst_n: ring_rst_n: matches no crossing that an earlier entry has not taken
 
-Electrical now passes at every corner, the partition pins' 150 ps budget included, so its pending row was removed. Capture-mode port skew equals func (sig-5: 103.3 ps), since the resets are held inactive in capture. The crossing entry for the shift mode named ``ring_rst_n``, which the shift constraints time against ``ring_clk`` by its input delay. Without it, ``signoff run --only crossings`` on the same build passed 20 of 20 items. The entry was changed in the configuration, and the full sign-off was not run again.
+Electrical now passes at every corner, the partition pins' 150 ps budget included, so its pending row was removed. Capture-mode port skew equals func (sig-5: 103.3 ps), since the resets are held inactive in capture. The crossing entry for the shift mode named ``ring_rst_n``, for which the check found no crossing; why it found one for ``rst_n`` under the same entry, in a mode it does not search, was not settled. Without ``ring_rst_n``, ``signoff run --only crossings`` on the same build passed 20 of 20 items. The entry was changed in the configuration, and the full sign-off was not run again.
 
 Flat timing (``checks/flat_timing.py``) read setup -20.2 ps at SS in func, bist, capture and tap (TNS -172.8 ps), the top's own ``mc_tag[1]`` path, and hold -0.2 ps at FF and -5.8 ps in shift at FF. Sig-5 had read -49.0 ps through a partition pin, which the 150 ps pin budget removed. The other top checks passed (SLVT 11.9%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles).
 
-Not run in this pass: the top's power case and netlist capture checks, which had not finished when this record was written; ``make signoff`` from a clean checkout, the partition's stages after its tree stage at the last commit (their scripts changed only in lines that only the top's settings reach), and the hand-off target.
+The netlist capture check passed (39 chains, 32,434 of 32,434 unloaded bits as the reference). Not run in this pass: the top's power case, which had not finished when this record was written; ``make signoff`` from a clean checkout, any stage at the last commit, whose shared stage setup (``common.tcl``) now derives the repair options that the settings ask for once, where four stage scripts each derived them (the same options, checked in a session of each level), and the hand-off target.

@@ -127,8 +127,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func", "bist", "tap"]
 reason = "Each reset port enters its own clock through a two-stage synchronizer while test_mode is low."
 
-# ring_rst_n matched no crossing here in run sig-7, since the shift constraints time it
-# against ring_clk by its input delay, so it is left to them.
+# ring_rst_n is not listed here: in run sig-7 the check found no crossing of it that this
+# entry could take, and failed on the entry. The shift mode is not searched.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]

@@ -39,7 +39,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 
 ## What is closed and what is open
 
-Closed: the top's electrical limits (slew, capacitance and every partition pin's 150 ps transition budget, all corners), its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, constrained paths, gate-level runs and power passing sign-off, and its checks (SLVT 11.9%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles), all on run sig-7, whose power case and netlist capture checks had not finished when this was written; the partition's timing, DRC, LVS, IR drop, mutants and checks on run sig-7; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
+Closed: the top's electrical limits (slew, capacitance and every partition pin's 150 ps transition budget, all corners), its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, parasitics, constrained paths, gate-level runs and power passing sign-off, and its checks (SLVT 11.9%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles), and one scan capture through every chain of the final netlists (32,434 of 32,434 bits), all on run sig-7, whose power case had not finished when this was written; the partition's timing, DRC, LVS, IR drop, mutants and checks on run sig-7; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
 
 Open, with figures in `signoff/pending` and runs/ninth_pass.rst:
 
@@ -47,7 +47,7 @@ Open, with figures in `signoff/pending` and runs/ninth_pass.rst:
 - The top's hold at FF: -0.2 ps on `tms` into `u_tap.state[11]_reg`, and -5.8 ps in shift in flat timing (`mc_valid` into `u_writer.job_cause[0]_reg`).
 - The top's clocks: port skew 49.5 ps at SS against 47.2 (58 of 306 port registers), and one clock pin (`u_config.staged_pairs[6]_reg/CLK`) at 180.9 ps of slew at TT.
 - The partition's port skew: 59.6 ps at SS against 47.15, 2 of 580 port registers, the worst the chain-end scan lockup `scan_lockup_6_end`, which takes the clock of its chain's last register on the late `u_ram0.data_clk` tree.
-- The partition's route, post-route and final stages are stale at the last commit only in scripts whose new lines it does not read (settings that only the top sets); make rebuilds them. No `make signoff` from a clean checkout ran at the last commit.
+- Every stage of both levels is stale at the last commit: the shared stage setup now derives the repair options once, with the same options as the runs used. make rebuilds them. No `make signoff` from a clean checkout ran at the last commit.
 - The tree stage's gate balance measures before legalization; the root step and the port-skew pull legalize first.
 
 ## Documents

@@ -126,6 +126,34 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_iterms] macro clock pins held off the tree"
 
+# Clock the chain-end lockups ahead of the clock gates
+# A lockup that ends a partition chain drives scan_out, so it is a port register,
+# and it took the gated clock of its chain's last flop. On late gated trees that
+# put it 50 ps after the mean (run sig-7, scan_lockup_6_end). Fed from the gate's
+# own clock input it joins the free register tree. In shift mode the gate passes
+# every edge, so the latch still opens on the falling edge after its flop
+# launches, and its hold against that flop only grows.
+set lockups_moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_*_end [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+  }
+  if {$net eq [$clock_iterm getNet]} {
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  incr lockups_moved
+}
+puts "cts: $lockups_moved chain-end lockups clocked ahead of their clock gates"
+
 # Build the trees
 repair_clock_inverters
 set macro_clustering {}

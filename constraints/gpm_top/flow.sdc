@@ -10,6 +10,10 @@ set scan_shift 0
 # The chain ends are timed for hold all the same (see ports.tcl)
 set scan_ends_timed 1
 
+# Repair the input hold paths to a guard (see ports.tcl)
+set port_hold_guard 10
+set tap_hold_guard 25
+
 # Set the tester budget of the resets
 set reset_budget_pct 10
 

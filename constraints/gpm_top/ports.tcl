@@ -17,10 +17,25 @@ foreach {port_clock port_edge} {clk clk_edge ring_clk ring_edge tck tck_edge} {
   }
 }
 
+# Hold guard of the inputs (ps)
+# In run sig-7 the post-route repair left every hold path at 17.6 ps or more, and
+# the final reports then read tms into u_tap.state[11]_reg at -0.2 ps and
+# mc_valid into u_writer.job_cause[0]_reg at +3.4 ps (-5.8 ps in shift, whose
+# reference register lies 10 ps earlier). The flow's sessions choose each clock's
+# reference register over several corners, where sign-off chooses it at each
+# corner alone. The implementation constraints therefore repair these inputs to
+# a guard, and the mode files keep their budgets at 0.
+if {![info exists port_hold_guard]} {
+  set port_hold_guard 0
+}
+if {![info exists tap_hold_guard]} {
+  set tap_hold_guard 0
+}
+
 # Prediction input, west
 set mc_inputs [get_ports {mc_valid mc_first mc_data* mc_size* mc_tag*}]
 set_input_delay {*}$clk_edge -max 380 $mc_inputs
-set_input_delay {*}$clk_edge -min 0 $mc_inputs
+set_input_delay {*}$clk_edge -min [expr {-$port_hold_guard}] $mc_inputs
 set_output_delay {*}$clk_edge -max 380 [get_ports mc_ready]
 set_output_delay {*}$clk_edge -min 0 [get_ports mc_ready]
 
@@ -39,7 +54,7 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 # removal checks against tck.
 set tap_budget [expr {0.45 * $tck_period}]
 set_input_delay {*}$tck_edge -max $tap_budget [get_ports {tms tdi trst_n}]
-set_input_delay {*}$tck_edge -min 0 [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tck_edge -min [expr {-$tap_hold_guard}] [get_ports {tms tdi trst_n}]
 set_output_delay {*}$tck_edge -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 

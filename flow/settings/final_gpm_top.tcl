@@ -36,6 +36,16 @@ set eco_leaf_levels 2
 # under the specification's 5% of the period (47.15 ps)
 set eco_port_skew_ports {mc_* res_* ring_in_* ring_out_* tms tdi tdo}
 set eco_port_skew_limit 46.0
+# Clock skew steps (eco_skew.tcl): registers that the tree builder left on a branch net
+# take its nearest leaf, and leaves whose registers miss setup are clocked later through
+# at most eco_leaf_skew_max_stages clock buffers
+set eco_skew_steps 1
+set eco_leaf_skew_max_stages 2
+# Late port registers take faster clock buffers up to this many levels above them
+# until they lie within this distance of the mean (ps). The target leaves room for
+# the later leaves above and for the post-route setup swaps.
+set eco_speed_levels 3
+set eco_port_skew_target 42.0
 # No repeaters for nets over the slew or capacitance limit (eco_split_cell). They are
 # placed by insert_buffer -location, which the gate step above showed can stop the
 # stage at some locations on this layout.

@@ -1,99 +1,76 @@
 # Clock skew steps of the post-route repair
 
-# Feed a clock pin through buffers made beside its cell
-# The buffers are made in the database, since insert_buffer -location stopped the
-# stage in the detailed placer on this layout (see the settings of the gate step);
-# the stage's legalization places them with the other new cells.
+# Feed a clock pin through buffers
+# The resizer's insert_buffer keeps the timer's parasitics in step: buffers made in
+# the database alone stopped the repair that follows on EST-0104 (inconsistent
+# parasitics state). No location is given, since insert_buffer -location stopped the
+# stage in the detailed placer on this layout (see the settings of the gate step).
 proc insert_clock_buffers {iterm stages master prefix} {
   global clock_delay_count
   if {![info exists clock_delay_count]} {
     set clock_delay_count 0
   }
   set block [ord::get_db_block]
-  lassign [[$iterm getInst] getLocation] x y
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   for {set i 0} {$i < $stages} {incr i} {
     set name ${prefix}_$clock_delay_count
-    set buffer [odb::dbInst_create $block $master clkbuf_$name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm Y] connect $net
+    insert_buffer -buffer_cell [lindex [get_lib_cells [$master getName]] 0] -load_pins [get_pins $pin_name] \
+      -buffer_name clkbuf_$name -net_name clknet_$name
+    # insert_buffer appends a number to the names, so the buffer is found as the pin's driver
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_$name* [[$driver getInst] getName]]} {
+      puts "FAIL eco: no buffer clkbuf_$name ahead of $pin_name after insert_buffer"
+      exit 1
+    }
+    set buffer [$driver getInst]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
     incr clock_delay_count
   }
   return $buffer
 }
 
-# Hang registers that sit on a branch net on its nearest leaf
+# Give registers that sit on a branch net a leaf buffer of their own
 # The tree builder left u_config.staged_pairs[6]_reg on a branch net that fed 17
 # leaf buffers 30 to 57 um from its driver (run sig-7), and its clock pin read
-# 180.9 ps of slew at TT against 60. Such a register takes the nearest leaf buffer
-# of the same net instead, one level later like its neighbours.
+# 180.9 ps of slew at TT against 60. Such a register gets a clock buffer ahead of
+# its clock pin, one level down like its neighbours on their leaves.
 proc hang_branch_registers {} {
+  global eco_branch_registers clock_root_buffer
+  if {![info exists eco_branch_registers] || !$eco_branch_registers} {
+    return
+  }
+  set master [[ord::get_db] findMaster $clock_root_buffer]
   set block [ord::get_db_block]
-  set moved 0
+  set registers {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set leaves {}
-    set registers {}
+    set branch 0
+    set on_net {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       if {[string match clkbuf_* [$inst getName]]} {
-        # A leaf clocks registers and no clock buffer
-        set output [[$inst findITerm Y] getNet]
-        set is_leaf 0
-        foreach load [$output getITerms] {
-          if {![$load isInputSignal]} {
-            continue
-          }
-          if {[string match clkbuf_* [[$load getInst] getName]]} {
-            set is_leaf 0
-            break
-          }
-          if {[[$load getMTerm] getName] eq "CLK"} {
-            set is_leaf 1
-          }
-        }
-        if {$is_leaf} {
-          lappend leaves $inst
-        }
+        set branch 1
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-        lappend registers $iterm
+        lappend on_net $iterm
       }
     }
-    if {[llength $leaves] == 0} {
-      continue
-    }
-    foreach iterm $registers {
-      set box [$iterm getBBox]
-      set nearest ""
-      set nearest_distance 0
-      foreach leaf $leaves {
-        set leaf_box [$leaf getBBox]
-        set leaf_x [expr {([$leaf_box xMin] + [$leaf_box xMax]) / 2}]
-        set leaf_y [expr {([$leaf_box yMin] + [$leaf_box yMax]) / 2}]
-        set distance [expr {abs([$box xCenter] - $leaf_x) + abs([$box yCenter] - $leaf_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $leaf
-          set nearest_distance $distance
-        }
+    if {$branch} {
+      foreach iterm $on_net {
+        lappend registers [list $iterm [$net getName]]
       }
-      $iterm disconnect
-      $iterm connect [[$nearest findITerm Y] getNet]
-      puts [format "eco: %s from branch net %s to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
-        [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
-      incr moved
     }
   }
-  puts "eco: $moved registers moved from branch nets to leaves"
+  foreach entry $registers {
+    lassign $entry iterm net_name
+    set buffer [insert_clock_buffers $iterm 1 $master branch_leaf]
+    puts "eco: [[$iterm getInst] getName] on branch net $net_name, now behind [$buffer getName]"
+  }
+  puts "eco: [llength $registers] registers on branch nets given a leaf buffer"
 }
 
 # Latest offset from the mean clock arrival of each port register, over the loaded corners (ps)
@@ -138,8 +115,12 @@ proc port_lateness {port_registers limit} {
 # inputs and the paths that they launch. Each added buffer must gain a picosecond,
 # leave hold slack above 0 at its registers' data inputs (the hold repair that follows
 # restores the margin, and mends the scan inputs, whose paths need no setup here),
-# and keep its port registers within skew_limit of the mean.
+# keep its port registers within skew_limit of the mean, and leave the design's worst
+# setup slack where it was.
 proc delay_late_leaves {max_stages setup_margin master skew_limit skew_ports} {
+  if {$max_stages == 0} {
+    return
+  }
   # Collect the leaf buffers first: each later search frees the path ends of the one before
   set leaves [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -201,12 +182,15 @@ proc delay_late_leaves {max_stages setup_margin master skew_limit skew_ports} {
       $name $setup_slack [llength $clock_pins] $launch_slack $hold_slack $latest]
     set stages 0
     while {$stages < $max_stages} {
+      set design_setup [worst_slack -max]
       set buffer [insert_clock_buffers [$leaf findITerm A] 1 $master leaf_skew]
       lassign [leaf_figures $clock_pins $data_pins $cells $port_registers] setup_slack launch_slack hold_slack latest
       set worse [expr {min($setup_slack, $launch_slack)}]
-      puts [format "eco: %s with %d buffers: setup %.1f ps, launching at %.1f ps, hold %.1f ps, latest port register %.1f ps" \
-        $name [expr {$stages + 1}] $setup_slack $launch_slack $hold_slack $latest]
-      if {$worse < $best + 1.0 || $hold_slack < 0 || $latest > $skew_limit} {
+      set new_design_setup [worst_slack -max]
+      puts [format "eco: %s with %d buffers: setup %.1f ps, launching at %.1f ps, hold %.1f ps, latest port register %.1f ps, design setup %.1f ps" \
+        $name [expr {$stages + 1}] $setup_slack $launch_slack $hold_slack $latest $new_design_setup]
+      # A leaf can clock a port reference register, whose delay moves every port path
+      if {$worse < $best + 1.0 || $hold_slack < 0 || $latest > $skew_limit || $new_design_setup < $design_setup - 0.2} {
         remove_clock_buffer $buffer
         break
       }
@@ -246,17 +230,15 @@ proc leaf_figures {clock_pins data_pins cells port_registers} {
 }
 
 # Take out the clock buffer that insert_clock_buffers put last ahead of a pin
+# remove_buffers strips every buffer when its argument matches nothing, so the
+# name is checked first.
 proc remove_clock_buffer {buffer} {
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
+  set name [$buffer getName]
+  if {[llength [get_cells $name]] != 1} {
+    puts "FAIL eco: clock buffer $name not found for removal"
+    exit 1
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
+  remove_buffers $name
 }
 
 # Speed the clock buffers of late port registers

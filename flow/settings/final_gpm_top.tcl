@@ -36,11 +36,18 @@ set eco_leaf_levels 2
 # under the specification's 5% of the period (47.15 ps)
 set eco_port_skew_ports {mc_* res_* ring_in_* ring_out_* tms tdi tdo}
 set eco_port_skew_limit 46.0
-# Clock skew steps (eco_skew.tcl): registers that the tree builder left on a branch net
-# take its nearest leaf, and leaves whose registers miss setup are clocked later through
-# at most eco_leaf_skew_max_stages clock buffers
+# Clock skew steps (eco_skew.tcl)
 set eco_skew_steps 1
-set eco_leaf_skew_max_stages 2
+# Registers that the tree builder left on a branch net would get a leaf buffer of their
+# own (eco_branch_registers), and leaves whose registers miss setup would be clocked
+# later through at most eco_leaf_skew_max_stages clock buffers. Both are off, since
+# neither ran through in trial eco-top-8 and its probes on sig-7's routed top. Clock
+# nets changed in the database alone stopped the setup repair that follows on EST-0104
+# (inconsistent parasitics state); insert_buffer stopped in the detailed placer
+# (dpl::Opendp::pointOffMacro) unless detailed_placement had run in the session; and
+# taking out a trial buffer with remove_buffers stopped the global router on GRT-0013.
+set eco_branch_registers 0
+set eco_leaf_skew_max_stages 0
 # Late port registers take faster clock buffers up to this many levels above them
 # until they lie within this distance of the mean (ps). The target leaves room for
 # the later leaves above and for the post-route setup swaps.

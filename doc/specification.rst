@@ -101,6 +101,8 @@ In run sig-6 hold on the global routes then read -28.4 ps before the route stage
 
 Inside the partition the registers without a clock gate hang on one tree, which the tree builder feeds through a chain of delay buffers to balance it against the gated branches. Most of the partition's port registers are on that tree, and they must lie within 5% of the period of the mean arrival. The tree stage therefore moves that tree's root up the chain, one delay buffer at a time, while its registers lie more than 12 ps after the mean on average. In run sig-6, without this step, they lay 38 ps after it and the port registers up to 62.6 ps.
 
+Each partition chain ends on a lockup latch that drives ``scan_out``, so the latch is a port register as well. The tree stage clocks it from the input of the clock gate that clocks its chain's last flip-flop, which puts it on the free register tree. In shift the gates pass every edge, so the latch still opens on the falling edge after that flip-flop has shifted. Clocked behind the gate, as in run sig-7, the latch of chain 6 lay 59.6 ps after the mean at SS, on the ``u_ram0.data_clk`` tree.
+
 Memories, BIST and test
 -----------------------
 

@@ -746,6 +746,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF FAIL, 24 passed (crossings: a configuration entry, mended since; electrical: its stale pending row only; open: slack, clocks, levels); DRC, LVS, IR pass
      - 3,880
      - `ninth pass`_
+   * - sig-8
+     - gpm_part
+     - synthesis to GDS, sign-off and checks, 49f76a7, 8 threads
+     - SS +7.8
+     - 0
+     - FF +5.3, SS +9.3
+     - 0
+     - SIGNOFF OPEN, 27 passed (clocks: port skew 47.6 ps at SS, 1 of 580 over, u_bist.fail[2]_reg early); DRC, LVS, IR pass
+     - 7,073
+     - `tenth pass`_
+   * - eco-top-8
+     - gpm_top
+     - post-route repair with the clock skew steps on sig-7's routed top, working tree of 21ae303; stopped
+     - extracted -23.0 after the swaps, -19.1 after the leaf clocks (three corners)
+     - 
+     - 
+     - 
+     - stopped in the setup repair on EST-0104 after clock nets were changed in the database
+     - 
+     - `tenth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -765,3 +785,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _seventh pass: seventh_pass.rst
 .. _eighth pass: eighth_pass.rst
 .. _ninth pass: ninth_pass.rst
+.. _tenth pass: tenth_pass.rst

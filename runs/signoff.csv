@@ -1,18 +1,18 @@
 name,figure,value
 gpm_part,bench_bist_cycles,6012
 gpm_part,bench_pair_cycles,1035
-gpm_part,cell_area_um2,7060.42
+gpm_part,cell_area_um2,7072.82
 gpm_part,core_area_um2,24461.7
 gpm_part,die_area_um2,25194.2
 gpm_part,excepted_endpoints,0
 gpm_part,exceptions,10
-gpm_part,hold_slack_ns,0.00629
+gpm_part,hold_slack_ns,0.007829
 gpm_part,period_ns,0.943
-gpm_part,power_mw,52.3082
-gpm_part,setup_slack_ns,0.009317
+gpm_part,power_mw,52.3079
+gpm_part,setup_slack_ns,0.007806
 gpm_part,synth_cells,41454
 gpm_part,timed_endpoints,66761
-gpm_part,wire_length_um,409019
+gpm_part,wire_length_um,410924
 gpm_top,bench_bist_cycles,6012
 gpm_top,bench_pair_cycles,1035
 gpm_top,cell_area_um2,3879.71

@@ -766,6 +766,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - stopped in the setup repair on EST-0104 after clock nets were changed in the database
      - 
      - `tenth pass`_
+   * - sig-8
+     - gpm_top
+     - floorplan to GDS inside make signoff, sign-off and checks, 2edaf33, 8 threads
+     - placed +33.9, tree +0.2, sign-off -2.4 (u_spine.bc_data[459]_reg into u_part1); flat -10.3
+     - -6.6
+     - sign-off FF +9.2, SS +24.4
+     - 0
+     - SIGNOFF FAIL, 26 passed (clocks: its stale pending row only; open: slack, levels); DRC, LVS, IR pass
+     - 3,889
+     - `tenth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

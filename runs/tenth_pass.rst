@@ -54,3 +54,66 @@ The steps that add clock buffers did not run through the post-route repair:
 - Made with ``insert_buffer``, the first buffer stopped the session in the detailed placer (``dpl::Opendp::pointOffMacro``, as in sig-6's gate step) unless ``detailed_placement`` had run in the session. With it, buffers went in, but taking out a buffer that did not help (``remove_buffers``) stopped the global router on GRT-0013.
 
 Both steps therefore stay off (``eco_branch_registers`` and ``eco_leaf_skew_max_stages`` at 0, commit 2edaf33), and the top's setup and clock-pin slew misses stay open. Deciding the number of buffers before any is inserted, from the delay buffers' measured delay at each corner, would avoid the removal; that was not tried. The speed step and the input hold guards (``port_hold_guard`` of 10 ps on ``mc_*``, ``tap_hold_guard`` of 25 ps on the TAP inputs, implementation constraints only) went into the rebuild.
+
+Top rebuild to GDS
+------------------
+
+The top was rebuilt from its floorplan to GDS on sig-8's partition views, inside ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit 2edaf33 (run sig-8, 8 threads). Its stage figures::
+
+    stage                                    setup (SS)      hold (worst corner)
+    placement, ideal clocks                    +33.9             -
+    tree stage                                  +0.2           -65.8
+    global routes, before and after repair   -166.1, -125.9   -93.2, -1.5
+    extracted, after the flavor swaps          -29.7             -       (three corners)
+    after the repair and two rounds             -6.3           +20.0     (three corners, flow constraints)
+    after the reroute and post-route swaps      -2.4            -6.0     (three corners, flow constraints)
+    final stage, one corner a session           -2.4            +9.2     (func, bist, capture, tap)
+
+The reroute of 29,694 nets ended with 0 violations and no wire above M7. The hold figures of the flow constraints include the input guards, so -6.0 ps there is +4 ps or more against the mode constraints. In shift the final stage read +0.8 ps of hold at FF (sig-7: -5.8 ps).
+
+The worst setup path is now the spine's, at -2.4 ps (4 endpoints, TNS -6.6 ps)::
+
+                      856.9  856.9   clock network delay (propagated)
+                18.8    0.0  856.9 ^ u_spine.bc_data[459]_reg/CLK (SDFHx1_ASAP7_75t_SL)
+     1   20.2   41.1   99.7 1253.0 v place9571/Y (BUFx5_ASAP7_75t_SL)
+     2   11.0   40.8   85.1 1338.1 v place9570/Y (BUFx3_ASAP7_75t_SL)
+                44.3    6.7 1344.8 v u_part1/bc_data[459] (gpm_part)
+                      348.1 1291.1   clock network delay (propagated)
+                       57.0 1342.4   library setup time
+                              -2.4   slack (VIOLATED)
+
+Five repeaters carry the bit from the spine's west end to ``u_part1``, and the partition view's setup time at the pin is 57 ps. The sequencer paths from ``mc_tag`` that set sig-7's -20.2 ps are not among the four failing endpoints. Why they moved was not examined; no step of this pass aimed at them, since the leaf step stayed off.
+
+The port-skew speed step found the port registers at 45.7 ps before it and swapped one leaf buffer (45.6 ps). The rebuilt tree has no register on a branch net, so the clock-pin slew miss of sig-7 is gone without the branch step (37.8 ps at TT, ``u_tap.state[4]_reg``).
+
+Top sign-off
+------------
+
+Sign-off of the rebuilt top gave SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR drop, routing, crossings (20 of 20), electrical, gatesim and power among them::
+
+    slack setup/func/SS -0.002401 ns (at least 0), u_spine.bc_data[459]_reg/QN to u_part1/bc_data[459]; 4 of 9555 endpoints miss, by 0.006586 ns in all
+    clocks port_skew/func/SS/clk 0.045648 ns (at most 0.04715), u_merge.res_data[0]_reg/CLK at 0.7751, mean 0.8207; 0 of 306 port registers over
+    clocks port_skew/func/TT/clk 0.035425 ns (at most 0.04715), u_merge.res_data[0]_reg/CLK at 0.5877, mean 0.6232; 0 of 306 port registers over
+    clocks slew/func/TT 37.842 ps (at most 60), u_tap.state[4]_reg/CLK; 0 of 2705 pins over
+    clocks pending/* nothing fails under the pending row gpm_top:clocks: remove the row
+    levels gpm_part: report.json says OPEN
+
+Hold passes in every mode at both corners. ``clocks`` failed only on its pending row, which is removed. ``levels`` stays open while the partition is open.
+
+::
+
+    run     setup SS   TNS       hold FF   port skew SS   clock-pin slew TT   sign-off
+    sig-7   -20.2      -162.9    -0.2      49.5 ps        180.9 ps            FAIL, 24 passed
+    sig-8    -2.4        -6.6    +9.2      45.6 ps         37.8 ps            FAIL, 26 passed (clocks: stale pending row only)
+
+Checks of the top
+-----------------
+
+The top's checks ran three at a time (``make -k -j3 checks LEVEL=gpm_top THREADS=4``) after ``make signoff``'s own run of them was stopped. SLVT share 14.3%, the 39 chains, scan shift of 12,728 bits, four-state reset on RTL and netlist, both latencies on RTL and netlist, and BIST on the final netlists (5 of 5 runs, 6,012 cycles) pass. Flat timing fails on setup alone::
+
+    flat_timing: func slow setup -10.3 ps (TNS -26.7), hold 9.6 ps (TNS 0.0), 153 s
+    flat_timing: func fast setup 230.6 ps (TNS 0.0), hold 8.1 ps (TNS 0.0), 157 s
+    flat_timing: shift fast setup 758.5 ps (TNS 0.0), hold 0.8 ps (TNS 0.0), 160 s
+    FAIL flat_timing gpm_top: negative slack in 4 cases, func slow setup -10.3 ps, bist slow setup -10.3 ps, capture slow setup -10.3 ps, tap slow setup -10.3 ps
+
+Its worst path runs from ``u_spine.bc_data[312]_reg`` into ``u_part3/segment_data[312]_reg``, the partition's input register behind the pin, which the top's own sign-off reads through the view at the pin (-2.4 ps on bit 459 of ``u_part1``). The spine's broadcast into the partitions is the remaining setup miss at both levels of analysis; hold passes at every corner and mode, shift included.

@@ -33,13 +33,13 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 45.6 ps at SS, 35.4 ps at TT and 34.7 ps at FF in func, bist, capture and tap (0 of 306 over); clock-pin slew 37.8 ps at TT (0 of 2,705 over) | sig-8, 2edaf33 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | SS setup -2.4 ps in func, bist, capture and tap (4 endpoints, TNS -6.6 ps, `u_spine.bc_data[459]_reg` into `u_part1/bc_data[459]`); hold +24.4 ps at SS and +9.2 ps at FF in every mode; shift setup +579.5 ps | sig-8, 2edaf33 |
 | sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR drop (1.8%), routing, crossings (20 of 20), electrical, gatesim (22 of 22), constrained and power (334.3 mW) among them; failed: clocks, only on its stale pending row (every clock item passes); open: slack, levels | sig-8, 2edaf33 |
-| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone; paused-TCK second run and `rst_n` abort); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-5's netlists, runs/excerpts/netlist_tests_sig5.txt |
+| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone; paused-TCK second run and `rst_n` abort); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-8's netlists (make checks), 2edaf33 |
 | partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: sign-off's electrical check finds no pin over its limit on the final top | sig-8, 2edaf33 |
 | make signoff | runs from a clean checkout, every level and check | sig-4: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, both levels to GDS, both sign-off runs and every check in 4 h 52 min, with results equal to sig-3's (partition SIGNOFF PASS; top SIGNOFF OPEN, 25 passed; status 1 at the end); sig-5's top repair, final and GDS ran by their stage commands, and make then found every stage up to date at the commit named; sig-8: the partition was rebuilt from placement by `make gds LEVEL=gpm_part THREADS=8` in the kept build folder, and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then found it up to date, rebuilt the top from its floorplan and ran both sign-off runs and the partition's checks; its top checks were stopped and run by `make -k -j3 checks LEVEL=gpm_top THREADS=4` instead, three at a time | sig-4, dd6f0f8; sig-5, 80d6c69; sig-8, 2edaf33 |
 
 ## What is closed and what is open
 
-Closed: the top's hold in every mode at both corners, its port skew and clock-pin slew, its electrical limits (slew, capacitance and every partition pin's 150 ps transition budget, all corners), its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs and power passing sign-off, and its checks (SLVT 14.3%, chains, scan shift of 12,728 bits, four-state reset, both latencies), all on run sig-8; the partition's timing, DRC, LVS, IR drop, mutants and checks on run sig-8; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
+Closed: the top's hold in every mode at both corners, its port skew and clock-pin slew, its electrical limits (slew, capacitance and every partition pin's 150 ps transition budget, all corners), its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs and power passing sign-off, and its checks (SLVT 14.3%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, and one scan capture through every chain with 32,434 of 32,434 bits), all on run sig-8, whose power case had not finished when this was written; the partition's timing, DRC, LVS, IR drop, mutants and checks on run sig-8; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
 
 Open, with figures in `signoff/pending` and runs/tenth_pass.rst:
 

@@ -109,7 +109,7 @@ Hold passes in every mode at both corners. ``clocks`` failed only on its pending
 Checks of the top
 -----------------
 
-The top's checks ran three at a time (``make -k -j3 checks LEVEL=gpm_top THREADS=4``) after ``make signoff``'s own run of them was stopped. SLVT share 14.3%, the 39 chains, scan shift of 12,728 bits, four-state reset on RTL and netlist, both latencies on RTL and netlist, BIST on the final netlists (5 of 5 runs, 6,012 cycles) and one scan capture through the 39 chains (32,434 of 32,434 unloaded bits as the reference netlist) pass. The power case had not finished when this was written. Flat timing fails on setup alone::
+The top's checks ran three at a time (``make -k -j3 checks LEVEL=gpm_top THREADS=4``) after ``make signoff``'s own run of them was stopped. SLVT share 14.3%, the 39 chains, scan shift of 12,728 bits, four-state reset on RTL and netlist, both latencies on RTL and netlist, BIST on the final netlists (5 of 5 runs, 6,012 cycles) and one scan capture through the 39 chains (32,434 of 32,434 unloaded bits as the reference netlist) pass. The power case passes (``PASS power_case: heavier is workload for gpm_part and march for gpm_top, 62.04 mW in all``). Flat timing fails on setup alone::
 
     flat_timing: func slow setup -10.3 ps (TNS -26.7), hold 9.6 ps (TNS 0.0), 153 s
     flat_timing: func fast setup 230.6 ps (TNS 0.0), hold 8.1 ps (TNS 0.0), 157 s

@@ -121,13 +121,9 @@ route: cts
 		-- $(OPENROAD) flow/scripts/route.tcl
 
 # Setup and hold repair on the extracted wires, with the changed nets routed again
-# Only the top's settings ask for the clock skew steps.
-ifeq ($(LEVEL),gpm_top)
-ECO_SKEW = flow/scripts/eco_skew.tcl
-endif
 eco: route
 	$(STAGE) --name eco --log $(OUT)/logs/6_eco.log $(FAIL_ON) \
-		--inputs flow/scripts/eco.tcl flow/scripts/layers.tcl flow/scripts/clock_tools.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_cells.tcl $(ECO_SKEW) $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl $(OUT)/6_route.odb \
+		--inputs flow/scripts/eco.tcl flow/scripts/layers.tcl flow/scripts/clock_tools.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_cells.tcl $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl $(OUT)/6_route.odb \
 		--outputs $(OUT)/6_eco.odb \
 		-- $(OPENROAD) flow/scripts/eco.tcl
 

@@ -5,9 +5,6 @@ source flow/settings/final_$::env(LEVEL).tcl
 source [file dirname [info script]]/clock_tools.tcl
 source [file dirname [info script]]/eco_clock.tcl
 source [file dirname [info script]]/eco_cells.tcl
-if {[info exists eco_skew_steps] && $eco_skew_steps} {
-  source [file dirname [info script]]/eco_skew.tcl
-}
 
 # An extraction session writes the parasitics of the routed wires.
 # Extraction drops the router's patches from the database, so the repair runs in
@@ -104,15 +101,20 @@ report_worst_slack -min -digits 1
 if {[info exists ::env(ECO_POST_ROUTE)]} {
   swap_late_cells $eco_swap_passes $eco_setup_margin
   swap_slow_edges $eco_swap_passes
-  slow_early_cells $eco_swap_passes $eco_setup_margin $eco_post_route_hold_margin
-  if {[info exists eco_skew_steps] && $eco_skew_steps} {
-    speed_late_port_leaves $eco_swap_passes $eco_speed_levels $eco_setup_margin $eco_post_route_hold_margin \
+
+  # Swap clock buffers for port skew and setup, then restore the hold margin
+  # The clock swaps may leave hold down to eco_skew_hold_margin, since the slower data
+  # cells after them mend the hold paths that they shorten. In a probe on sig-8's
+  # partition the one swap that met port skew left hold at 3.7 ps.
+  if {[info exists eco_port_skew_target]} {
+    balance_port_leaves $eco_swap_passes $eco_speed_levels $eco_setup_margin $eco_skew_hold_margin \
       $eco_port_skew_target $eco_port_skew_ports
   }
   if {[info exists eco_leaf_levels]} {
-    slow_late_leaves $eco_swap_passes $eco_leaf_levels $eco_setup_margin $eco_post_route_hold_margin \
+    skew_late_paths $eco_swap_passes $eco_leaf_levels $eco_setup_margin $eco_skew_hold_margin \
       $eco_port_skew_limit $eco_port_skew_ports
   }
+  slow_early_cells $eco_swap_passes $eco_setup_margin $eco_post_route_hold_margin
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
@@ -162,14 +164,6 @@ if {$buffer_repair} {
     read_spef -corner $corner $build_dir/6_1_eco.spef
   }
   file delete $build_dir/6_1_eco.spef
-
-  # Move registers off branch nets, and clock late the leaves whose registers miss setup (eco_skew.tcl)
-  if {[info exists eco_skew_steps] && $eco_skew_steps} {
-    hang_branch_registers
-    delay_late_leaves $eco_leaf_skew_max_stages $eco_setup_margin [[ord::get_db] findMaster $clock_root_buffer] \
-      $eco_port_skew_limit $eco_port_skew_ports
-    puts [format "eco: after the leaf clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-  }
 
   # Clock late the gates whose enable misses setup
   # In runs sig-1 and flow-top-4 setup repair stopped at -20 ps on the enable of

@@ -25,6 +25,15 @@ set eco_split_cell BUFx6f_ASAP7_75t_SL
 # Flavor swaps on the extracted wires after the reroute, with this hold margin (ps)
 set eco_post_route_swaps 1
 set eco_post_route_hold_margin 6
+# Hold floor of the clock buffer swaps after the reroute (ps)
+set eco_skew_hold_margin 2
+# Port registers take faster or slower clock buffers up to this many levels above them
+# until they lie within this distance of the mean (ps, eco_clock.tcl), under the
+# specification's 5% of the period (47.15 ps). Run sig-8 read u_bist.fail[2]_reg
+# 47.6 ps early at SS.
+set eco_port_skew_ports {bc_* seq_* bist_* best_* scan_in* scan_out*}
+set eco_speed_levels 3
+set eco_port_skew_target 44.0
 
 # Final
 # Each threshold flavor takes fillers of its own implant.

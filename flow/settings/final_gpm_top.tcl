@@ -30,29 +30,27 @@ set eco_repair_rounds 2
 # Flavor swaps on the extracted wires after the reroute, with this hold margin (ps)
 set eco_post_route_swaps 1
 set eco_post_route_hold_margin 6
-# Late registers take a slower flavor of the clock buffer this many levels above them at most (eco_clock.tcl)
+# Hold floor of the clock buffer swaps after the reroute (ps)
+set eco_skew_hold_margin 2
+# Paths under the setup margin take a slower flavor of the clock buffer above their
+# capture clock pin, or a faster one above their launch clock pin, this many levels
+# up at most (eco_clock.tcl)
 set eco_leaf_levels 2
 # and keep the registers of these ports within this distance of the mean arrival (ps),
 # under the specification's 5% of the period (47.15 ps)
 set eco_port_skew_ports {mc_* res_* ring_in_* ring_out_* tms tdi tdo}
 set eco_port_skew_limit 46.0
-# Clock skew steps (eco_skew.tcl)
-set eco_skew_steps 1
-# Registers that the tree builder left on a branch net would get a leaf buffer of their
-# own (eco_branch_registers), and leaves whose registers miss setup would be clocked
-# later through at most eco_leaf_skew_max_stages clock buffers. Both are off, since
-# neither ran through in trial eco-top-8 and its probes on sig-7's routed top. Clock
-# nets changed in the database alone stopped the setup repair that follows on EST-0104
-# (inconsistent parasitics state); insert_buffer stopped in the detailed placer
-# (dpl::Opendp::pointOffMacro) unless detailed_placement had run in the session; and
-# taking out a trial buffer with remove_buffers stopped the global router on GRT-0013.
-set eco_branch_registers 0
-set eco_leaf_skew_max_stages 0
-# Late port registers take faster clock buffers up to this many levels above them
+# Port registers take faster or slower clock buffers up to this many levels above them
 # until they lie within this distance of the mean (ps). The target leaves room for
-# the later leaves above and for the post-route setup swaps.
+# the setup swaps after it.
 set eco_speed_levels 3
 set eco_port_skew_target 42.0
+# No clock buffers are added after the tree stage. In trial eco-top-8 and its probes
+# on sig-7's routed top, clock nets changed in the database alone stopped the setup
+# repair that follows on EST-0104 (inconsistent parasitics state), insert_buffer
+# stopped in the detailed placer (dpl::Opendp::pointOffMacro) unless
+# detailed_placement had run in the session, and taking out a trial buffer with
+# remove_buffers stopped the global router on GRT-0013.
 # No repeaters for nets over the slew or capacitance limit (eco_split_cell). They are
 # placed by insert_buffer -location, which the gate step above showed can stop the
 # stage at some locations on this layout.

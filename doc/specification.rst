@@ -103,6 +103,8 @@ Inside the partition the registers without a clock gate hang on one tree, which 
 
 Each partition chain ends on a lockup latch that drives ``scan_out``, so the latch is a port register as well. The tree stage clocks it from the input of the clock gate that clocks its chain's last flip-flop, which puts it on the free register tree. In shift the gates pass every edge, so the latch still opens on the falling edge after that flip-flop has shifted. Clocked behind the gate, as in run sig-7, the latch of chain 6 lay 59.6 ps after the mean at SS, on the ``u_ram0.data_clk`` tree.
 
+After the reroute the post-route repair swaps clock buffers for other threshold flavors of the same layout, so no wire changes. A port register more than a target distance from the mean (44 ps in the partition, 42 ps at the top) takes a faster buffer above it if it is late and a slower one if it is early. A path that still misses setup then takes a slower buffer above its capture clock pin or a faster one above its launch clock pin, where the registers on the other side have slack to spare. At the top this includes the partition clock pins and the broadcast registers, which launch some 190 ps after the partition input registers capture at SS. Each swap is kept only if it helps and leaves setup, hold, slew and port skew within their floors. Data cells on the hold paths that the swaps shorten then take slower flavors.
+
 Memories, BIST and test
 -----------------------
 
@@ -147,6 +149,8 @@ Each partition input gets half of the clock period outside and half inside (471 
 The edge at a partition pin depends on how far the last repeater stands from it, and the partition's input paths slow down with that edge, so both levels work to one pin transition budget of 150 ps at every corner. In run sig-5, whose top had no such limit, partition pins within 50 um of their driver saw a median edge of 73 ps at SS, pins 50 to 100 um away 110 ps and pins 100 to 150 um away 269 ps. With 150 ps the top's repair must therefore keep a repeater within about 100 um of every partition pin, which the spine's repeaters already nearly do. Inside the partition a 150 ps edge costs about 40 ps on the input paths against an ideal edge (the setup checks of the partition's slow view at both edges), which the inside half of the period absorbs.
 
 The partition's implementation constraints close every input but the clock against the budget for setup and against an ideal edge for hold, while its mode constraints keep a BUFx2 driver on every input, as sign-off's constraint check requires. Its views are timing models with scalar checks, so each input pin's setup check is written at the budget and its hold check at an ideal edge, which bounds both for every edge up to the budget, and each input pin carries the budget as its ``max_transition``. The top's repair and sign-off then hold every partition pin to it. The clock pin is left out, because the top's clock tree holds it to the clock-pin slew limit.
+
+The views carry no on-chip variation. ``write_timing_model`` leaves the derates out, so an input pin's setup and hold checks come from the data and clock paths without derates. On run sig-8's partition, ``bc_data[312]`` reads -64.2 ps of setup in the slow view, the same as an analysis without derates, and -35.7 ps with the 5% derates at the 150 ps edge. The real edges are faster than the budget, which gives back part of this, and the flat analysis of run sig-8 read that path 8.9 ps worse than the top's analysis on the view. The top's implementation constraints therefore time the partition clock pins with 10 ps more setup uncertainty, which its mode constraints and sign-off leave out, and the flat analysis across the hierarchy checks the result. The hold checks at the pins are optimistic in the same way, and the flat analysis checks them too (run sig-8: +8.1 ps at FF).
 
 Power grid
 ----------

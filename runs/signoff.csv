@@ -6,10 +6,10 @@ gpm_part,core_area_um2,24461.7
 gpm_part,die_area_um2,25194.2
 gpm_part,excepted_endpoints,0
 gpm_part,exceptions,10
-gpm_part,hold_slack_ns,0.007829
+gpm_part,hold_slack_ns,0.007973
 gpm_part,period_ns,0.943
-gpm_part,power_mw,52.3079
-gpm_part,setup_slack_ns,0.007806
+gpm_part,power_mw,52.3083
+gpm_part,setup_slack_ns,0.007853
 gpm_part,synth_cells,41454
 gpm_part,timed_endpoints,66761
 gpm_part,wire_length_um,410924

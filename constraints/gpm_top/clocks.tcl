@@ -12,11 +12,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Guard the partition inputs for setup
 # The partition's views read setup at its input pins up to 8.9 ps later than the
 # flat analysis of the same layout (run sig-8: u_part3/bc_data[312], -1.4 ps at the
-# pin, -10.3 ps flat). The implementation therefore times the partition clock pins
-# with this much more setup uncertainty. An uncertainty on a pin replaces that of
-# its clock.
-if {[info exists partition_setup_guard]} {
-  set_clock_uncertainty -setup [expr {28 + $partition_setup_guard}] [get_pins u_part*/clk]
+# pin, -10.3 ps flat). Where the flow settings ask for it, the partition clock pins
+# are timed with that much more setup uncertainty. An uncertainty on a pin replaces
+# that of its clock.
+if {[info exists ::partition_setup_guard]} {
+  set_clock_uncertainty -setup [expr {28 + $::partition_setup_guard}] [get_pins u_part*/clk]
 }
 
 # Propagate once the tree is built

@@ -14,9 +14,6 @@ set scan_ends_timed 1
 set port_hold_guard 10
 set tap_hold_guard 25
 
-# Repair the paths into the partitions to a guard (see clocks.tcl)
-set partition_setup_guard 10
-
 # Set the tester budget of the resets
 set reset_budget_pct 10
 

@@ -776,6 +776,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF FAIL, 26 passed (clocks: its stale pending row only; open: slack, levels); DRC, LVS, IR pass
      - 3,889
      - `tenth pass`_
+   * - sig-9
+     - gpm_part
+     - post-route repair to GDS, sign-off and checks, cc5409c (sign-off again at e38a945 after its pending row was removed), 8 threads
+     - SS +7.9
+     - 0
+     - FF +8.0, SS +9.3
+     - 0
+     - SIGNOFF PASS, 28 passed (port skew 39.6 ps at SS); DRC, LVS, IR pass
+     - 7,073
+     - `eleventh pass`_
+   * - sig-9 (first top)
+     - gpm_top
+     - floorplan to the route stage inside make signoff, cc5409c; stopped
+     - placed +14.4, tree +0.1 (with the partition pin guard in every stage)
+     - 
+     - tree SS -108.3
+     - 
+     - stopped: the writer's port registers 63.7 ps after the mean at the tree stage
+     - 
+     - `eleventh pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -796,3 +816,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _eighth pass: eighth_pass.rst
 .. _ninth pass: ninth_pass.rst
 .. _tenth pass: tenth_pass.rst
+.. _eleventh pass: eleventh_pass.rst

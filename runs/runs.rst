@@ -796,6 +796,16 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - stopped: the writer's port registers 63.7 ps after the mean at the tree stage
      - 
      - `eleventh pass`_
+   * - sig-9
+     - gpm_top
+     - floorplan to GDS on sig-9's partition, sign-off and checks, e38a945, 8 threads
+     - placed +33.9, tree +0.2, sign-off +5.1 (u_reader.s2_p1[1]_reg into u_spine.bc_data[324]_reg); flat +5.1
+     - 0
+     - sign-off FF +12.1, SS +28.1, shift FF +1.5
+     - 0
+     - SIGNOFF OPEN, 28 passed (electrical: max slew 480.6 ps at SS on 11 nets; the first run failed on it before its pending row); DRC, LVS, IR pass
+     - 3,887
+     - `eleventh pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst

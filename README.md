@@ -2,9 +2,9 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_part after routing, run sig-8](runs/gpm_part_final_sig8.png)
+![gpm_top after routing, run sig-9](runs/gpm_top_final_sig9.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. Neither level is signed off. The partition was signed off before its pin transition budget (SIGNOFF PASS, 27 checks, runs sig-3 and sig-4). Rebuilt with the budget and with its chain-end scan lockups on the free register tree (run sig-8, commit 49f76a7), it meets setup (+7.8 ps at SS) and hold (+5.3 ps at FF), and every project check passes. Its sign-off is SIGNOFF OPEN with 27 checks passed, with port skew at SS the only miss: 47.6 ps against 47.15, one early register (`u_bist.fail[2]_reg`). The top was rebuilt on those views inside `make signoff` (run sig-8, commit 2edaf33) with 0 router violations. Its hold, port skew (45.6 ps at SS) and clock-pin slew (37.8 ps) now pass, and its setup misses by 2.4 ps at SS on four spine paths into `u_part1`. Its sign-off is SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR drop, crossings and gate-level runs among them; the one failed check, clocks, failed only on its stale pending row, since removed, and levels stays open while the partition is. Flat timing reads -10.3 ps of setup at SS, from a spine bit into `u_part3`'s input register, and hold passes at both corners. Every miss is listed below, in `signoff/pending` and in runs/tenth_pass.rst.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition is signed off: run sig-9 (commit cc5409c, sign-off at e38a945) gives SIGNOFF PASS with 28 checks passed, with port skew 39.6 ps at SS after the post-route clock buffer swaps, setup +7.9 ps at SS and hold +8.0 ps at FF. The top is not signed off. Rebuilt on those views from its floorplan (run sig-9, commit e38a945), it meets setup (+5.1 ps at SS) and hold (+12.1 ps at FF, +1.5 ps in shift) in every mode, its port skew and clock-pin slew pass, and flat timing across the hierarchy passes (worst setup +5.1 ps, worst hold +1.5 ps). Its sign-off is SIGNOFF OPEN with 28 checks passed, levels and slack among them. The one open check is electrical: 11 nets driven by placement buffers reach 480.6 ps of slew at SS against 320, and the post-route repair inserts no repeater. The misses are listed below, in `signoff/pending` and in runs/eleventh_pass.rst.
 
 ## Targets and results
 
@@ -23,32 +23,34 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20; the six survivors change nothing at the top's ports and are proved equivalent where the rest of the design reads them (`make formal`, 7 proofs, each with a rejected change that fails) | mutants-3, 37383a0 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +7.8 ps at SS, hold +5.3 ps at FF, at the worst mode (final stage), with the 150 ps pin transition budget; sign-off's slack check passes (72 of 72) | sig-8, 49f76a7 |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +7.9 ps at SS, hold +8.0 ps at FF, at the worst mode (final stage), with the 150 ps pin transition budget; sign-off's slack check passes (72 of 72) | sig-9, cc5409c |
 | detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check passes (6 of 6 items) after the post-route repair routes the two nets of its former corner-spacing marker again | so-part-fp1, 656739f; trial drc-part-1 |
 | static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 683c28d |
-| partition clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.15 ps of the mean | slew 41.6 ps; port skew 37.3 ps at TT and 32.6 ps at FF; 47.6 ps at SS (1 of 580 port registers over, `u_bist.fail[2]_reg` early), open | sig-8, 49f76a7 |
-| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.2%; cells take 67.1% of the core less macros and halos | sig-8, 49f76a7 |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, before the pin transition budget (sig-3, 14de90d; again in sig-4, dd6f0f8). With the budget: SIGNOFF OPEN with 27 passed, DRC, LVS, slack, IR drop and mutants among them; open: port skew at SS (clocks), 0.45 ps over | sig-8, 49f76a7 |
+| partition clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.15 ps of the mean | slew 41.6 ps; port skew 39.6 ps at SS, 31.3 ps at TT and 29.2 ps at FF (0 of 580 over) | sig-9, cc5409c |
+| SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.2%; cells take 67.1% of the core less macros and halos | sig-9, cc5409c |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, DRC, LVS, slack, clocks, IR drop and mutants among them | sig-9, cc5409c (sign-off at e38a945) |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
-| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 45.6 ps at SS, 35.4 ps at TT and 34.7 ps at FF in func, bist, capture and tap (0 of 306 over); clock-pin slew 37.8 ps at TT (0 of 2,705 over) | sig-8, 2edaf33 |
-| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | SS setup -2.4 ps in func, bist, capture and tap (4 endpoints, TNS -6.6 ps, `u_spine.bc_data[459]_reg` into `u_part1/bc_data[459]`); hold +24.4 ps at SS and +9.2 ps at FF in every mode; shift setup +579.5 ps | sig-8, 2edaf33 |
-| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR drop (1.8%), routing, crossings (20 of 20), electrical, gatesim (22 of 22), constrained and power (334.3 mW) among them; failed: clocks, only on its stale pending row (every clock item passes); open: slack, levels | sig-8, 2edaf33 |
-| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone; paused-TCK second run and `rst_n` abort); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-8's netlists (make checks), 2edaf33 |
-| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: sign-off's electrical check finds no pin over its limit on the final top | sig-8, 2edaf33 |
-| make signoff | runs from a clean checkout, every level and check | sig-4: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, both levels to GDS, both sign-off runs and every check in 4 h 52 min, with results equal to sig-3's (partition SIGNOFF PASS; top SIGNOFF OPEN, 25 passed; status 1 at the end); sig-5's top repair, final and GDS ran by their stage commands, and make then found every stage up to date at the commit named; sig-8: the partition was rebuilt from placement by `make gds LEVEL=gpm_part THREADS=8` in the kept build folder, and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then found it up to date, rebuilt the top from its floorplan and ran both sign-off runs and the partition's checks; its top checks were stopped and run by `make -k -j3 checks LEVEL=gpm_top THREADS=4` instead, three at a time | sig-4, dd6f0f8; sig-5, 80d6c69; sig-8, 2edaf33 |
+| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 37.3 ps at SS in func, bist, capture and tap (0 of 306 over); clock-pin slew 37.8 ps at TT (0 of 2,705 over) | sig-9, e38a945 |
+| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | setup +5.1 ps at SS (`u_reader.s2_p1[1]_reg` into `u_spine.bc_data[324]_reg`); hold +12.1 ps at FF and +28.1 ps at SS in func, bist, capture and tap, +1.5 ps at FF in shift | sig-9, e38a945 |
+| flat timing across the hierarchy | no negative setup or hold slack, every mode, SS and FF | worst setup +5.1 ps at SS, worst hold +1.5 ps at FF in shift (`checks/flat_timing.py`) | sig-9, e38a945 |
+| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed, slack, clocks, levels, DRC, LVS, IR drop (1.8%), routing, crossings, gatesim and power (334.5 mW) among them; open: electrical, max slew 480.6 ps at SS against 320 on 11 nets (capacitance passes) | sig-9, e38a945 |
+| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-9's netlists (make checks), e38a945 |
+| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: no partition pin is among the slew misses of sign-off's electrical check on the final top | sig-9, e38a945 |
+| make signoff | runs from a clean checkout, every level and check | sig-4: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, both levels to GDS, both sign-off runs and every check in 4 h 52 min, with results equal to sig-3's (partition SIGNOFF PASS; top SIGNOFF OPEN, 25 passed; status 1 at the end); sig-5's top repair, final and GDS ran by their stage commands, and make then found every stage up to date at the commit named; sig-8: the partition was rebuilt from placement by `make gds LEVEL=gpm_part THREADS=8` in the kept build folder, and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then found it up to date, rebuilt the top from its floorplan and ran both sign-off runs and the partition's checks; its top checks were stopped and run by `make -k -j3 checks LEVEL=gpm_top THREADS=4` instead, three at a time; sig-9: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the kept build folder rebuilt the partition from its post-route stage and ran its sign-off and checks; its top build was stopped in the route stage (see runs/eleventh_pass.rst), and the top was rebuilt by `make gds chains LEVEL=gpm_top THREADS=8`, judged by `signoff run -j 8 signoff/gpm_top.toml --record` and checked by `make -k -j3 checks LEVEL=gpm_top THREADS=2`; each level's sign-off ran a second time after a pending row was changed | sig-4, dd6f0f8; sig-5, 80d6c69; sig-9, e38a945 |
 
 ## What is closed and what is open
 
-Closed: the top's hold in every mode at both corners, its port skew and clock-pin slew, its electrical limits (slew, capacitance and every partition pin's 150 ps transition budget, all corners), its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs and power passing sign-off, and its checks (SLVT 14.3%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, and one scan capture through every chain with 32,434 of 32,434 bits), and the power case (62.04 mW in all; the heavier case is the search workload for the partition and the March test for the top), all on run sig-8; the partition's timing, DRC, LVS, IR drop, mutants and checks on run sig-8; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
+Closed: the partition's sign-off (SIGNOFF PASS, run sig-9) with its checks; the top's setup and hold in every mode at both corners, its port skew and clock-pin slew, its capacitance limits and every partition pin's 150 ps transition budget, its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, levels and power passing sign-off; flat timing across the hierarchy; the top's checks (SLVT 15.4%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, and one scan capture through every chain with 32,434 of 32,434 bits), all on run sig-9; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
 
-Open, with figures in `signoff/pending` and runs/tenth_pass.rst:
+Open, with figures in `signoff/pending` and runs/eleventh_pass.rst:
 
-- The top's setup: -2.4 ps at SS on four spine bits into `u_part1` (`u_spine.bc_data[459]_reg` through five repeaters into the partition pin, whose view gives 57 ps of setup time).
-- Flat timing: setup -10.3 ps at SS (TNS -26.7 ps) on `u_spine.bc_data[312]_reg` into `u_part3/segment_data[312]_reg`, the same class of spine path that the top's own sign-off reads at -2.4 ps at the partition pin; hold passes (+8.1 ps at FF, +0.8 ps in shift).
-- The partition's port skew: 47.6 ps at SS against 47.15, 1 of 580 port registers, `u_bist.fail[2]_reg` early. No post-route step of the partition slows an early port register.
-- The top's post-route steps that would add clock buffers (a leaf buffer for a register on a branch net, and later leaves for registers that miss setup) are off: made in the database they stopped the setup repair on EST-0104, and with `insert_buffer` the removal of a trial buffer stopped the global router on GRT-0013 (trial eco-top-8 and its probes).
+- The top's slew: 11 nets driven by placement buffers reach 480.6 ps at SS against 320 (102 pins at SS, 86 at TT, 96 at FF), among them the pair reader's select nets of 55 and 116 loads. The route stage left them over, and the post-route repair inserts no repeater, since `insert_buffer -location` stopped the stage in the detailed placer on this layout (run sig-6). With every driver at `BUFx24` the worst pin still reads 443.1 ps (probe on sig-9's final layout). Sig-8's top, with the same placement and tree, passed.
+- The partition views carry no on-chip variation, because `write_timing_model` leaves the derates out. The top's post-route session therefore works to a 10 ps setup guard on the partition clock pins, and flat timing checks the result.
+- The post-route hold swaps refuse every swap while setup is under its 5 ps margin, so after the clock swaps they took no cell on the top (hold +1.5 ps at FF in shift).
+- The tree stage's port-skew pull climbs only through the tree builder's buffers, not through the repeaters of a long clock net (the first top of sig-9, 63.7 ps).
 - The tree stage's gate balance measures before legalization; the root step and the port-skew pull legalize first.
 - `tests/netlist/bist_tb.sv` repeats the clock generators of `tb/gpm_tb.sv`.
+- `make signoff` has not run from a clean checkout since sig-4.
 
 ## Documents
 

@@ -85,6 +85,7 @@ The project checks (``make -k -j3 checks LEVEL=gpm_top THREADS=2``) pass on sig-
     PASS scan_sim gpm_top: 39 chains, 12728 bits checked
     PASS netlist_bist gpm_top: 5 of 5 runs passed, cycles from start to done: clean 6012, ...
     PASS netlist_capture gpm_top: 39 chains of 829 to 858 flops, 32434 flops loaded, 6919 changed by the capture, 32434 of 32434 unloaded bits as the reference
+    PASS power_case: heavier is workload for gpm_part and march for gpm_top, 62.05 mW in all
 
 ::
 

@@ -94,3 +94,15 @@ The project checks (``make -k -j3 checks LEVEL=gpm_top THREADS=2``) pass on sig-
     sig-9   +5.1       +12.1 (+1.5)  37.3 ps        +5.1         +1.5        480.6 ps, open   SIGNOFF OPEN, 28 passed
 
 Hold in parentheses is the shift mode's. Two weaknesses showed in this pass. The flavor swaps for hold after the clock swaps refuse every swap while setup is under its 5 ps margin, which it was with the guard (4.8 ps), so the top's post-route session left its hold at 2.0 ps on the estimate. And the tree stage's leaf pull climbs only through the tree builder's buffers, so a leaf behind the repeaters of a long clock net stays late (first top of sig-9).
+
+Hand-off views
+--------------
+
+``make handoff THREADS=8`` ran on sig-9's build at commit 1564354, with the README edited in the checkout (the manifests say so). Every stage of both levels was up to date, and each view was read back once::
+
+    PASS handoff gpm_part: 14 views in build/handoff/gpm_part, each read back, in 29 s
+    handoff gpm_top: gds read back, gpm_top.gds read, 207 cells, top cells gpm_top; instances of gpm_part: u_part0 u_part1 u_part2 u_part3; 172 cells of the partition tree compared with 6_final.gds, 0 differ
+    handoff gpm_top: sta slow func read back, nets 34175, clocks 3, unannotated drivers 0, partially annotated 0, nets without load 2, drivers without a net 204
+    PASS handoff gpm_top: 15 views in build/handoff/gpm_top, each read back, in 23 s
+
+A first call with ``THREADS=4`` found the partition's synthesis out of date, because a stage's record holds its command and the thread count, and it was stopped before it had changed any file.

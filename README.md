@@ -40,7 +40,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 
 ## What is closed and what is open
 
-Closed: the partition's sign-off (SIGNOFF PASS, run sig-9) with its checks; the top's setup and hold in every mode at both corners, its port skew and clock-pin slew, its capacitance limits and every partition pin's 150 ps transition budget, its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, levels and power passing sign-off; flat timing across the hierarchy; the top's checks (SLVT 15.4%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, and one scan capture through every chain with 32,434 of 32,434 bits) and the power case (62.05 mW in all; the heavier case is the search workload for the partition and the March test for the top), all on run sig-9; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff`, whose script ran on run sig-4's build; the make target itself has not run); constraints for every mode at both levels; and CI.
+Closed: the partition's sign-off (SIGNOFF PASS, run sig-9) with its checks; the top's setup and hold in every mode at both corners, its port skew and clock-pin slew, its capacitance limits and every partition pin's 150 ps transition budget, its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, levels and power passing sign-off; flat timing across the hierarchy; the top's checks (SLVT 15.4%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, and one scan capture through every chain with 32,434 of 32,434 bits) and the power case (62.05 mW in all; the heavier case is the search workload for the partition and the March test for the top), all on run sig-9; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff THREADS=8` on run sig-9's build: 14 partition and 15 top views, each read back, the top's GDS with all four partition instances and 0 of 172 partition cells differing); constraints for every mode at both levels; and CI.
 
 Open, with figures in `signoff/pending` and runs/eleventh_pass.rst:
 
@@ -64,7 +64,7 @@ Open, with figures in `signoff/pending` and runs/eleventh_pass.rst:
 
 ## Building
 
-The flow is the project's own Yosys and OpenROAD scripts under make. `build/` holds every result; a stage reruns only when the content of its inputs changes.
+The flow is the project's own Yosys and OpenROAD scripts under make. `build/` holds every result; a stage reruns only when the content of its inputs or its command changes. The thread count is part of the command, so give later targets (`make handoff`, `make checks`) the `THREADS` that the build was made with.
 
 ```
 make synth LEVEL=gpm_part          # synthesis, with per-unit cell counts in build/gpm_part/1_synth.stat

@@ -6,7 +6,8 @@ create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 create_clock -name tck -period $tck_period [get_ports tck]
 
 # Apply the clock margins
-set_clock_uncertainty -setup 28 [all_clocks]
+set setup_uncertainty 28
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Guard the partition inputs for setup
@@ -16,7 +17,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # are timed with that much more setup uncertainty. An uncertainty on a pin replaces
 # that of its clock.
 if {[info exists ::partition_setup_guard]} {
-  set_clock_uncertainty -setup [expr {28 + $::partition_setup_guard}] [get_pins u_part*/clk]
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $::partition_setup_guard}] [get_pins u_part*/clk]
 }
 
 # Propagate once the tree is built

@@ -75,6 +75,11 @@ if {[info exists ::env(ECO_POST_ROUTE)]} {
     exit 1
   }
   puts "eco: port reference pins $::port_reference_pins"
+
+  # Guard the partition clock pins in this session alone
+  if {[info exists eco_partition_setup_guard]} {
+    set ::partition_setup_guard $eco_partition_setup_guard
+  }
 }
 read_checked_sdc constraints/$level/flow.sdc
 

@@ -101,6 +101,31 @@ utl::teeStringBegin
 global_route -end_incremental -verbose -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_overflow [utl::teeStringEnd] $report_dir/route_congestion_repair.txt
 estimate_parasitics -global_routing
+
+# Repair slew again on the new routes
+# The incremental route gives the nets of the hold buffers new routes, which no
+# repair has seen. On run sig-9's top eleven nets read at most 177 ps before it
+# and up to 488 ps after it, against the 320 ps limit, and the detailed routes
+# kept them over. Where the settings ask, the repair runs again for up to
+# route_slew_rounds rounds, while any pin is over its limit on the global routes.
+if {[info exists route_slew_rounds]} {
+  for {set round 1} {$round <= $route_slew_rounds} {incr round} {
+    set slew_misses [sta::max_slew_violation_count]
+    set capacitance_misses [sta::max_capacitance_violation_count]
+    puts "route: round $round, $slew_misses slew and $capacitance_misses capacitance misses on the global routes"
+    if {$slew_misses == 0 && $capacitance_misses == 0} {
+      break
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin {*}$wire_limit
+    detailed_placement -max_displacement $detail_max_displacement
+    utl::teeStringBegin
+    global_route -end_incremental -verbose -congestion_report_file $report_dir/route_congestion_slew.rpt
+    check_overflow [utl::teeStringEnd] $report_dir/route_congestion_slew.txt
+    estimate_parasitics -global_routing
+  }
+  puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the global routes"
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -47,13 +47,11 @@ set eco_speed_levels 3
 set eco_port_skew_target 42.0
 # The post-route session times the partition clock pins with this much more setup
 # uncertainty (ps, constraints/gpm_top/clocks.tcl), so that its swaps leave the paths
-# into the partitions the margin that their views lack. Only this session takes it:
+# into the partitions the margin that their views lack. Only that session takes it:
 # through placement, tree and repair the guard changed the placement of run sig-9,
 # and its tree put the writer's port registers 63.7 ps after the mean, against
 # 20.1 ps in run sig-8.
-if {[info exists ::env(ECO_POST_ROUTE)]} {
-  set partition_setup_guard 10
-}
+set eco_partition_setup_guard 10
 # No clock buffers are added after the tree stage. In trial eco-top-8 and its probes
 # on sig-7's routed top, clock nets changed in the database alone stopped the setup
 # repair that follows on EST-0104 (inconsistent parasitics state), insert_buffer

@@ -34,6 +34,8 @@ set cts_hold_rounds 4
 # and run sig-5's final layout one net at 23.07 fF against 23.04 at TT.
 set route_slew_margin 35
 set route_cap_margin 20
+# Rounds of slew repair after the hold repair's incremental route (route.tcl)
+set route_slew_rounds 2
 # No setup repair on the global routes, whose setup estimate is too pessimistic here;
 # hold is repaired there (route.tcl)
 set route_repair_setup 0

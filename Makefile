@@ -225,13 +225,20 @@ signoff:
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status
 
-# signoff's verdict and the project's checks each run, whatever the other gave.
+# signoff's verdict and the project's checks run side by side, each whatever the other gives.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+CHECK_JOBS ?= 3
+CHECK_THREADS ?= 2
 signoff-level: gds chains
 	status=0; \
+	$(MAKE) -k -j $(CHECK_JOBS) checks LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(CHECK_THREADS) \
+		> $(BUILD)/checks_$(LEVEL).log 2>&1 & \
+	checks=$$!; \
 	$(SIGNOFF) signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff_$(LEVEL) || status=1; \
-	$(MAKE) -k checks LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	wait $$checks || status=1; \
+	echo "signoff-level $(LEVEL): checks, last lines of $(BUILD)/checks_$(LEVEL).log"; \
+	tail -n 40 $(BUILD)/checks_$(LEVEL).log; \
 	echo "signoff-level $(LEVEL): status $$status"; \
 	exit $$status
 

@@ -150,7 +150,7 @@ The edge at a partition pin depends on how far the last repeater stands from it,
 
 The partition's implementation constraints close every input but the clock against the budget for setup and against an ideal edge for hold, while its mode constraints keep a BUFx2 driver on every input, as sign-off's constraint check requires. Its views are timing models with scalar checks, so each input pin's setup check is written at the budget and its hold check at an ideal edge, which bounds both for every edge up to the budget, and each input pin carries the budget as its ``max_transition``. The top's repair and sign-off then hold every partition pin to it. The clock pin is left out, because the top's clock tree holds it to the clock-pin slew limit.
 
-The views carry no on-chip variation. ``write_timing_model`` leaves the derates out, so an input pin's setup and hold checks come from the data and clock paths without derates. On run sig-8's partition, ``bc_data[312]`` reads -64.2 ps of setup in the slow view, the same as an analysis without derates, and -35.7 ps with the 5% derates at the 150 ps edge. The real edges are faster than the budget, which gives back part of this, and the flat analysis of run sig-8 read that path 8.9 ps worse than the top's analysis on the view. The top's post-route repair therefore times the partition clock pins with 10 ps more setup uncertainty, which its mode constraints and sign-off leave out, and the flat analysis across the hierarchy checks the result (run sig-9: +5.1 ps of setup at SS). The earlier stages leave the guard out, because through placement it moved the tree's writer leaves 43 ps later in a first build of run sig-9. The hold checks at the pins are optimistic in the same way, and the flat analysis checks them too (run sig-8: +8.1 ps at FF).
+The views carry no on-chip variation. ``write_timing_model`` leaves the derates out, so an input pin's setup and hold checks come from the data and clock paths without derates. On run sig-8's partition, ``bc_data[312]`` reads -64.2 ps of setup in the slow view, the same as an analysis without derates, and -35.7 ps with the 5% derates at the 150 ps edge. The real edges are faster than the budget, which gives back part of this, and the flat analysis of run sig-8 read that path 8.9 ps worse than the top's analysis on the view. The top's post-route repair therefore times the partition clock pins with 10 ps more setup uncertainty, which its mode constraints and sign-off leave out, and the flat analysis across the hierarchy checks the result (run sig-10: +5.4 ps of setup at SS). The earlier stages leave the guard out, because through placement it moved the tree's writer leaves 43 ps later in a first build of run sig-9. The hold checks at the pins are optimistic in the same way, and the flat analysis checks them too (run sig-8: +8.1 ps at FF).
 
 Power grid
 ----------

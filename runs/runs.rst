@@ -806,6 +806,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF OPEN, 28 passed (electrical: max slew 480.6 ps at SS on 11 nets; the first run failed on it before its pending row); DRC, LVS, IR pass
      - 3,887
      - `eleventh pass`_
+   * - sig-10
+     - gpm_top
+     - floorplan to GDS on sig-9's partition, sign-off and checks, 6ef0f28 (sign-off at ffa979c after its pending row was removed), 8 threads
+     - placed +33.9, tree +0.2 (both byte-identical to sig-9), sign-off +5.4 (u_reader.s2_p1[0]_reg into u_spine.bc_data[359]_reg); flat +5.4
+     - 0
+     - sign-off FF +10.7, SS +27.1; flat +2.1
+     - 0
+     - SIGNOFF PASS, 29 passed (max slew 304.4 ps at SS, port skew 38.0 ps); DRC, LVS, IR pass
+     - 3,911
+     - `twelfth pass`_
+   * - sig-10 (clean)
+     - both
+     - make signoff from a clean clone of 0f54e77 into an empty build folder, 8 threads; stopped at the session's end
+     - partition as the kept build (sign-off SS +7.9); top placement and tree byte-identical to sig-10
+     - 0
+     - partition FF +8.0
+     - 0
+     - gpm_part SIGNOFF PASS, 27 passed (lock not applicable in the clone), checks pass; top not judged
+     - 7,073
+     - `twelfth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -827,3 +847,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _ninth pass: ninth_pass.rst
 .. _tenth pass: tenth_pass.rst
 .. _eleventh pass: eleventh_pass.rst
+.. _twelfth pass: twelfth_pass.rst

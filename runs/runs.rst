@@ -819,7 +819,7 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
    * - sig-10 (clean)
      - both
      - make signoff from a clean clone of 0f54e77 into an empty build folder, 8 threads; stopped at the session's end
-     - partition as the kept build (sign-off SS +7.9); top placement and tree byte-identical to sig-10
+     - partition as the kept build (sign-off SS +7.9); top placement, tree and routes byte-identical to sig-10
      - 0
      - partition FF +8.0
      - 0

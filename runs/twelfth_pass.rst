@@ -55,7 +55,12 @@ Sign-off (``signoff run -j 8 signoff/gpm_top.toml --record``, after the electric
     sig-9    480.6 ps (102 pins)    +5.1       +12.1     37.3 ps        +5.1         +1.5        SIGNOFF OPEN, 28 passed
     sig-10   304.4 ps (0 pins)      +5.4       +10.7     38.0 ps        +5.4         +2.1        SIGNOFF PASS, 29 passed
 
-The top checks (``make -k -j3 checks LEVEL=gpm_top THREADS=2``) on sig-10: SLVT 15.0%, chains, scan shift of 12,728 bits, four-state reset on RTL and netlist, both latencies, BIST on the final netlists in 5 of 5 runs at 6,012 cycles, and flat timing with worst setup +5.4 ps and worst hold +2.1 ps.
+The top checks (``make -k -j3 checks LEVEL=gpm_top THREADS=2``) on sig-10: SLVT 15.0%, chains, scan shift of 12,728 bits, four-state reset on RTL and netlist, both latencies, BIST on the final netlists in 5 of 5 runs at 6,012 cycles, flat timing with worst setup +5.4 ps and worst hold +2.1 ps, one scan capture through 39 chains with 32,434 of 32,434 bits, and the power case::
+
+    PASS flat_timing gpm_top: 5 modes at slow and fast, worst setup 5.4 ps, worst hold 2.1 ps
+    PASS power_case: heavier is workload for gpm_part and march for gpm_top, 62.04 mW in all
+
+``make handoff THREADS=8`` then passed at both levels (14 partition and 15 top views, each read back, 0 of 172 partition cells differing in the merged GDS). It ran on the partition build of the clean checkout below, which took the place of the kept one, because the kept build's route and repair records predate commit 6ef0f28; the two builds' views, netlists and chain descriptions are byte-identical.
 
 What is thin: the worst slew pin, ``place10331/A``, is 15.6 ps under the limit at SS, and the route stage reads the global routes, whose slews run some 15% under the extracted wires. The post-route reroute can still give a net a worse route, and no repair follows it.
 
@@ -64,4 +69,4 @@ Clean checkout
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 0f54e77 into an empty build folder, with an empty HOME. Commit 0f54e77 differs from 6ef0f28 in the Makefile's ``signoff-level`` alone, which now runs the project's checks beside the sign-off command. It shared the machine with sig-10's top, on seven cores until 09:15 and on all fifteen after.
 
-The partition's synthesis, floorplan, power grid, placement and tree were byte-identical to the kept build's, its routed and repaired layouts identical in DEF, and its views, netlist, DEF and chain description byte-identical. Its SPEF differs in the date line alone, and its GDS compares equal in KLayout. Its sign-off gave SIGNOFF PASS with 27 checks passed (``lock`` was not applicable, since the clone has no lock folder beside it), and its checks passed (SLVT 7.2%, utilization 67.1%, chains, scan shift of 2,705 bits). The top's synthesis, placement and tree were again byte-identical to sig-10's.
+The partition's synthesis, floorplan, power grid, placement and tree were byte-identical to the kept build's, its routed and repaired layouts identical in DEF, and its views, netlist, DEF and chain description byte-identical. Its SPEF differs in the date line alone, and its GDS compares equal in KLayout. Its sign-off gave SIGNOFF PASS with 27 checks passed (``lock`` was not applicable, since the clone has no lock folder beside it), and its checks passed (SLVT 7.2%, utilization 67.1%, chains, scan shift of 2,705 bits). The top's synthesis, placement, tree and routed layout were again byte-identical to sig-10's. The run was stopped at the session's end in the top's post-route repair, so its top was not judged.

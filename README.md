@@ -2,9 +2,9 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_top after routing, run sig-9](runs/gpm_top_final_sig9.png)
+![gpm_top after routing, run sig-10](runs/gpm_top_final_sig10.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The partition is signed off: run sig-9 (commit cc5409c, sign-off at e38a945) gives SIGNOFF PASS with 28 checks passed, with port skew 39.6 ps at SS after the post-route clock buffer swaps, setup +7.9 ps at SS and hold +8.0 ps at FF. The top is not signed off. Rebuilt on those views from its floorplan (run sig-9, commit e38a945), it meets setup (+5.1 ps at SS) and hold (+12.1 ps at FF, +1.5 ps in shift) in every mode, its port skew and clock-pin slew pass, and flat timing across the hierarchy passes (worst setup +5.1 ps, worst hold +1.5 ps). Its sign-off is SIGNOFF OPEN with 28 checks passed, levels and slack among them. The one open check is electrical: 11 nets driven by placement buffers reach 480.6 ps of slew at SS against 320, and the post-route repair inserts no repeater. The misses are listed below, in `signoff/pending` and in runs/eleventh_pass.rst.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. Both levels pass sign-off, each in its own run. The partition gives SIGNOFF PASS with 28 checks passed in run sig-9 (commit cc5409c, sign-off at e38a945), with port skew 39.6 ps at SS, setup +7.9 ps at SS and hold +8.0 ps at FF. The top, rebuilt on those views from its floorplan in run sig-10 (commit 6ef0f28), gives SIGNOFF PASS with 29 checks passed (sign-off at ffa979c), with setup +5.4 ps at SS, hold +10.7 ps at FF, port skew 38.0 ps and the worst slew 304.4 ps at SS against 320. Flat timing across the hierarchy passes (worst setup +5.4 ps, worst hold +2.1 ps). The design is not yet signed off as the specification defines it, because no single `make signoff` from a clean checkout has yet run to its end: the one started in this pass reproduced the partition exactly and signed it off, and was stopped in the top's post-route repair (runs/twelfth_pass.rst).
 
 ## Targets and results
 
@@ -30,27 +30,29 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share and utilization, gpm_part final | SLVT at most 35% | 7.2%; cells take 67.1% of the core less macros and halos | sig-9, cc5409c |
 | sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, DRC, LVS, slack, clocks, IR drop and mutants among them | sig-9, cc5409c (sign-off at e38a945) |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
-| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 37.3 ps at SS in func, bist, capture and tap (0 of 306 over); clock-pin slew 37.8 ps at TT (0 of 2,705 over) | sig-9, e38a945 |
-| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | setup +5.1 ps at SS (`u_reader.s2_p1[1]_reg` into `u_spine.bc_data[324]_reg`); hold +12.1 ps at FF and +28.1 ps at SS in func, bist, capture and tap, +1.5 ps at FF in shift | sig-9, e38a945 |
-| flat timing across the hierarchy | no negative setup or hold slack, every mode, SS and FF | worst setup +5.1 ps at SS, worst hold +1.5 ps at FF in shift (`checks/flat_timing.py`) | sig-9, e38a945 |
-| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed, slack, clocks, levels, DRC, LVS, IR drop (1.8%), routing, crossings, gatesim and power (334.5 mW) among them; open: electrical, max slew 480.6 ps at SS against 320 on 11 nets (capacitance passes) | sig-9, e38a945 |
-| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-9's netlists (make checks), e38a945 |
-| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: no partition pin is among the slew misses of sign-off's electrical check on the final top | sig-9, e38a945 |
-| make signoff | runs from a clean checkout, every level and check | sig-4: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder, both levels to GDS, both sign-off runs and every check in 4 h 52 min, with results equal to sig-3's (partition SIGNOFF PASS; top SIGNOFF OPEN, 25 passed; status 1 at the end); sig-5's top repair, final and GDS ran by their stage commands, and make then found every stage up to date at the commit named; sig-8: the partition was rebuilt from placement by `make gds LEVEL=gpm_part THREADS=8` in the kept build folder, and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then found it up to date, rebuilt the top from its floorplan and ran both sign-off runs and the partition's checks; its top checks were stopped and run by `make -k -j3 checks LEVEL=gpm_top THREADS=4` instead, three at a time; sig-9: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the kept build folder rebuilt the partition from its post-route stage and ran its sign-off and checks; its top build was stopped in the route stage (see runs/eleventh_pass.rst), and the top was rebuilt by `make gds chains LEVEL=gpm_top THREADS=8`, judged by `signoff run -j 8 signoff/gpm_top.toml --record` and checked by `make -k -j3 checks LEVEL=gpm_top THREADS=2`; each level's sign-off ran a second time after a pending row was changed | sig-4, dd6f0f8; sig-5, 80d6c69; sig-9, e38a945 |
+| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 38.0 ps at SS, 37.2 ps at TT and 36.3 ps at FF in func, bist, capture and tap (0 of 306 over); clock-pin slew 37.8 ps at TT (0 of 2,705 over) | sig-10, 6ef0f28 |
+| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | setup +5.4 ps at SS (`u_reader.s2_p1[0]_reg` into `u_spine.bc_data[359]_reg`); hold +10.7 ps at FF and +27.1 ps at SS in every mode (`mc_size[0]` into `u_writer.cu_size[3]_reg`) | sig-10, 6ef0f28 |
+| flat timing across the hierarchy | no negative setup or hold slack, every mode, SS and FF | worst setup +5.4 ps at SS, worst hold +2.1 ps at FF (`checks/flat_timing.py`) | sig-10, 6ef0f28 |
+| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, slack, clocks, levels, electrical (worst slew 304.4 ps at SS on `place10331/A`, 0 pins over), DRC, LVS, IR drop (1.8%), routing, crossings, gatesim and power (334.5 mW) among them | sig-10, 6ef0f28 (sign-off at ffa979c) |
+| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one capture through 39 chains, 32,434 of 32,434 unloaded bits as the reference netlist | sig-10's netlists (make checks), 6ef0f28 |
+| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: sign-off's electrical check passes on the final top, whose limits include the 150 ps of every partition input pin | sig-10, 6ef0f28 |
+| make signoff | runs from a clean checkout, every level and check | sig-4: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder ran both levels to GDS, both sign-off runs and every check in 4 h 52 min (partition SIGNOFF PASS; top SIGNOFF OPEN). sig-10 (clean): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of 0f54e77 into an empty build folder rebuilt the partition byte-identical to the kept build (views, netlist, DEF and chains; GDS equal in KLayout) and signed it off (SIGNOFF PASS, 27 passed, `lock` not applicable in the clone) with its checks passing; the top's synthesis, placement, tree and routed layout came out byte-identical to sig-10's, and the run was stopped at the session's end in the top's post-route repair, so the top was not judged in it | sig-4, dd6f0f8; sig-10, 0f54e77 |
 
 ## What is closed and what is open
 
-Closed: the partition's sign-off (SIGNOFF PASS, run sig-9) with its checks; the top's setup and hold in every mode at both corners, its port skew and clock-pin slew, its capacitance limits and every partition pin's 150 ps transition budget, its routing with no router violation and no wire above M7, with DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, levels and power passing sign-off; flat timing across the hierarchy; the top's checks (SLVT 15.4%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, and one scan capture through every chain with 32,434 of 32,434 bits) and the power case (62.05 mW in all; the heavier case is the search workload for the partition and the March test for the top), all on run sig-9; the physical design of both levels from synthesis to GDS by the committed flow; scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff THREADS=8` on run sig-9's build: 14 partition and 15 top views, each read back, the top's GDS with all four partition instances and 0 of 172 partition cells differing); constraints for every mode at both levels; and CI.
+Closed: the sign-off of each level in its own run (partition SIGNOFF PASS in run sig-9, top SIGNOFF PASS in run sig-10), with the checks of each; at the top, setup and hold in every mode at both corners, port skew, clock-pin slew, slew and capacitance limits with every partition pin's 150 ps transition budget, routing with no router violation and no wire above M7, DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, levels and power; flat timing across the hierarchy; the top's checks on run sig-10 (SLVT 15.0%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, one scan capture through every chain with 32,434 of 32,434 bits, and the power case at 62.04 mW in all, the search workload heavier for the partition and the March test for the top); the physical design of both levels from synthesis to GDS by the committed flow, which repeats byte for byte at a fixed thread count (run sig-10 clean); scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff THREADS=8` on sig-10's build: 14 partition and 15 top views, each read back, the top's GDS with all four partition instances and 0 of 172 partition cells differing); constraints for every mode at both levels; and CI.
 
-Open, with figures in `signoff/pending` and runs/eleventh_pass.rst:
+Open:
 
-- The top's slew: 11 nets driven by placement buffers reach 480.6 ps at SS against 320 (102 pins at SS, 86 at TT, 96 at FF), among them the pair reader's select nets of 55 and 116 loads. The route stage left them over, and the post-route repair inserts no repeater, since `insert_buffer -location` stopped the stage in the detailed placer on this layout (run sig-6). With every driver at `BUFx24` the worst pin still reads 443.1 ps (probe on sig-9's final layout). Sig-8's top, with the same placement and tree, passed.
+- One `make signoff` from a clean checkout, run to its end with SIGNOFF PASS at both levels. The run of this pass was stopped in the top's post-route repair. From the stage times of runs sig-9 and sig-10 it needs about 2 h for the partition, 2 h 30 min for the top and 1 h 15 min for the top's sign-off and checks side by side.
+- Release 1.0 waits on that run. The integration notes still give the figures of runs sig-3 and sig-5 (outline, pins, clock arrivals, power and IR drop), to be renewed from the closing run.
+- The worst slew at the top is 15.6 ps under its limit (`place10331/A`, 304.4 ps at SS). The route stage repairs slew on the global routes, and no repair follows the post-route reroute.
 - The partition views carry no on-chip variation, because `write_timing_model` leaves the derates out. The top's post-route session therefore works to a 10 ps setup guard on the partition clock pins, and flat timing checks the result.
-- The post-route hold swaps refuse every swap while setup is under its 5 ps margin, so after the clock swaps they took no cell on the top (hold +1.5 ps at FF in shift).
+- The post-route hold swaps refuse every swap while setup is under its 5 ps margin, so after the clock swaps they took no cell on the top.
 - The tree stage's port-skew pull climbs only through the tree builder's buffers, not through the repeaters of a long clock net (the first top of sig-9, 63.7 ps).
 - The tree stage's gate balance measures before legalization; the root step and the port-skew pull legalize first.
+- `balance_port_leaves` repeats the clock-buffer walk of `flavor_buffer_above` and the clock pin lookup of `clock_iterm_of`, and measures the clock arrivals three times for each trial swap.
 - `tests/netlist/bist_tb.sv` repeats the clock generators of `tb/gpm_tb.sv`.
-- `make signoff` has not run from a clean checkout since sig-4.
 
 ## Documents
 
@@ -94,7 +96,7 @@ The vectors in `tests/cases` are generated by `python3 model/gen_vectors.py test
 
 ## Sign-off
 
-`make signoff` takes both levels through GDS, the partition first because the top reads its views, GDS and chain description. Each level is then judged by `signoff run signoff/LEVEL.toml`, whose reports go to `build/signoff_LEVEL`, and afterwards by the project's own checks in `checks/`. The partition's sign-off and checks run beside the top's build, into `build/signoff_gpm_part.log`; a level whose sign-off fails still gets its checks, the top is judged whatever the partition gave, and the target fails at the end if any step failed. Run sig-4 (`make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout and an empty build folder, beside other runs) took 3 h 4 min to the top's GDS (the sum of its stage times) and 4 h 52 min to the end of the top's checks; runs/sixth_pass.rst gives its stage times. Every check prints its progress and ends with one line `PASS name ...` or `FAIL name ...`. A missing input, a tool error, an unread report or a time-out fails it. You can run one check alone, for example `make checks-chains LEVEL=gpm_part`, or call its script with other inputs (each takes `--help`).
+`make signoff` takes both levels through GDS, the partition first because the top reads its views, GDS and chain description. Each level is then judged by `signoff run signoff/LEVEL.toml`, whose reports go to `build/signoff_LEVEL`, and by the project's own checks in `checks/`, which run beside it three at a time at two threads each (`CHECK_JOBS`, `CHECK_THREADS`) into `build/checks_LEVEL.log`. The partition's sign-off and checks run beside the top's build, into `build/signoff_gpm_part.log`; a level whose sign-off fails still gets its checks, the top is judged whatever the partition gave, and the target fails at the end if any step failed. Run sig-4 (`make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout and an empty build folder, beside other runs) took 3 h 4 min to the top's GDS (the sum of its stage times) and 4 h 52 min to the end of the top's checks; runs/sixth_pass.rst gives its stage times. Every check prints its progress and ends with one line `PASS name ...` or `FAIL name ...`. A missing input, a tool error, an unread report or a time-out fails it. You can run one check alone, for example `make checks-chains LEVEL=gpm_part`, or call its script with other inputs (each takes `--help`).
 
 | check | level | what it judges | bar |
 |---|---|---|---|

@@ -307,6 +307,34 @@ handoff: gds chains $(HANDOFF_NEEDS)
 		--platform $(PLATFORM_DIR) --modes $(MODES) --jobs $(THREADS) $(HANDOFF_PART)
 endif
 
+# Integration figures
+# The outline, pins, partition copies, bumps and the sign-off items that the
+# integration notes quote, and at the top the scan_en tree on the flat SPEF that
+# flat timing writes. Run it after make signoff, on the same build.
+.PHONY: figures
+FIGURES = $(BUILD)/figures
+FLAT = $(BUILD)/gpm_top/flat_timing
+
+figures: $(OUT)/6_final.odb $(BUILD)/signoff_$(LEVEL)/report.json
+	mkdir -p $(FIGURES)
+	openroad -python -exit flow/scripts/figures.py $(LEVEL) --build $(OUT) \
+		--signoff $(BUILD)/signoff_$(LEVEL)/report.json > $(FIGURES)/$(LEVEL).txt || { cat $(FIGURES)/$(LEVEL).txt; exit 1; }
+	cat $(FIGURES)/$(LEVEL).txt
+ifeq ($(LEVEL),gpm_top)
+	SETTLE_NETLISTS="$(FINAL_TOP) $(FINAL_PART)" SETTLE_TOP=gpm_top SETTLE_SPEF=$(FLAT)/flat_slow.spef \
+		SETTLE_REPORT=$(FIGURES)/scan_en_settle.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+		sta -no_init -no_splash -exit -threads $(THREADS) checks/scan_en_settle.tcl > $(FIGURES)/scan_en_settle.log 2>&1 \
+		|| { tail -n 20 $(FIGURES)/scan_en_settle.log; exit 1; }
+	grep '^settle: late' $(FIGURES)/scan_en_settle.log
+	for corner in SS:slow FF:fast; do \
+	  WINDOW_NETLISTS="$(FINAL_TOP) $(FINAL_PART)" WINDOW_TOP=gpm_top WINDOW_SPEF=$(FLAT)/flat_$${corner#*:}.spef \
+	  WINDOW_CORNER=$${corner%:*} PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_init -no_splash -exit -threads $(THREADS) checks/scan_en_window.tcl > $(FIGURES)/scan_en_window_$${corner%:*}.log 2>&1 \
+	  || { tail -n 20 $(FIGURES)/scan_en_window_$${corner%:*}.log; exit 1; }; \
+	  grep '^window: .* ps' $(FIGURES)/scan_en_window_$${corner%:*}.log || exit 1; \
+	done
+endif
+
 # Test results on the final netlists
 # BIST through the TAP (all 48 macros, single stuck bits, the masked-write fault and the
 # paused TCK) and one scan load, capture and unload through every chain, on the final

@@ -393,4 +393,36 @@ A March test of all 48 macros runs in the ``bist`` mode, with ``rst_n`` released
 Hand-off views
 --------------
 
-The flow writes LEF and Liberty views of ``gpm_part`` for the top, one corner per session, from constraints without a driving cell. ``make handoff LEVEL=gpm_part`` collects the partition's GDS, LEF, Liberty, netlist, SPEF, constraints and chain description.
+``make handoff`` collects the views of both levels into ``build/handoff/gpm_part`` and ``build/handoff/gpm_top`` and reads each of them back once. Give it the ``THREADS`` that the build was made with, or the stages are built again.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+
+   * - view
+     - files
+     - written by
+   * - layout
+     - ``LEVEL.gds``, at the top with the partition's layout merged into each of the four copies
+     - the GDS stage
+   * - abstract
+     - ``LEVEL.lef``
+     - the final stage
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``, each written in a session of its own corner
+     - the final stage
+   * - netlist
+     - ``LEVEL.v``, with scan chains, lockup latches and the BIST logic, without fill, tap and end cells
+     - the final stage
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the final stage
+   * - constraints
+     - ``LEVEL_MODE.sdc`` for each mode of the level
+     - the final stage
+   * - chains
+     - ``LEVEL_scan_chains.txt``: each chain's ports, length, lockups and inversions, traced on the stitched layout
+     - the chain stage
+
+The manifest (``LEVEL_manifest.csv``) lists each file with its level, corner or mode, the stage that wrote it, the commit and state of the checkout, its size and SHA-256 digest, and the result of its read-back. The read-back opens the GDS in KLayout, and at the top compares every cell of the merged partition with the partition's own layout. It loads the netlist, Liberty, SPEF and SDC of each corner and mode together in OpenSTA, with every net annotated, and checks that each chain's ports and elements name ports and instances of the netlist. A view that is missing or does not read back fails the target.
+
+The partition's LEF and Liberty are also what the top is built on. They are written from constraints without a driving cell, so a path from a partition input carries no port driver in any arc.

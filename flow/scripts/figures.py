@@ -99,7 +99,14 @@ def view_figures(level, views, clock):
         path = views / f"{level}_{corner}.lib"
         if not path.is_file():
             fail(f"no view {path}")
-        pin = clock_pin_text(path.read_text(), clock)
+        text = path.read_text()
+        unit = re.search(r"\btime_unit\s*:\s*\"1(ps|ns)\"", text)
+        if not unit:
+            fail(f"{path}: no time_unit of 1ps or 1ns")
+        scale = 1000.0 if unit.group(1) == "ns" else 1.0
+        if not re.search(r"\bcapacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)", text):
+            fail(f"{path}: capacitance not in fF")
+        pin = clock_pin_text(text, clock)
         capacitance = re.search(r"\bcapacitance\s*:\s*([-\d.eE+]+)", pin)
         if not capacitance:
             fail(f"{path}: no capacitance on {clock}")
@@ -119,8 +126,8 @@ def view_figures(level, views, clock):
         if set(ranges) != {"min", "max"}:
             fail(f"{path}: clock tree arcs {sorted(ranges)} instead of min and max")
         print(f"view {corner}: {clock} pin {float(capacitance.group(1)):.2f} fF, earliest "
-              f"{ranges['min']['cell_rise'] * 1000:.1f} / {ranges['min']['cell_fall'] * 1000:.1f} ps, latest "
-              f"{ranges['max']['cell_rise'] * 1000:.1f} / {ranges['max']['cell_fall'] * 1000:.1f} ps (rise / fall)")
+              f"{ranges['min']['cell_rise'] * scale:.1f} / {ranges['min']['cell_fall'] * scale:.1f} ps, latest "
+              f"{ranges['max']['cell_rise'] * scale:.1f} / {ranges['max']['cell_fall'] * scale:.1f} ps (rise / fall)")
 
 
 # Print the bump pads from the feed points of the power grid stage

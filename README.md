@@ -78,6 +78,7 @@ make scan-sim LEVEL=gpm_top        # shift simulation through every chain of the
 make gds LEVEL=gpm_part            # clock tree, route, post-route repair, final and GDS; views in build/gpm_part/views
 make gds LEVEL=gpm_top             # the top to GDS on the routed partition
 make handoff                       # both levels' GDS, LEF, Liberty, netlist, SPEF, SDC and chains in build/handoff/<level>, with a manifest, each read back once
+make figures LEVEL=gpm_top         # after make signoff: outline, pins, bumps, sign-off items and the scan_en tree quoted in the integration notes, in build/figures
 make formal                        # equivalence proofs of the partition mutants that no testbench run can see
 make signoff                       # both levels to GDS, signoff run, then the checks in checks/
 make ci                            # the test command that CI runs

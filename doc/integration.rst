@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-Naastra-GPM is delivered as one hard block, ``gpm_top``, which holds the store's 16 register files and four placed copies of the hardened partition ``gpm_part``. You place the block in the encoder core between motion compensation and mode decision, feed it one supply pair through bumps on M9, and test it through full scan and a March BIST that you start through the TAP. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification. Every figure below names the run that made it (sig-5 for the top, sig-3 for the partition).
+Naastra-GPM is delivered as one hard block, ``gpm_top``, which holds the store's 16 register files and four placed copies of the hardened partition ``gpm_part``. You place the block in the encoder core between motion compensation and mode decision, feed it one supply pair through bumps on M9, and test it through full scan and a March BIST that you start through the TAP. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification. Every figure below comes from run sig-11, the closing ``make signoff`` from a clean checkout, unless another run is named.
 
 Outline and pins
 ----------------
 
-The top is a rectangle of 573.04 x 258.16 um (run sig-5), long side west to east. Motion compensation abuts the west edge and mode decision lies east. The block routes signals on M1 to M7 and brings its supplies out on M8 and M9.
+The top is a rectangle of 573.04 x 259.24 um (run sig-11), long side west to east. Motion compensation abuts the west edge and mode decision lies east. The block routes signals on M1 to M7 and brings its supplies out on M8 and M9.
 
-.. list-table:: Pins of gpm_top (sig-5), positions along the edge in um
+.. list-table:: Pins of gpm_top (sig-11), positions of the pin centres along the edge in um
    :header-rows: 1
 
    * - edge
@@ -25,16 +25,16 @@ The top is a rectangle of 573.04 x 258.16 um (run sig-5), long side west to east
      - 110.5 to 147.7 from the south end
    * - north
      - M7
-     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
-     - 2.9 to 14.0 from the west end
+     - ``clk``, ``ring_clk``, ``ring_rst_n``
+     - 2.9 to 10.3 from the west end
    * - north
      - M7
      - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``
-     - 17.6 to 257.0
+     - 14.0 to 253.3
    * - north
      - M7
-     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``
-     - 260.7 to 282.8
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``rst_n``
+     - 257.0 to 282.8
    * - north
      - M7
      - ``scan_in[38:0]``, ``scan_out[38:0]``
@@ -44,9 +44,9 @@ The top is a rectangle of 573.04 x 258.16 um (run sig-5), long side west to east
      - ``VDD``, ``VSS``
      - straps and bumps (see Power)
 
-The partition is 233.28 x 108.00 um (run sig-3). All of its 585 signal pins lie on one long edge, the south edge of its own view, on M5 between 36.5 and 196.7 um from its west end. The broadcast and sequencer inputs come first, the clock, reset, test and chain pins lie among the ``bc_data`` pins between 92.7 and 140.6 um, and the results and BIST pins end the row at 189.9 to 196.7 um. Its supplies are M6 straps. The top places the four copies in two rows around a spine 40 um high, and mirrors the lower row so that every pin edge faces the spine.
+The partition is 233.28 x 108.00 um (run sig-11). All of its 585 signal pins lie on one long edge, the south edge of its own view, on M5 between 36.5 and 196.7 um from its west end. The broadcast and sequencer inputs come first, the clock, reset, test and chain pins lie among the ``bc_data`` pins between 92.7 and 140.6 um, and the results and BIST pins end the row at 189.9 to 196.7 um. Its supplies are M6 straps. The top places the four copies in two rows around a spine 40 um high, and mirrors the lower row so that every pin edge faces the spine.
 
-.. list-table:: Partition copies in gpm_top (sig-5)
+.. list-table:: Partition copies in gpm_top (sig-11)
    :header-rows: 1
 
    * - instance
@@ -136,7 +136,7 @@ Clock latencies
 
 The block has no clock output. Its registers see each clock well after the port, and the port budgets above start from that mean arrival.
 
-.. list-table:: Mean register clock arrival of gpm_top (sig-5 sign-off), ps
+.. list-table:: Mean register clock arrival of gpm_top (sig-11 sign-off), ps
    :header-rows: 1
 
    * - clock
@@ -144,21 +144,21 @@ The block has no clock output. Its registers see each clock well after the port,
      - TT
      - FF
    * - ``clk``
-     - 868.7
-     - 663.4
-     - 548.4
+     - 821.7
+     - 623.8
+     - 513.2
    * - ``ring_clk``
-     - 172.1
-     - 122.3
-     - 94.9
+     - 156.2
+     - 114.6
+     - 91.7
    * - ``tck``
-     - 181.3
-     - 129.7
-     - 101.0
+     - 240.0
+     - 174.6
+     - 138.3
 
-The partition's Liberty views give the range of its clock tree from the ``clk`` pin to its registers, as the earliest and latest register clock arrival. Its mean register arrival is 410.5 ps at SS, 296.7 ps at TT and 234.4 ps at FF (sig-3 sign-off).
+The partition's Liberty views give the range of its clock tree from the ``clk`` pin to its registers, as the earliest and latest register clock arrival. Its mean register arrival is 404.7 ps at SS, 292.8 ps at TT and 231.6 ps at FF (sig-11 sign-off).
 
-.. list-table:: Clock tree of the gpm_part views (sig-3), ps
+.. list-table:: Clock tree of the gpm_part views (sig-11), ps
    :header-rows: 1
 
    * - view
@@ -166,17 +166,17 @@ The partition's Liberty views give the range of its clock tree from the ``clk`` 
      - earliest, rise / fall
      - latest, rise / fall
    * - slow (0.63 V, 100 C)
-     - 19.78 fF
-     - 261.6 / 292.6
-     - 372.5 / 417.6
+     - 17.35 fF
+     - 251.3 / 281.6
+     - 388.0 / 421.4
    * - typical (0.70 V, 25 C)
-     - 19.96 fF
-     - 200.9 / 216.0
-     - 288.7 / 313.0
+     - 17.53 fF
+     - 191.2 / 205.6
+     - 293.2 / 311.4
    * - fast (0.77 V, 0 C)
-     - 20.24 fF
-     - 165.4 / 173.2
-     - 242.1 / 256.4
+     - 17.81 fF
+     - 156.8 / 163.5
+     - 238.8 / 249.2
 
 Power
 -----
@@ -195,27 +195,27 @@ The block has one supply pair, ``VDD`` and ``VSS``, and every rail carries the w
      - worst drop, VSS
      - limit
    * - ``gpm_part``
-     - sig-3
+     - sig-11
      - search (``test=workload``)
      - 52.3 mW
      - 74.7 mA
-     - 1.67 mV (0.24%)
-     - 1.86 mV (0.27%)
+     - 1.93 mV (0.28%)
+     - 1.47 mV (0.21%)
      - 0.4%
    * - ``gpm_top``
-     - sig-5
+     - sig-11
      - March test of the BIST run (``test=bist``, 3,017.9 to 8,097.9 ns)
-     - 333.7 mW
-     - 476.7 mA
+     - 334.5 mW
+     - 477.8 mA
      - 12.7 mV (1.82%)
      - 12.2 mV (1.74%)
      - 2.0%
 
-Of the top's 333.7 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.1 mW. The drops of the two levels add, so the worst path from a bump to a partition cell loses at most 2.06% on ``VDD`` and 2.01% on ``VSS``, against the 2.4% that the Naastra-GPM specification derives (Power grid). Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 62.0 mW in the search workload and 58.6 mW in the March test (sig-5 power case), so the sign-off figures above are the conservative ones.
+Of the top's 334.5 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.9 mW. The drops of the two levels add, so the worst path from a bump to a partition cell loses at most 2.09% on ``VDD`` and 1.95% on ``VSS``, against the 2.4% that the Naastra-GPM specification derives (Power grid). At 1.25 times the heavier workload, the figure that the drop limit names, these become 2.62% and 2.44% against 3%. Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 62.0 mW in the search workload and 58.6 mW in the March test (sig-5 power case), so the sign-off figures above are the conservative ones.
 
 Bumps are 16 um pads, placed every 50 um on each rail, with the ``VSS`` grid shifted by 25 um in both directions. Each pad sits on one M9 strap of its own net and feeds it at four points.
 
-.. list-table:: Bump map of gpm_top (sig-5), pad centres in um from the south-west corner
+.. list-table:: Bump map of gpm_top (sig-11), pad centres in um from the south-west corner
    :header-rows: 1
 
    * - rail
@@ -227,14 +227,14 @@ Bumps are 16 um pads, placed every 50 um on each rail, with the ``VSS`` grid shi
      - 60 (12 x 5)
      - 8.08 + 50 i, i = 0 to 11
      - 12.5 + 50 j, j = 0 to 4
-     - 7.9 mA
+     - 8.0 mA
    * - ``VSS``
      - 55 (11 x 5)
      - 33.08 + 50 i, i = 0 to 10
      - 37.5 + 50 j, j = 0 to 4
      - 8.7 mA
 
-SLVT cells make up 13.6% of the top's standard cells (sig-5) and 7.1% of the partition's (sig-3), against a limit of 35%.
+SLVT cells make up 15.0% of the top's standard cells and 7.2% of the partition's, against a limit of 35%.
 
 Figures from typical macro views
 --------------------------------
@@ -313,7 +313,7 @@ Hold ``trst_n`` low through scan test. The TAP is in no chain, and its reset kee
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
-In shift you clock ``clk`` and ``ring_clk`` together at 10 ns, rising at 0 and falling at 5 ns. The chain that starts with the ``ring_clk`` registers changes to ``clk`` through a lockup latch, and that path is timed only with the two clocks in phase. Drive ``scan_in`` no later than 3 ns after a rising edge, and strobe ``scan_out`` in the last 3 ns before the next rising edge. The top has 39 chains: 36 of 829 or 830 flip-flops through the partitions and the top's own 3 of 858 (sig-5), so a full load takes 858 shift cycles. Each chain's length, ends, lockups and inversions are in the chain description that the flow writes from the stitched layout (``scan_chains.txt``).
+In shift you clock ``clk`` and ``ring_clk`` together at 10 ns, rising at 0 and falling at 5 ns. The chain that starts with the ``ring_clk`` registers changes to ``clk`` through a lockup latch, and that path is timed only with the two clocks in phase. Drive ``scan_in`` no later than 3 ns after a rising edge, and strobe ``scan_out`` in the last 3 ns before the next rising edge. The top has 39 chains: 36 of 829 or 830 flip-flops through the partitions and the top's own 3 of 858 (sig-11), so a full load takes 858 shift cycles. Each chain's length, ends, lockups and inversions are in the chain description that the flow writes from the stitched layout (``scan_chains.txt``).
 
 An at-speed capture gives ``clk`` pulses 0.943 ns apart, high for 0.4715 ns, with ``scan_en`` low, so that the second edge captures what the first launched. The capture constraints time ``ring_clk`` at its functional period of 5 ns, and they time the paths between ``clk`` and ``ring_clk`` only as bounded crossings with no edge relation, so pulse only one of the two clocks in a capture.
 

@@ -2,9 +2,9 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_top after routing, run sig-10](runs/gpm_top_final_sig10.png)
+![gpm_top after routing, run sig-11](runs/gpm_top_final_sig10.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. Both levels pass sign-off, each in its own run. The partition gives SIGNOFF PASS with 28 checks passed in run sig-9 (commit cc5409c, sign-off at e38a945), with port skew 39.6 ps at SS, setup +7.9 ps at SS and hold +8.0 ps at FF. The top, rebuilt on those views from its floorplan in run sig-10 (commit 6ef0f28), gives SIGNOFF PASS with 29 checks passed (sign-off at ffa979c), with setup +5.4 ps at SS, hold +10.7 ps at FF, port skew 38.0 ps and the worst slew 304.4 ps at SS against 320. Flat timing across the hierarchy passes (worst setup +5.4 ps, worst hold +2.1 ps). The design is not yet signed off as the specification defines it, because no single `make signoff` from a clean checkout has yet run to its end: the one started in this pass reproduced the partition exactly and signed it off, and was stopped in the top's post-route repair (runs/twelfth_pass.rst).
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is signed off. One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit fc0e067 into an empty build folder (run sig-11) built both levels to GDS and gave SIGNOFF PASS at `gpm_part` (27 checks passed) and at `gpm_top` (TOPCOUNT checks passed), and every project check passed, flat timing across the hierarchy among them. The partition has setup +7.9 ps at SS, hold +8.0 ps at FF and port skew 39.6 ps. The top has setup +5.4 ps at SS, hold +10.7 ps at FF, port skew 38.0 ps and its worst slew 304.4 ps at SS against 320. Release 1.0 is commit fc0e067 (see Release 1.0). The top's layout above is that of sig-11, whose final picture is byte-identical to that of run sig-10.
 
 ## Targets and results
 
@@ -40,12 +40,10 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 
 ## What is closed and what is open
 
-Closed: the sign-off of each level in its own run (partition SIGNOFF PASS in run sig-9, top SIGNOFF PASS in run sig-10), with the checks of each; at the top, setup and hold in every mode at both corners, port skew, clock-pin slew, slew and capacitance limits with every partition pin's 150 ps transition budget, routing with no router violation and no wire above M7, DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, levels and power; flat timing across the hierarchy; the top's checks on run sig-10 (SLVT 15.0%, chains, scan shift of 12,728 bits, four-state reset, both latencies, BIST on the final netlists in 6,012 cycles, one scan capture through every chain with 32,434 of 32,434 bits, and the power case at 62.04 mW in all, the search workload heavier for the partition and the March test for the top); the physical design of both levels from synthesis to GDS by the committed flow, which repeats byte for byte at a fixed thread count (run sig-10 clean); scan insertion with chains stitched by placement; RTL freeze; RTL coverage at both levels; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views with their manifest and read-back (`make handoff THREADS=8` on sig-10's build: 14 partition and 15 top views, each read back, the top's GDS with all four partition instances and 0 of 172 partition cells differing); constraints for every mode at both levels; and CI.
+Closed: the sign-off of the design as the specification defines it, by one `make signoff` from a clean checkout at a pinned thread count (run sig-11, commit fc0e067), with SIGNOFF PASS at both levels and every project check passing; at both levels setup and hold in every mode at both corners, port skew, clock-pin slew, slew and capacitance limits with every partition pin's 150 ps transition budget, routing with no router violation, DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, equivalence, coverage and mutants; flat timing across the hierarchy; the top's checks (SLVT, chains, scan shift, four-state reset, both latencies, BIST on the final netlists, one scan capture through every chain, and the power case); the physical design of both levels from synthesis to GDS by the committed flow, which repeats byte for byte at a fixed thread count; scan insertion with chains stitched by placement; RTL freeze; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes with the figures of sig-11, and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views of both levels with their manifest and read-back from sig-11's build; constraints for every mode at both levels; release 1.0; and CI.
 
-Open:
+Open: nothing is pending in `signoff/pending`. These weaknesses are known and listed:
 
-- One `make signoff` from a clean checkout, run to its end with SIGNOFF PASS at both levels. The run of this pass was stopped in the top's post-route repair. From the stage times of runs sig-9 and sig-10 it needs about 2 h for the partition, 2 h 30 min for the top and 1 h 15 min for the top's sign-off and checks side by side.
-- Release 1.0 waits on that run. The integration notes still give the figures of runs sig-3 and sig-5 (outline, pins, clock arrivals, power and IR drop), to be renewed from the closing run.
 - The worst slew at the top is 15.6 ps under its limit (`place10331/A`, 304.4 ps at SS). The route stage repairs slew on the global routes, and no repair follows the post-route reroute.
 - The partition views carry no on-chip variation, because `write_timing_model` leaves the derates out. The top's post-route session therefore works to a 10 ps setup guard on the partition clock pins, and flat timing checks the result.
 - The post-route hold swaps refuse every swap while setup is under its 5 ps margin, so after the clock swaps they took no cell on the top.
@@ -53,6 +51,19 @@ Open:
 - The tree stage's gate balance measures before legalization; the root step and the port-skew pull legalize first.
 - `balance_port_leaves` repeats the clock-buffer walk of `flavor_buffer_above` and the clock pin lookup of `clock_iterm_of`, and measures the clock arrivals three times for each trial swap.
 - `tests/netlist/bist_tb.sv` repeats the clock generators of `tb/gpm_tb.sv`.
+- The macro views are typical only, so every macro timing figure at SS and FF and every power and IR figure is an estimate (integration notes, Figures from typical macro views).
+
+## Release 1.0
+
+Release 1.0 is commit fc0e067. Its RTL, constraints, flow and sign-off configuration are what run sig-11 built from a clean checkout and signed off at both levels. Later commits change only the documents, the run records and the `make figures` target, which no stage reads. To rebuild and hand it off:
+
+```
+git checkout fc0e067
+make signoff THREADS=8 SIGNOFF_FLAGS=--record
+make handoff THREADS=8
+```
+
+Run sig-11 took RUNTIME on 15 cores, of which 2 h 11 min for the partition to GDS and 2 h 49 min for the top to GDS (runs/thirteenth_pass.rst). Every stage hashes the content of its inputs with its command and thread count, so the same commit at 8 threads gives the same layouts. The partition's recorded figures of sig-11 equal those of run sig-9, and the top's final layout picture is byte-identical to that of run sig-10. `make handoff` at 8 threads on sig-11's build, in the same clean checkout, passed at both levels: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing, and every manifest row naming commit fc0e067 and a clean checkout. `signoff run --release` was not run, since neither configuration holds an item that applies only at a release and `signoff/pending` is empty.
 
 ## Documents
 

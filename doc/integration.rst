@@ -325,30 +325,27 @@ The chains hold 37 lockup latches (``DLLx1``, open while their clock is low). Ea
 Settle time after a scan_en change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scan_en`` reaches every scan flip-flop and clock gate through one buffer tree that runs on through each partition, and no mode of the sign-off constraints times it against a clock. Its delay was measured with OpenSTA at SS on the final netlists of sig-5, with the parasitics of both levels joined at the partition pins and the port driven by a BUFx2.
+``scan_en`` reaches every scan flip-flop and clock gate through one buffer tree that runs on through each partition, and no mode of the sign-off constraints times it against a clock. Its delay was measured with OpenSTA at SS on the final netlists of sig-11, with the parasitics of both levels joined at the partition pins and the port driven by a BUFx2 (``make figures LEVEL=gpm_top``).
 
-.. list-table:: scan_en arrival at SS (sig-5)
+.. list-table:: scan_en arrival at SS (sig-11)
    :header-rows: 1
 
    * - pins
      - worst arrival
      - with the 5% late derate
    * - every SE pin (32,434 scan flip-flops, 107 clock gates)
-     - 2,527.6 ps at ``u_part3/u_lanes.difference[72]_reg``
-     - 2,654.0 ps
-   * - SE pins of the top's own cells
-     - 1,855.2 ps at ``u_writer.beat_data[30]_reg``
-     - 1,948.0 ps
-   * - partition ``scan_en`` pins
-     - 409.7 ps (``u_part0``) to 523.7 ps (``u_part3``)
-     - 430.2 to 549.9 ps
-   * - SE pins of one partition, from its pin (with ``u_part3``'s 102.3 ps edge)
-     - 2,004.0 ps
-     - 2,104.2 ps
+     - 3,600.7 ps at ``u_part1/u_accum.bank[1186]_reg``
+     - 3,780.7 ps
+   * - SE pins of the top's own cells (2,609)
+     - 1,688.3 ps at ``u_store.u_bank4.u_read_gate.u_icg``
+     - 1,772.7 ps
+   * - SE pins of each partition copy (7,483 each)
+     - 3,258.5 ps (``u_part0``) to 3,600.7 ps (``u_part1``)
+     - 3,421.4 to 3,780.7 ps
 
-These arrivals leave out the clock latency at the receiving flip-flop. Timed against ``clk`` and ``ring_clk`` propagated from their ports, with the constraints' derates and no clock uncertainty, ``scan_en`` must be stable 2,002.5 ps before the next clock edge at the port (``u_part3/u_accum.bank[84]_reg``) and must not change within 658.8 ps after the last one (``u_bist.status_fail[28]_reg``) at SS. At FF the two figures are 1,096.6 ps and 437.7 ps (sig-5, the fast parasitics joined the same way).
+These arrivals leave out the clock latency at the receiving flip-flop. Timed against ``clk`` and ``ring_clk`` propagated from their ports, with the constraints' derates and no clock uncertainty, ``scan_en`` must be stable 3,200.8 ps before the next clock edge at the port (``u_part1/u_accum.bank[306]_reg``) and must not change within 697.9 ps after the last one (``u_rst_sync.u_sync.stage1_reg``) at SS. At FF the two figures are 1,737.0 ps and 449.9 ps.
 
-Change ``scan_en`` only while both scanned clocks are quiet, at least 1 ns after the last clock edge and at least 3 ns before the next. The 3 ns cover even the derated arrival from the port edge.
+Change ``scan_en`` only while both scanned clocks are quiet, at least 1 ns after the last clock edge and at least 4 ns before the next. The 4 ns cover even the derated arrival from the port edge. Note that 3 ns, which the sig-5 layout allowed, is too short for this one.
 
 Resets during capture
 ~~~~~~~~~~~~~~~~~~~~~

@@ -826,6 +826,26 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - gpm_part SIGNOFF PASS, 27 passed (lock not applicable in the clone), checks pass; top not judged
      - 7,073
      - `twelfth pass`_
+   * - sig-11
+     - gpm_part
+     - make signoff from a clean clone of fc0e067 into an empty build folder, 8 threads, on a new machine
+     - sign-off +7.9 (u_load.first_total1[2]_reg into u_ram7.data_q[124]_reg)
+     - 0
+     - sign-off FF +8.0
+     - 0
+     - SIGNOFF PASS, 27 passed (lock passed alone, see record); port skew 39.6 ps, IR 0.28%; checks pass
+     - 7,073
+     - `thirteenth pass`_
+   * - sig-11
+     - gpm_top
+     - the same make signoff, on sig-11's partition; hand-off of both levels on its build
+     - sign-off +5.4 (u_reader.s2_p1[0]_reg into u_spine.bc_data[359]_reg); flat +5.4
+     - 0
+     - sign-off FF +10.7, SS +27.1; flat +2.1
+     - 0
+     - SIGNOFF PASS, 29 passed (max slew 304.4 ps at SS, port skew 38.0 ps, IR 1.82%, 334.5 mW); TOPCHECKS
+     - 3,911
+     - `thirteenth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -848,3 +868,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _tenth pass: tenth_pass.rst
 .. _eleventh pass: eleventh_pass.rst
 .. _twelfth pass: twelfth_pass.rst
+.. _thirteenth pass: thirteenth_pass.rst

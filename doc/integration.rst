@@ -211,7 +211,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and every rail carries the w
      - 12.2 mV (1.74%)
      - 2.0%
 
-Of the top's 334.5 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.9 mW. The drops of the two levels add, so the worst path from a bump to a partition cell loses at most 2.09% on ``VDD`` and 1.95% on ``VSS``, against the 2.4% that the Naastra-GPM specification derives (Power grid). At 1.25 times the heavier workload, the figure that the drop limit names, these become 2.62% and 2.44% against 3%. Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 62.0 mW in the search workload and 58.6 mW in the March test (sig-5 power case), so the sign-off figures above are the conservative ones.
+Of the top's 334.5 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.9 mW. The drops of the two levels add, so the worst path from a bump to a partition cell loses at most 2.09% on ``VDD`` and 1.95% on ``VSS``, against the 2.4% that the Naastra-GPM specification derives (Power grid). At 1.25 times the heavier workload, the figure that the drop limit names, these become 2.62% and 2.44% against 3%. Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 62.0 mW in the search workload and 59.5 mW in the March test (sig-11 power case), so the sign-off figures above are the conservative ones.
 
 Bumps are 16 um pads, placed every 50 um on each rail, with the ``VSS`` grid shifted by 25 um in both directions. Each pad sits on one M9 strap of its own net and feeds it at four points.
 
@@ -244,7 +244,7 @@ The kit gives ``fakeram7_64x256`` and ``fakeregfile_128x64`` a typical view only
 * every timing figure at SS and FF of a path that starts or ends at a macro, which the constraints cover by derating the macros by 10% each way instead of 5%
 * the macro power, which rests on the typical view and on a fixed figure per macro (2.0 mW for a RAM and 1.2 mW for a register file, as for an access every cycle)
 * the power per rail, the current per bump and the static IR drop, which rest on that macro power
-* the macro share of the sig-5 power case (32.4 mW of the 58.6 mW March case, 5.3 mW of the 62.0 mW search case)
+* the macro share of the sig-11 power case (32.4 mW of the 59.5 mW March case, 5.3 mW of the 62.0 mW search case)
 
 Bring-up
 --------

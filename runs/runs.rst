@@ -843,7 +843,7 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 0
      - sign-off FF +10.7, SS +27.1; flat +2.1
      - 0
-     - SIGNOFF PASS, 29 passed (max slew 304.4 ps at SS, port skew 38.0 ps, IR 1.82%, 334.5 mW); TOPCHECKS
+     - SIGNOFF PASS, 29 passed (max slew 304.4 ps at SS, port skew 38.0 ps, IR 1.82%, 334.5 mW); checks pass (flat +5.4 / +2.1, BIST 6,012 cycles, capture 32,434 of 32,434 bits, power case 62.04 mW)
      - 3,911
      - `thirteenth pass`_
 

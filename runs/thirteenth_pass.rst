@@ -4,7 +4,7 @@ Thirteenth pass: the closing make signoff from a clean checkout
 Run sig-11
 ----------
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of commit fc0e067 into an empty build folder, with an empty HOME, on a new machine whose build folders were empty. It started at 14:29 and was the only heavy job, apart from two CI runs of 20 minutes at four threads. Commit fc0e067 holds the flow, constraints and sign-off configuration of run sig-10 (commit 6ef0f28) unchanged, with the checks beside the sign-off command (0f54e77).
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of commit fc0e067 into an empty build folder, with an empty HOME, on a new machine whose build folders were empty. It started at 14:29 and ended at 21:05 with status 0 (6 h 36 min), and it was the only heavy job, apart from two CI runs of 20 minutes at four threads. Commit fc0e067 holds the flow, constraints and sign-off configuration of run sig-10 (commit 6ef0f28) unchanged, with the checks beside the sign-off command (0f54e77).
 
 .. list-table:: Stage times of sig-11, seconds
    :header-rows: 1
@@ -31,7 +31,7 @@ Run sig-11
      - 4,657
      - 712
 
-The partition's sign-off and checks ran beside the top's build, and took 21 minutes. The top's sign-off took 36 minutes, with its checks beside it.
+The partition's sign-off and checks ran beside the top's build, and took 21 minutes. The top's sign-off took 36 minutes. Its checks beside it took until 21:05, the last being the power case, whose netlist bench took 43 minutes to build and whose search run 29 minutes to simulate.
 
 Partition
 ---------
@@ -76,7 +76,19 @@ Sign-off of the top::
 
 Every figure of the top's sign-off equals that of run sig-10, and its final layout picture is byte-identical to sig-10's.
 
-TOP_CHECKS
+The top's checks, beside the sign-off command (runs/excerpts/checks_gpm_top_sig11.txt)::
+
+    PASS netlist_share gpm_top: SLVT 15.0 %, utilization 10.2 %
+    PASS chains gpm_top: 39 chains balanced, locked and as described
+    PASS scan_sim gpm_top: 39 chains, 12728 bits checked
+    PASS four_state netlist: 124836 checks, no control output unknown after reset
+    PASS latency netlist: store read to line write at most 6 edges (limit 6), result at most 4 edges (limit 5)
+    PASS netlist_bist gpm_top: 5 of 5 runs passed, cycles from start to done: clean 6012, ram_stuck 6012, regfile_stuck 6012, mask_low 6012, mask_high 6012 (limit 20000)
+    PASS flat_timing gpm_top: 5 modes at slow and fast, worst setup 5.4 ps, worst hold 2.1 ps
+    PASS netlist_capture gpm_top: 39 chains of 829 to 858 flops, 32434 flops loaded, 6919 changed by the capture, 32434 of 32434 unloaded bits as the reference
+    PASS power_case: heavier is workload for gpm_part and march for gpm_top, 62.04 mW in all
+
+Each BIST run on the netlists starts the test a second time after a pause of ``tck``, and shows the same status at the first poll after it.
 
 Hand-off
 --------

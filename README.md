@@ -32,11 +32,11 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 38.0 ps at SS, 37.2 ps at TT and 36.3 ps at FF in func, bist, capture and tap (0 of 306 over); clock-pin slew 37.8 ps at TT (0 of 2,705 over) | sig-11, fc0e067 |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | setup +5.4 ps at SS (`u_reader.s2_p1[0]_reg` into `u_spine.bc_data[359]_reg`); hold +10.7 ps at FF and +27.1 ps at SS in every mode (`mc_size[0]` into `u_writer.cu_size[3]_reg`) | sig-11, fc0e067 |
-| flat timing across the hierarchy | no negative setup or hold slack, every mode, SS and FF | FLATRESULT (`checks/flat_timing.py`) | sig-11, fc0e067 |
+| flat timing across the hierarchy | no negative setup or hold slack, every mode, SS and FF | worst setup +5.4 ps at SS, worst hold +2.1 ps at FF in shift, every net annotated and every partition pin joined (`checks/flat_timing.py`) | sig-11, fc0e067 |
 | sign-off, gpm_top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock, slack, clocks, levels, electrical (worst slew 304.4 ps at SS on `place10331/A`, 0 pins over), DRC, LVS, IR drop (1.8%), routing, crossings, gatesim and power (334.5 mW) among them | sig-11, fc0e067 |
-| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); CAPTURERESULT | sig-11, fc0e067 (make signoff) |
+| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one load, capture and unload through 39 chains, 32,434 flops loaded, 6,919 changed by the capture, 32,434 of 32,434 unloaded bits as the reference netlist | sig-11, fc0e067 (make signoff) |
 | partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: sign-off's electrical check passes on the final top, whose limits include the 150 ps of every partition input pin | sig-11, fc0e067 |
-| make signoff | runs from a clean checkout, every level and check | sig-11: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of fc0e067 into an empty build folder, with an empty HOME, built both levels to GDS and gave SIGNOFF PASS at both, with every check passing, in RUNTIME | sig-11, fc0e067 |
+| make signoff | runs from a clean checkout, every level and check | sig-11: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of fc0e067 into an empty build folder, with an empty HOME, built both levels to GDS and gave SIGNOFF PASS at both, with every check passing, in 6 h 36 min, with the power case check ending last | sig-11, fc0e067 |
 
 ## What is closed and what is open
 
@@ -64,7 +64,7 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--record
 make handoff THREADS=8
 ```
 
-Run sig-11 took RUNTIME on 15 cores, of which 2 h 11 min for the partition to GDS and 2 h 49 min for the top to GDS (runs/thirteenth_pass.rst). Every stage hashes the content of its inputs with its command and thread count, so the same commit at 8 threads gives the same layouts. The partition's recorded figures of sig-11 equal those of run sig-9, and the top's final layout picture is byte-identical to that of run sig-10. `make handoff` at 8 threads on sig-11's build, in the same clean checkout, passed at both levels: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing, and every manifest row naming commit fc0e067 and a clean checkout. `signoff run --release` was not run, since neither configuration holds an item that applies only at a release and `signoff/pending` is empty.
+Run sig-11 took 6 h 36 min on 15 cores, of which 2 h 11 min for the partition to GDS and 2 h 49 min for the top to GDS (runs/thirteenth_pass.rst). Every stage hashes the content of its inputs with its command and thread count, so the same commit at 8 threads gives the same layouts. The partition's recorded figures of sig-11 equal those of run sig-9, and the top's final layout picture is byte-identical to that of run sig-10. `make handoff` at 8 threads on sig-11's build, in the same clean checkout, passed at both levels: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing, and every manifest row naming commit fc0e067 and a clean checkout. `signoff run --release` was not run, since neither configuration holds an item that applies only at a release and `signoff/pending` is empty.
 
 ## Documents
 

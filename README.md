@@ -64,7 +64,7 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--record
 make handoff THREADS=8
 ```
 
-Run sig-11 took 6 h 36 min on 15 cores, of which 2 h 11 min for the partition to GDS and 2 h 49 min for the top to GDS (runs/thirteenth_pass.rst). Every stage hashes the content of its inputs with its command and thread count, so the same commit at 8 threads gives the same layouts. The partition's recorded figures of sig-11 equal those of run sig-9, and the top's final layout picture is byte-identical to that of run sig-10. `make handoff` at 8 threads on sig-11's build, in the same clean checkout, passed at both levels: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing, and every manifest row naming commit fc0e067 and a clean checkout. `signoff run --release` was not run, since neither configuration holds an item that applies only at a release and `signoff/pending` is empty.
+Run sig-11 took 6 h 36 min on 15 cores, of which 2 h 11 min for the partition to GDS and 2 h 49 min for the top to GDS (runs/thirteenth_pass.rst). At a fixed thread count the flow has repeated exactly on this commit's flow: the partition's recorded figures of sig-11 equal those of run sig-9, and the top's sign-off figures and final layout picture equal those of run sig-10, which was built on another machine. `make handoff` at 8 threads on sig-11's build, in the same clean checkout, passed at both levels: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing, and every manifest row naming commit fc0e067 and a clean checkout. `signoff run --release` was not run, since neither configuration holds an item that applies only at a release and `signoff/pending` is empty.
 
 ## Documents
 

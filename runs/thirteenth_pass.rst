@@ -74,7 +74,7 @@ Sign-off of the top::
     power total 334.5 mW on the run test=bist, mode bist, corner TT
     SIGNOFF PASS gpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every figure of the top's sign-off equals that of run sig-10, and its final layout picture is byte-identical to sig-10's.
+The 15 top figures that ``--record`` wrote to runs/signoff.csv are equal to those committed from run sig-10, as are the slack, skew, slew, IR and power lines above, and the final layout picture is byte-identical to sig-10's.
 
 The top's checks, beside the sign-off command (runs/excerpts/checks_gpm_top_sig11.txt)::
 

@@ -4,7 +4,7 @@ Thirteenth pass: the closing make signoff from a clean checkout
 Run sig-11
 ----------
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of commit fc0e067 into an empty build folder, with an empty HOME, on a new machine whose build folders were empty. It started at 14:29 and ended at 21:05 with status 0 (6 h 36 min), and it was the only heavy job, apart from two CI runs of 20 minutes at four threads. Commit fc0e067 holds the flow, constraints and sign-off configuration of run sig-10 (commit 6ef0f28) unchanged, with the checks beside the sign-off command (0f54e77).
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of commit fc0e067 into an empty build folder, with an empty HOME, on a new machine whose build folders were empty. It started at 14:29 and ended at 21:05 with status 0 (6 h 36 min), and it was the only heavy job for most of that time. Three CI runs of about 20 minutes at four threads ran beside it (from 14:30, 18:05 and 20:21), and the hand-off of both levels and ``make figures`` ran beside the top's sign-off and checks (19:45 to 20:20). Commit fc0e067 holds the flow, constraints and sign-off configuration of run sig-10 (commit 6ef0f28) unchanged, with the checks beside the sign-off command (0f54e77).
 
 .. list-table:: Stage times of sig-11, seconds
    :header-rows: 1

@@ -155,7 +155,9 @@ The views carry no on-chip variation. ``write_timing_model`` leaves the derates 
 Power grid
 ----------
 
-Partitions route signals on M1 to M6 and bring their supplies out as M6 straps. The top routes signals on M1 to M7 and carries only supply on M8 and M9, fed at bumps every 50 um per rail, each bump a pad footprint on the M9 straps. The requirement allows a static drop of 3% per rail at 1.25 times the heavier of the search and BIST workloads, which is 2.4% at signed-off power. It is split as 0.4% in the partition and 2.0% at the top, because the drops of the two levels add.
+Partitions route signals on M1 to M6 and bring their supplies out as M6 straps. The top routes signals on M1 to M7 and carries only supply on M8 and M9. The bumps of both rails stand on one array at 50 um pitch, ``VDD`` and ``VSS`` alternating in both directions, so each rail has a bump every 70.7 um on the diagonal. Each bump is a 16 um pad on the M9 straps of its rail and feeds them over its whole footprint. The requirement allows a static drop of 3% per rail at 1.25 times the heavier of the search and BIST workloads, which is 2.4% at signed-off power. It is split as 0.4% in the partition and 2.0% at the top, because the drops of the two levels add.
+
+The current spreads from the bumps on M8 and M9, so both take straps of 1.92 um at a 5.92 um pitch, the widest that the deck allows (2.0 um) less a margin, at its wide-metal spacing, and the core's M7 straps stand every 5.4 um. The 16 register files draw about a third of the top's current in a sixteenth of its area, so their macro grid adds M5 straps of 0.408 um and M7 straps of 0.544 um every 2.16 um over each macro, and the current reaches the M4 pins through many V4 cuts. M6 keeps the core's pitch there, because it is the only horizontal layer open to signals over the register files, whose obstruction covers M1 to M4.
 
 Sizes
 -----

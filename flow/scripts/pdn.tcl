@@ -58,8 +58,6 @@ if {$level eq "gpm_top"} {
     -halo [lrepeat 4 $macro_halo]
   add_pdn_stripe -grid store -layer M5 -width $store_m5_width -spacing $store_m5_spacing \
     -pitch $store_m5_pitch -offset $store_m5_offset
-  add_pdn_stripe -grid store -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-    -pitch $store_m6_pitch -offset 0.513
   add_pdn_stripe -grid store -layer M7 -width $store_m7_width -spacing $store_m7_spacing \
     -pitch $store_m7_pitch -offset $store_m7_offset
   add_pdn_connect -grid store -layers {M4 M5}

@@ -68,7 +68,7 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_spacing 0.224
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 
 # The bumps feed M9 every 70.7 um per rail, so M8 and M9 spread the current sideways.
 # They take the deck's widest strap (2.0 um) less a margin, at its 1.0 um wide-metal spacing.
@@ -82,13 +82,13 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # The 16 register files draw a third of the top's current in a sixteenth of its area.
-# Their grid adds M5, M6 and M7 straps over each macro, so that the current reaches
-# the M4 pins through many V4 and V5 cuts and short runs of M5 and M6.
-set store_m5_width 0.216
-set store_m5_spacing 0.864
+# Their grid adds wide M5 and M7 straps over each macro, so that the current reaches the
+# M4 pins through many V4 cuts. M6 keeps the core pitch there, because it is the only
+# horizontal layer open to signals over the macros, whose obstruction covers M1 to M4.
+set store_m5_width 0.408
+set store_m5_spacing 0.672
 set store_m5_pitch 2.16
 set store_m5_offset 0.3
-set store_m6_pitch 2.7
 set store_m7_width 0.544
 set store_m7_spacing 0.536
 set store_m7_pitch 2.16

@@ -337,6 +337,13 @@ ifeq ($(LEVEL),gpm_top)
 	  || { tail -n 20 $(FIGURES)/scan_en_window_$${corner%:*}.log; exit 1; }; \
 	  grep '^window: .* ps' $(FIGURES)/scan_en_window_$${corner%:*}.log || exit 1; \
 	done
+	for corner in slow fast; do \
+	  LEVEL=gpm_top BUILD=$(OUT) PLATFORM_DIR=$(PLATFORM_DIR) MARGIN_MODE=func MARGIN_CORNER=$$corner \
+	  openroad -no_init -exit -threads $(THREADS) flow/scripts/view_margin.tcl > $(FIGURES)/view_margin_$$corner.log 2>&1 \
+	  || { tail -n 20 $(FIGURES)/view_margin_$$corner.log; exit 1; }; \
+	  ! grep '^FAIL' $(FIGURES)/view_margin_$$corner.log || exit 1; \
+	  grep '^margin' $(FIGURES)/view_margin_$$corner.log || exit 1; \
+	done
 endif
 
 # Test results on the final netlists

@@ -3,8 +3,11 @@
 # write_timing_model leaves the derates out, so the views' checks and arcs at the ports are
 # those of the paths without on-chip variation. This session times one mode at one corner
 # on the final layout, as the final stage's reports do, once with the level's derates and
-# once with every derate at 1, and prints for each group of ports the worst slack with the
-# derates and the largest loss of slack that the derates cause at any port of the group.
+# once with every derate at 1, and prints for each group of ports the largest loss of slack
+# that the derates cause at any port of the group. The port delays are moved to the ideal
+# edge of their clock, so that no clock tree outside the views' arcs and checks is derated:
+# the loss is then the derate of the paths inside the level, from an input to its capture
+# register with that register's clock, and from an output's launch clock to the output.
 # Env: LEVEL, BUILD, PLATFORM_DIR, MARGIN_MODE, MARGIN_CORNER. flow/settings/view_margin_LEVEL.tcl
 # gives view_margin_groups, a list of group names and port patterns. Prints "margin MODE CORNER
 # GROUP CHECK ..." lines.
@@ -22,6 +25,24 @@ set ::clock_tree_built 1
 read_checked_sdc constraints/$level/$mode.sdc
 read_spef $build_dir/6_final_$corner.spef
 
+# Port delays at the ideal clock edge, without the reference pins of the mode constraints
+foreach {group clock pattern} $view_margin_groups {
+  set ports [get_ports $pattern]
+  if {[llength $ports] == 0} {
+    puts "FAIL view_margin: no port matches $pattern"
+    exit 1
+  }
+  foreach port $ports {
+    if {[sta::port_direction $port] eq "input"} {
+      unset_input_delay $port
+      set_input_delay 0 -clock [get_clocks $clock] $port
+    } else {
+      unset_output_delay $port
+      set_output_delay 0 -clock [get_clocks $clock] $port
+    }
+  }
+}
+
 # Worst slack of each port of a group, on the side given
 proc port_slacks {ports side} {
   set slacks {}
@@ -38,12 +59,8 @@ proc port_slacks {ports side} {
 
 set side_of {setup max hold min}
 set derated {}
-foreach {group pattern} $view_margin_groups {
+foreach {group clock pattern} $view_margin_groups {
   set ports [get_ports $pattern]
-  if {[llength $ports] == 0} {
-    puts "FAIL view_margin: no port matches $pattern"
-    exit 1
-  }
   foreach {check side} $side_of {
     dict set derated $group $check [port_slacks $ports $side]
   }
@@ -59,7 +76,7 @@ foreach cell $macro_cells {
   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$cell]
 }
 
-foreach {group pattern} $view_margin_groups {
+foreach {group clock pattern} $view_margin_groups {
   set ports [get_ports $pattern]
   foreach {check side} $side_of {
     set with [dict get $derated $group $check]
@@ -68,14 +85,9 @@ foreach {group pattern} $view_margin_groups {
       puts "margin $mode $corner $group $check: no timed path"
       continue
     }
-    set worst {}
     set loss 0.0
     set loss_port {}
     dict for {port slack} $with {
-      if {$worst eq {} || $slack < $worst} {
-        set worst $slack
-        set worst_port $port
-      }
       if {![dict exists $without $port]} {
         puts "FAIL view_margin: $port is timed with the derates and not without them"
         exit 1
@@ -86,8 +98,8 @@ foreach {group pattern} $view_margin_groups {
         set loss_port $port
       }
     }
-    puts [format "margin %s %s %s %s: %d ports timed, worst slack %.1f ps at %s, derates take up to %.1f ps (%s)" \
-      $mode $corner $group $check [dict size $with] $worst $worst_port $loss $loss_port]
+    puts [format "margin %s %s %s %s: %d ports timed, the derates take up to %.1f ps (%s)" \
+      $mode $corner $group $check [dict size $with] $loss $loss_port]
   }
 }
 exit

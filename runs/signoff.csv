@@ -15,16 +15,16 @@ gpm_part,timed_endpoints,66761
 gpm_part,wire_length_um,410924
 gpm_top,bench_bist_cycles,6012
 gpm_top,bench_pair_cycles,1035
-gpm_top,cell_area_um2,3910.78
+gpm_top,cell_area_um2,3785.17
 gpm_top,core_area_um2,146727
 gpm_top,die_area_um2,148555
 gpm_top,excepted_endpoints,2148
 gpm_top,exceptions,37
-gpm_top,hold_slack_ns,0.01073
+gpm_top,hold_slack_ns,0.01213
 gpm_top,max_delays_ns,15.943
 gpm_top,period_ns,0.943
-gpm_top,power_mw,334.473
-gpm_top,setup_slack_ns,0.005385
+gpm_top,power_mw,333.553
+gpm_top,setup_slack_ns,0.009447
 gpm_top,synth_cells,21143
 gpm_top,timed_endpoints,49490
-gpm_top,wire_length_um,602379
+gpm_top,wire_length_um,579659

@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-Naastra-GPM is delivered as one hard block, ``gpm_top``, which holds the store's 16 register files and four placed copies of the hardened partition ``gpm_part``. You place the block in the encoder core between motion compensation and mode decision, feed it one supply pair through bumps on M9, and test it through full scan and a March BIST that you start through the TAP. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification. Every figure below comes from run sig-11, the closing ``make signoff`` from a clean checkout, unless another run is named.
+Naastra-GPM is delivered as one hard block, ``gpm_top``, which holds the store's 16 register files and four placed copies of the hardened partition ``gpm_part``. You place the block in the encoder core between motion compensation and mode decision, feed it one supply pair through bumps on M9, and test it through full scan and a March BIST that you start through the TAP. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification. Every figure below comes from run sig-12, whose top is the layout with the bumps described under Power, unless another run is named. Figures of the partition alone name run sig-11, whose partition sig-12 built again from the same flow and inputs, with the same sign-off figures.
 
 Outline and pins
 ----------------
 
-The top is a rectangle of 573.04 x 259.24 um (run sig-11), long side west to east. Motion compensation abuts the west edge and mode decision lies east. The block routes signals on M1 to M7 and brings its supplies out on M8 and M9.
+The top is a rectangle of 573.04 x 259.24 um (run sig-12), long side west to east. Motion compensation abuts the west edge and mode decision lies east. The block routes signals on M1 to M7 and brings its supplies out on M8 and M9.
 
-.. list-table:: Pins of gpm_top (sig-11), positions of the pin centres along the edge in um
+.. list-table:: Pins of gpm_top (sig-12), positions of the pin centres along the edge in um
    :header-rows: 1
 
    * - edge
@@ -46,7 +46,7 @@ The top is a rectangle of 573.04 x 259.24 um (run sig-11), long side west to eas
 
 The partition is 233.28 x 108.00 um (run sig-11). All of its 585 signal pins lie on one long edge, the south edge of its own view, on M5 between 36.5 and 196.7 um from its west end. The broadcast and sequencer inputs come first, the clock, reset, test and chain pins lie among the ``bc_data`` pins between 92.7 and 140.6 um, and the results and BIST pins end the row at 189.9 to 196.7 um. Its supplies are M6 straps. The top places the four copies in two rows around a spine 40 um high, and mirrors the lower row so that every pin edge faces the spine.
 
-.. list-table:: Partition copies in gpm_top (sig-11)
+.. list-table:: Partition copies in gpm_top (sig-12)
    :header-rows: 1
 
    * - instance
@@ -136,7 +136,7 @@ Clock latencies
 
 The block has no clock output. Its registers see each clock well after the port, and the port budgets above start from that mean arrival.
 
-.. list-table:: Mean register clock arrival of gpm_top (sig-11 sign-off), ps
+.. list-table:: Mean register clock arrival of gpm_top (sig-12 sign-off), ps
    :header-rows: 1
 
    * - clock
@@ -144,17 +144,17 @@ The block has no clock output. Its registers see each clock well after the port,
      - TT
      - FF
    * - ``clk``
-     - 821.7
-     - 623.8
-     - 513.2
+     - 810.4
+     - 614.4
+     - 504.9
    * - ``ring_clk``
-     - 156.2
-     - 114.6
-     - 91.7
+     - 155.6
+     - 113.8
+     - 90.7
    * - ``tck``
-     - 240.0
-     - 174.6
-     - 138.3
+     - 243.6
+     - 177.1
+     - 140.2
 
 The partition's Liberty views give the range of its clock tree from the ``clk`` pin to its registers, as the earliest and latest register clock arrival. Its mean register arrival is 404.7 ps at SS, 292.8 ps at TT and 231.6 ps at FF (sig-11 sign-off).
 
@@ -195,7 +195,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and every rail carries the w
      - worst drop, VSS
      - limit
    * - ``gpm_part``
-     - sig-11
+     - sig-12
      - search (``test=workload``)
      - 52.3 mW
      - 74.7 mA
@@ -203,36 +203,33 @@ The block has one supply pair, ``VDD`` and ``VSS``, and every rail carries the w
      - 1.47 mV (0.21%)
      - 0.4%
    * - ``gpm_top``
-     - sig-11
+     - sig-12
      - March test of the BIST run (``test=bist``, 3,017.9 to 8,097.9 ns)
-     - 334.5 mW
-     - 477.8 mA
-     - 12.7 mV (1.82%)
-     - 12.2 mV (1.74%)
+     - 333.6 mW
+     - 476.5 mA
+     - 15.3 mV (2.19%)
+     - 15.7 mV (2.25%)
      - 2.0%
 
-Of the top's 334.5 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.9 mW. The drops of the two levels add, so the worst path from a bump to a partition cell loses at most 2.09% on ``VDD`` and 1.95% on ``VSS``, against the 2.4% that the Naastra-GPM specification derives (Power grid). At 1.25 times the heavier workload, the figure that the drop limit names, these become 2.62% and 2.44% against 3%. Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 62.0 mW in the search workload and 59.5 mW in the March test (sig-11 power case), so the sign-off figures above are the conservative ones.
+The top's drop is that of its grid fed at the bump pads alone, and the partition's that of its own grid fed at its M6 straps. Of the top's 333.6 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.0 mW. The top misses its 2.0% share at 24 of its 1,205,886 cell supply pins, clock buffers and their neighbours beside the register-file columns (``signoff/pending``). Elsewhere it reads at most 1.62% at the register files and 0.75% (``VDD``) and 0.98% (``VSS``) at the partitions. The drops of the two levels add at a partition cell, which therefore loses at most 7.15 mV (1.02%) on ``VDD`` and 8.34 mV (1.19%) on ``VSS``. At 1.25 times the heavier workload, the figure that the requirement's 3% names, the worst pins of the block read 2.73% (``VDD``) and 2.81% (``VSS``), at the top's cells, and a partition cell 1.28% and 1.49%. Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 61.9 mW in the search workload and 58.6 mW in the March test (sig-12 power case), so the sign-off figures above are the conservative ones.
 
-Bumps are 16 um pads, placed every 50 um on each rail, with the ``VSS`` grid shifted by 25 um in both directions. Each pad sits on one M9 strap of its own net and feeds it at four points.
+Bumps are 16 um pads on one array at 50 um pitch over the top, ``VDD`` and ``VSS`` alternating in both directions, so that each rail has a bump every 70.7 um on the diagonal and no two pads stand closer than 50 um. Each pad covers two or three M9 straps of its own rail and feeds them at one point a micron along the pad. The top's drop check is fed at these points alone (``signoff/gpm_top.bumps.toml``, which the power grid stage writes and checks). The partition has no bumps: it takes its supply from the top's grid at its M6 straps.
 
-.. list-table:: Bump map of gpm_top (sig-11), pad centres in um from the south-west corner
+.. list-table:: Bump map of gpm_top (sig-12), pad centres in um from the south-west corner
    :header-rows: 1
 
    * - rail
      - bumps
-     - x
-     - y
+     - pad centres, i = 0 to 11, j = 0 to 4
      - mean current per bump at sign-off power
    * - ``VDD``
-     - 60 (12 x 5)
-     - 8.08 + 50 i, i = 0 to 11
-     - 12.5 + 50 j, j = 0 to 4
-     - 8.0 mA
+     - 30
+     - (13.48 + 50 i, 29.62 + 50 j) with i + j even
+     - 15.9 mA
    * - ``VSS``
-     - 55 (11 x 5)
-     - 33.08 + 50 i, i = 0 to 10
-     - 37.5 + 50 j, j = 0 to 4
-     - 8.7 mA
+     - 30
+     - (13.48 + 50 i, 29.62 + 50 j) with i + j odd
+     - 15.9 mA
 
 SLVT cells make up 15.0% of the top's standard cells and 7.2% of the partition's, against a limit of 35%.
 
@@ -244,7 +241,7 @@ The kit gives ``fakeram7_64x256`` and ``fakeregfile_128x64`` a typical view only
 * every timing figure at SS and FF of a path that starts or ends at a macro, which the constraints cover by derating the macros by 10% each way instead of 5%
 * the macro power, which rests on the typical view and on a fixed figure per macro (2.0 mW for a RAM and 1.2 mW for a register file, as for an access every cycle)
 * the power per rail, the current per bump and the static IR drop, which rest on that macro power
-* the macro share of the sig-11 power case (32.4 mW of the 59.5 mW March case, 5.3 mW of the 62.0 mW search case)
+* the macro share of the sig-12 power case (32.4 mW of the 58.6 mW March case, 5.3 mW of the 61.9 mW search case)
 
 Bring-up
 --------
@@ -313,7 +310,7 @@ Hold ``trst_n`` low through scan test. The TAP is in no chain, and its reset kee
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
-In shift you clock ``clk`` and ``ring_clk`` together at 10 ns, rising at 0 and falling at 5 ns. The chain that starts with the ``ring_clk`` registers changes to ``clk`` through a lockup latch, and that path is timed only with the two clocks in phase. Drive ``scan_in`` no later than 3 ns after a rising edge, and strobe ``scan_out`` in the last 3 ns before the next rising edge. The top has 39 chains: 36 of 829 or 830 flip-flops through the partitions and the top's own 3 of 858 (sig-11), so a full load takes 858 shift cycles. Each chain's length, ends, lockups and inversions are in the chain description that the flow writes from the stitched layout (``scan_chains.txt``).
+In shift you clock ``clk`` and ``ring_clk`` together at 10 ns, rising at 0 and falling at 5 ns. The chain that starts with the ``ring_clk`` registers changes to ``clk`` through a lockup latch, and that path is timed only with the two clocks in phase. Drive ``scan_in`` no later than 3 ns after a rising edge, and strobe ``scan_out`` in the last 3 ns before the next rising edge. The top has 39 chains: 36 of 829 or 830 flip-flops through the partitions and the top's own 3 of 858 (sig-12), so a full load takes 858 shift cycles. Each chain's length, ends, lockups and inversions are in the chain description that the flow writes from the stitched layout (``scan_chains.txt``).
 
 An at-speed capture gives ``clk`` pulses 0.943 ns apart, high for 0.4715 ns, with ``scan_en`` low, so that the second edge captures what the first launched. The capture constraints time ``ring_clk`` at its functional period of 5 ns, and they time the paths between ``clk`` and ``ring_clk`` only as bounded crossings with no edge relation, so pulse only one of the two clocks in a capture.
 
@@ -325,25 +322,25 @@ The chains hold 37 lockup latches (``DLLx1``, open while their clock is low). Ea
 Settle time after a scan_en change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scan_en`` reaches every scan flip-flop and clock gate through one buffer tree that runs on through each partition, and no mode of the sign-off constraints times it against a clock. Its delay was measured with OpenSTA at SS on the final netlists of sig-11, with the parasitics of both levels joined at the partition pins and the port driven by a BUFx2 (``make figures LEVEL=gpm_top``).
+``scan_en`` reaches every scan flip-flop and clock gate through one buffer tree that runs on through each partition, and no mode of the sign-off constraints times it against a clock. Its delay was measured with OpenSTA at SS on the final netlists of sig-12, with the parasitics of both levels joined at the partition pins and the port driven by a BUFx2 (``make figures LEVEL=gpm_top``).
 
-.. list-table:: scan_en arrival at SS (sig-11)
+.. list-table:: scan_en arrival at SS (sig-12)
    :header-rows: 1
 
    * - pins
      - worst arrival
      - with the 5% late derate
-   * - every SE pin (32,434 scan flip-flops, 107 clock gates)
-     - 3,600.7 ps at ``u_part1/u_accum.bank[1186]_reg``
-     - 3,780.7 ps
+   * - every SE pin (32,573)
+     - 3,647.6 ps at ``u_part1/u_accum.bank[1186]_reg``
+     - 3,830.0 ps
    * - SE pins of the top's own cells (2,609)
-     - 1,688.3 ps at ``u_store.u_bank4.u_read_gate.u_icg``
-     - 1,772.7 ps
+     - 1,634.2 ps at ``u_store.u_bank13.write_word[2]_reg``
+     - 1,715.9 ps
    * - SE pins of each partition copy (7,483 each)
-     - 3,258.5 ps (``u_part0``) to 3,600.7 ps (``u_part1``)
-     - 3,421.4 to 3,780.7 ps
+     - 3,305.8 ps (``u_part0``) to 3,647.6 ps (``u_part1``)
+     - 3,471.1 to 3,830.0 ps
 
-These arrivals leave out the clock latency at the receiving flip-flop. Timed against ``clk`` and ``ring_clk`` propagated from their ports, with the constraints' derates and no clock uncertainty, ``scan_en`` must be stable 3,200.8 ps before the next clock edge at the port (``u_part1/u_accum.bank[306]_reg``) and must not change within 697.9 ps after the last one (``u_rst_sync.u_sync.stage1_reg``) at SS. At FF the two figures are 1,737.0 ps and 449.9 ps.
+These arrivals leave out the clock latency at the receiving flip-flop. Timed against ``clk`` and ``ring_clk`` propagated from their ports, with the constraints' derates and no clock uncertainty, ``scan_en`` must be stable 3,249.4 ps before the next clock edge at the port (``u_part1/u_accum.bank[306]_reg``) and must not change within 658.4 ps after the last one (``u_rst_sync.u_sync.q_reg``) at SS. At FF the two figures are 1,747.1 ps and 443.6 ps.
 
 Change ``scan_en`` only while both scanned clocks are quiet, at least 1 ns after the last clock edge and at least 4 ns before the next. The 4 ns cover even the derated arrival from the port edge. Note that 3 ns, which the sig-5 layout allowed, is too short for this one.
 
@@ -405,7 +402,7 @@ Hand-off views
      - ``LEVEL.lef``
      - the final stage
    * - timing
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``, each written in a session of its own corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``, each written in a session of its own corner; they carry no on-chip variation, so chip integration adds the margins of the table below to their checks and arcs
      - the final stage
    * - netlist
      - ``LEVEL.v``, with scan chains, lockup latches and the BIST logic, without fill, tap and end cells
@@ -419,6 +416,66 @@ Hand-off views
    * - chains
      - ``LEVEL_scan_chains.txt``: each chain's ports, length, lockups and inversions, traced on the stitched layout
      - the chain stage
+
+``write_timing_model`` leaves the 5% derates of sign-off out, so the setup and hold checks at the top's input pins and the delays of its output arcs are optimistic. The table gives, for each interface of ``gpm_top``, the most slack that the derates take at any of its pins on the signed-off layout of run sig-12 (``make figures``, func mode, each port delay at the ideal edge of its clock). Reduce the slack that an analysis on the views reads at these pins by this margin.
+
+.. list-table:: Margin to add to the timing views of gpm_top (sig-12), ps
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - prediction input
+     - ``mc_valid``, ``mc_first``, ``mc_data``, ``mc_size``, ``mc_tag``
+     - 57.9
+     - 54.9
+     - 34.9
+     - 32.8
+   * - prediction ready
+     - ``mc_ready``
+     - 49.1
+     - 47.3
+     - 30.1
+     - 29.2
+   * - result
+     - ``res_valid``, ``res_data``
+     - 53.4
+     - 51.6
+     - 31.2
+     - 30.6
+   * - ring input
+     - ``ring_in_valid``, ``ring_in_data``
+     - 36.1
+     - 17.2
+     - 20.3
+     - 10.1
+   * - ring output
+     - ``ring_out_valid``, ``ring_out_data``
+     - 28.7
+     - 27.5
+     - 18.0
+     - 16.8
+   * - TAP input
+     - ``tms``, ``tdi``, ``trst_n``
+     - 32.1
+     - 21.9
+     - 18.3
+     - 12.0
+   * - TAP output
+     - ``tdo``
+     - 22.4
+     - 20.9
+     - 12.2
+     - 11.8
+   * - resets
+     - ``rst_n``; ``ring_rst_n``
+     - 45.8; 11.7
+     - no timed path
+     - 28.3; 7.0
+     - no timed path
 
 The manifest (``LEVEL_manifest.csv``) lists each file with its level, corner or mode, the stage that wrote it, the commit and state of the checkout, its size and SHA-256 digest, and the result of its read-back. The read-back opens the GDS in KLayout, and at the top compares every cell of the merged partition with the partition's own layout. It loads the netlist, Liberty, SPEF and SDC of each corner and mode together in OpenSTA, with every net annotated, and checks that each chain's ports and elements name ports and instances of the netlist. A view that is missing or does not read back fails the target.
 

@@ -846,6 +846,46 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF PASS, 29 passed (max slew 304.4 ps at SS, port skew 38.0 ps, IR 1.82%, 334.5 mW); checks pass (flat +5.4 / +2.1, BIST 6,012 cycles, capture 32,434 of 32,434 bits, power case 62.04 mW)
      - 3,911
      - `thirteenth pass`_
+   * - ir-model-A to ir-model-M
+     - gpm_top
+     - exploration model of the power grid stage's ``VDD`` network fed at the 50 um bump array, no sign-off figure (working trees of this pass before 6f64dee): release grid 5.14%, first bump-array grid (3bc4ec2) 1.86%, chosen grid (6f64dee) 1.82%
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - 
+     - `fourteenth pass`_
+   * - place-bump-1 to place-bump-3
+     - gpm_top
+     - placement on the placed partition's views, 6 threads: release grid, grid of 3bc4ec2, grid of 6f64dee
+     - 
+     - 
+     - not run
+     - 1, 40, 87
+     - 
+     - 
+     - `fourteenth pass`_
+   * - sig-12
+     - gpm_part
+     - make signoff in the working checkout at 6f64dee, 8 threads, on the partition built earlier in the pass
+     - sign-off +7.9 (u_load.first_total1[2]_reg into u_ram7.data_q[124]_reg)
+     - 0
+     - sign-off FF +8.0
+     - 0
+     - SIGNOFF PASS, 28 passed; port skew 39.6 ps, IR 0.28%; checks pass
+     - 7,073
+     - `fourteenth pass`_
+   * - sig-12
+     - gpm_top
+     - the same make signoff: the top from synthesis with the bumps on one 50 um array and its drop check fed at them
+     - placed +46.1, sign-off +9.4 (u_spine.bc_data[435]_reg into u_part3/bc_data[435]); flat +5.2
+     - 0
+     - sign-off FF +12.1, SS +28.0; flat +6.8
+     - 0
+     - SIGNOFF FAIL, 26 passed: IR 2.19% / 2.25% (limit 2.0), clock-pin slew 99.7 ps at TT, slew 328.4 ps at SS; SIGNOFF OPEN, 27 passed, with signoff/pending; checks pass
+     - 3,785
+     - `fourteenth pass`_
 
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
@@ -869,3 +909,4 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
 .. _eleventh pass: eleventh_pass.rst
 .. _twelfth pass: twelfth_pass.rst
 .. _thirteenth pass: thirteenth_pass.rst
+.. _fourteenth pass: fourteenth_pass.rst

@@ -2,9 +2,9 @@
 
 Naastra-GPM is the geometric-partition blending-width search unit of one encoder core. For each CU of up to 32x32 10-bit luma samples it scores up to 20 ordered pairs of five motion-compensated candidates over 64 straight-boundary splits and four blending widths, and sends the cheapest (cost, split, width, pair) east as one 64-bit result, a fixed number of cycles after the CU's last beat. It is built in ASAP7 for 943 ps at the SS corner as a top level (`gpm_top`, 16 store regfiles) and four copies of one hardened partition (`gpm_part`, 8 SRAMs each), with full scan and a March BIST of all 48 macros through an IEEE 1149.1 TAP.
 
-![gpm_top after routing, run sig-11](runs/gpm_top_final_sig10.png)
+![gpm_top after routing, run sig-12](runs/gpm_top_final_sig12.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The design is signed off. One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit fc0e067 into an empty build folder (run sig-11) built both levels to GDS and gave SIGNOFF PASS at `gpm_part` (27 checks passed) and at `gpm_top` (29 checks passed), and every project check passed, flat timing across the hierarchy among them. The partition has setup +7.9 ps at SS, hold +8.0 ps at FF and port skew 39.6 ps. The top has setup +5.4 ps at SS, hold +10.7 ps at FF, port skew 38.0 ps and its worst slew 304.4 ps at SS against 320. Release 1.0 is commit fc0e067 (see Release 1.0). The top's layout above is that of sig-11, whose final picture is byte-identical to that of run sig-10.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The power bumps stand on one array at 50 um pitch, and the top's drop check is fed at them alone. On that feed the top is not signed off. Run sig-12 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout, with the flow, constraints and sign-off configuration of commit 6f64dee) gave SIGNOFF PASS at `gpm_part` (28 checks passed) and SIGNOFF FAIL at `gpm_top` (26 checks passed; `ir`, `clocks` and `electrical` failed). The four failing items stand in `signoff/pending` with their causes, and with them the same layout gives SIGNOFF OPEN (27 checks passed, `ir`, `clocks` and `electrical` open): the static drop is 2.19% on `VDD` and 2.25% on `VSS` against the top's 2.0% share, at 24 `VDD` cell supply pins beside the register files and at their `VSS` neighbours; one register clock pin has 99.7 ps of slew at TT against 60; and one port buffer input has 328.4 ps at SS against 320. At 1.25 times the heavier workload the worst pin of the block reads 2.81%, within the requirement's 3%. The partition has setup +7.9 ps at SS, hold +8.0 ps at FF and port skew 39.6 ps; the top setup +9.4 ps at SS, hold +12.1 ps at FF and port skew 32.6 ps, and flat timing across the hierarchy passes. Release 1.0 (commit fc0e067, see Release 1.0) was signed off with the drop check fed over every M9 strap and with bumps 35.4 um apart, and does not meet the bump pitch.
 
 ## Targets and results
 
@@ -23,28 +23,37 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | SLVT share | at most 35% | 9.2% (part), 12.9% (top), at synthesis | ci-1, 5970794 |
 | mutants, gpm_part draw | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20; the six survivors change nothing at the top's ports and are proved equivalent where the rest of the design reads them (`make formal`, 7 proofs, each with a rejected change that fails) | mutants-3, 37383a0 |
 | RTL coverage, all runs | 90% of lines and of branches | gpm_part 100% and 100%, gpm_top 100% and 99.8% | cov-2, 55748f9 |
-| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +7.9 ps at SS (`u_load.first_total1[2]_reg` into `u_ram7.data_q[124]_reg`), hold +8.0 ps at FF, with the 150 ps pin transition budget; sign-off's slack check passes (72 of 72) | sig-11, fc0e067 |
+| routed setup and hold, gpm_part | WNS at least 0 at SS and FF, every mode | setup +7.9 ps at SS (`u_load.first_total1[2]_reg` into `u_ram7.data_q[124]_reg`), hold +8.0 ps at FF, with the 150 ps pin transition budget; sign-off's slack check passes (72 of 72) | sig-12, 6f64dee |
 | detailed routing, gpm_part | 0 violations | 0 (router); sign-off's routing check passes (6 of 6 items) after the post-route repair routes the two nets of its former corner-spacing marker again | so-part-fp1, 656739f; trial drc-part-1 |
-| static IR drop, gpm_part | at most 0.4% per rail | passes (sign-off `ir`) | so-part-7, 683c28d |
-| partition clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.15 ps of the mean | slew 41.6 ps; port skew 39.6 ps at SS, 31.3 ps at TT and 29.2 ps at FF (0 of 580 over) | sig-11, fc0e067 |
-| SLVT share and utilization, final | SLVT at most 35% | 7.2% (part), 15.0% (top); the partition's cells take 67.1% of the core less macros and halos | sig-11, fc0e067 |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, DRC, LVS, slack, clocks, IR drop (0.28%), power (52.3 mW) and mutants among them; `lock` not applicable in the clone at that time, and passed there alone once the lock folder was beside it | sig-11, fc0e067 |
-| top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-3, 14de90d |
-| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 38.0 ps at SS, 37.2 ps at TT and 36.3 ps at FF in func, bist, capture and tap (0 of 306 over); clock-pin slew 37.8 ps at TT (0 of 2,705 over) | sig-11, fc0e067 |
-| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | setup +5.4 ps at SS (`u_reader.s2_p1[0]_reg` into `u_spine.bc_data[359]_reg`); hold +10.7 ps at FF and +27.1 ps at SS in every mode (`mc_size[0]` into `u_writer.cu_size[3]_reg`) | sig-11, fc0e067 |
-| flat timing across the hierarchy | no negative setup or hold slack, every mode, SS and FF | worst setup +5.4 ps at SS, worst hold +2.1 ps at FF in shift, every net annotated and every partition pin joined (`checks/flat_timing.py`) | sig-11, fc0e067 |
-| sign-off, gpm_top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock, slack, clocks, levels, electrical (worst slew 304.4 ps at SS on `place10331/A`, 0 pins over), DRC, LVS, IR drop (1.8%), routing, crossings, gatesim and power (334.5 mW) among them | sig-11, fc0e067 |
-| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one load, capture and unload through 39 chains, 32,434 flops loaded, 6,919 changed by the capture, 32,434 of 32,434 unloaded bits as the reference netlist | sig-11, fc0e067 (make signoff) |
-| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: sign-off's electrical check passes on the final top, whose limits include the 150 ps of every partition input pin | sig-11, fc0e067 |
-| make signoff | runs from a clean checkout, every level and check | sig-11: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of fc0e067 into an empty build folder, with an empty HOME, built both levels to GDS and gave SIGNOFF PASS at both, with every check passing, in 6 h 36 min, with the power case check ending last | sig-11, fc0e067 |
+| static IR drop, gpm_part | at most 0.4% per rail | 0.28% (`VDD`), 0.21% (`VSS`), fed at the partition's M6 straps (sign-off `ir`) | sig-12, 6f64dee |
+| power bumps, gpm_top | 50 um pitch over the block | one array of 60 pads, `VDD` and `VSS` alternating, closest pads 50.00 um apart; the floorplan check in CI fails on a closer pair or on a drop check without bump sources | sig-12, 6f64dee; CI at 7987cb1 |
+| static IR drop, gpm_top | at most 2.0% per rail, fed at the bumps | missed: 2.19% (`VDD`), 2.25% (`VSS`) at 24 cell supply pins beside the register files; register files at most 1.62%, partitions 0.75% and 0.98% (`signoff/pending`) | sig-12, 6f64dee |
+| static IR drop of the block at 1.25 times the heavier workload | at most 3% per rail | 2.73% (`VDD`) and 2.81% (`VSS`) at the top's worst cells; 1.28% and 1.49% at a partition cell, with both levels' drops added | sig-12, 6f64dee |
+| partition clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.15 ps of the mean | slew 41.6 ps; port skew 39.6 ps at SS, 31.3 ps at TT and 29.2 ps at FF (0 of 580 over) | sig-12, 6f64dee |
+| SLVT share and utilization, final | SLVT at most 35% | 7.2% (part), 13.0% (top); the partition's cells take 67.1% of the core less macros and halos | sig-12, 6f64dee |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock, DRC, LVS, slack, clocks, IR drop (0.28%), power (52.3 mW) and mutants among them | sig-12, 6f64dee |
+| top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow in the global route; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-12, 6f64dee |
+| top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 32.6 ps at SS, 25.1 ps at TT and 22.2 ps at FF (0 of 306 over); clock-pin slew missed at one pin, 99.7 ps at TT at `u_rst_sync.u_sync.q_reg/CLK` (1 of 2,705 over, `signoff/pending`) | sig-12, 6f64dee |
+| routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | setup +9.4 ps at SS (`u_spine.bc_data[435]_reg` into `u_part3/bc_data[435]`); hold +12.1 ps at FF (`mc_data[3]` into `u_writer.beat_data[3]_reg`) and +28.0 ps at SS | sig-12, 6f64dee |
+| flat timing across the hierarchy | no negative setup or hold slack, every mode, SS and FF | worst setup +5.2 ps at SS, worst hold +6.8 ps at FF in shift, every net annotated and every partition pin joined (`checks/flat_timing.py`) | sig-12, 6f64dee |
+| sign-off, gpm_top | SIGNOFF PASS | not met: SIGNOFF FAIL, 26 checks passed, lock, slack, levels, DRC, LVS, routing, crossings, gatesim and power (333.6 mW) among them; `ir`, `clocks` and `electrical` failed on the four items in `signoff/pending`, under which the same layout gives SIGNOFF OPEN with 27 checks passed | sig-12, 6f64dee |
+| BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one load, capture and unload through 39 chains, 32,434 flops loaded, 8,018 changed by the capture, 32,434 of 32,434 unloaded bits as the reference netlist | sig-12, 6f64dee (make signoff) |
+| partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: the only pin over its limit in sign-off's electrical check of the final top is `input354/A`, so every partition input pin is within its 150 ps | sig-12, 6f64dee |
+| make signoff | runs from a clean checkout, every level and check | sig-12: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout (not a clean clone), on a partition built there earlier in the same pass from an empty build folder, built the top to GDS and judged both levels in 4 h 49 min (15:21 to 20:10), ending with status 1 because the top failed; the last clean-checkout run is sig-11 (release 1.0) | sig-12, 6f64dee |
 
 ## What is closed and what is open
 
-Closed: the sign-off of the design as the specification defines it, by one `make signoff` from a clean checkout at a pinned thread count (run sig-11, commit fc0e067), with SIGNOFF PASS at both levels and every project check passing; at both levels setup and hold in every mode at both corners, port skew, clock-pin slew, slew and capacitance limits with every partition pin's 150 ps transition budget, routing with no router violation, DRC, LVS, IR drop, crossings, parasitics, constrained paths, gate-level runs, equivalence, coverage and mutants; flat timing across the hierarchy; the top's checks (SLVT, chains, scan shift, four-state reset, both latencies, BIST on the final netlists, one scan capture through every chain, and the power case); the physical design of both levels from synthesis to GDS by the committed flow, which repeats byte for byte at a fixed thread count; scan insertion with chains stitched by placement; RTL freeze; the specification with the partition pin transition budget, the test procedure for resets in capture and the clock tree; the interface with complete ring and TAP register maps, the integration notes with the figures of sig-11, and the review table (R1 to R23); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; the hand-off views of both levels with their manifest and read-back from sig-11's build; constraints for every mode at both levels; release 1.0; and CI.
+Closed: the partition's sign-off on the present flow (run sig-12, SIGNOFF PASS, every check passing); at the top, setup and hold in every mode at both corners, port skew, routing with no router violation, DRC, LVS, crossings, parasitics, constrained paths, gate-level runs, equivalence, coverage and mutants (sig-12); flat timing across the hierarchy; the top's checks (SLVT, chains, scan shift, four-state reset, both latencies, BIST on the final netlists, one scan capture through every chain, and the power case); the power bumps on one array at 50 um pitch, with the top's drop check fed at them alone and the floorplan check in CI holding the pitch and the feed; the requirement's static drop of 3% at 1.25 times the heavier workload at every pin of the block (2.81% at worst); the physical design of both levels from synthesis to GDS by the committed flow, which repeats byte for byte at a fixed thread count; scan insertion with chains stitched by placement; RTL freeze; the specification; the interface with complete ring and TAP register maps; the integration notes with the figures of sig-12, the bump map, and the margins that the timing views leave out; the review table (R1 to R23); the hand-off views of both levels from sig-12's build (`make handoff THREADS=8`: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing; the manifests name commit 1bd02be with uncommitted changes to the documents, the run records and `signoff/pending`, and every stage's sources matching the checkout); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; constraints for every mode at both levels; release 1.0; and CI.
 
-Open: nothing is pending in `signoff/pending`. These weaknesses are known and listed:
+Open: the top's sign-off (SIGNOFF FAIL on the sig-12 layout, SIGNOFF OPEN with `signoff/pending`), on four items, each of which needs a new run or an ECO on the routed database, which this pass did not make:
 
-- The worst slew at the top is 15.6 ps under its limit (`place10331/A`, 304.4 ps at SS). The route stage repairs slew on the global routes, and no repair follows the post-route reroute.
+- Static drop at the top, 2.19% (`VDD`) and 2.25% (`VSS`) against 2.0%, at 24 `VDD` cell supply pins and their `VSS` neighbours: clock buffers and their neighbours stand between the core's last M5 strap and a register-file column's halo, and their rails reach that strap over 3 to 4 um of M1 and M2 (`clkbuf_macro_27` at 27.2, 193.1 um; `clkbuf_macro_22` at 27.2, 125.8 um). The register files read at most 1.62%, and the block meets the requirement's 3% at 1.25 times the workload. A core M5 strap at each halo edge, or a keep-out for cells in those strips, is the next change to try.
+- Clock-pin slew at the top, 99.7 ps at TT against 60 at `u_rst_sync.u_sync.q_reg/CLK`, which the tree hung on the branch net of `wire13032`, 75 um away.
+- Slew at the top, 328.4 ps at SS against 320 at `input354/A`, the buffer of `scan_in[10]`, which was moved 111 um from its pin on the north edge into the spine after the placement's port-buffer step.
+
+These weaknesses are known and listed:
+
+- The route stage repairs slew on the global routes, and no repair follows the post-route reroute (sig-12: `input354/A` above).
 - The partition views carry no on-chip variation, because `write_timing_model` leaves the derates out. The top's post-route session therefore works to a 10 ps setup guard on the partition clock pins, and flat timing checks the result.
 - The post-route hold swaps refuse every swap while setup is under its 5 ps margin, so after the clock swaps they took no cell on the top.
 - The tree stage's port-skew pull climbs only through the tree builder's buffers, not through the repeaters of a long clock net (the first top of sig-9, 63.7 ps).
@@ -56,7 +65,7 @@ Open: nothing is pending in `signoff/pending`. These weaknesses are known and li
 
 ## Release 1.0
 
-Release 1.0 is commit fc0e067. Its RTL, constraints, flow and sign-off configuration are what run sig-11 built from a clean checkout and signed off at both levels. Later commits change only the documents, the run records and the `make figures` target, which no stage reads. To rebuild and hand it off:
+Release 1.0 is commit fc0e067. Its RTL, constraints, flow and sign-off configuration are what run sig-11 built from a clean checkout and signed off at both levels. Its bumps stand 35.4 um apart, and its top's drop check fed each rail over every M9 strap, so it does not meet the requirement's bump pitch and its IR figures are not those of a bump feed. The bump array and feed of commit 6f64dee replace them; no release has been made of that layout, whose top is not signed off (What is closed and what is open). To rebuild and hand it off:
 
 ```
 git checkout fc0e067
@@ -90,11 +99,13 @@ make scan-sim LEVEL=gpm_top        # shift simulation through every chain of the
 make gds LEVEL=gpm_part            # clock tree, route, post-route repair, final and GDS; views in build/gpm_part/views
 make gds LEVEL=gpm_top             # the top to GDS on the routed partition
 make handoff                       # both levels' GDS, LEF, Liberty, netlist, SPEF, SDC and chains in build/handoff/<level>, with a manifest, each read back once
-make figures LEVEL=gpm_top         # after make signoff: outline, pins, bumps, sign-off items and the scan_en tree quoted in the integration notes, in build/figures
+make figures LEVEL=gpm_top         # after make signoff: outline, pins, bumps, sign-off items, the scan_en tree and the views' timing margins quoted in the integration notes, in build/figures
 make formal                        # equivalence proofs of the partition mutants that no testbench run can see
 make signoff                       # both levels to GDS, signoff run, then the checks in checks/
 make ci                            # the test command that CI runs
 ```
+
+`flow/explore/ir_model/run.sh build/gpm_top/3_pdn.odb signoff/gpm_top.bumps.toml VDD DIR` solves the static drop of one net of the top's power grid stage in ngspice, with the macro powers placed by hand, fed at the bump map and over all of M9. It is an exploration model that chose the grid, outside the build and CI, and no figure of it is a sign-off figure; it runs at commit 4ee417f and later (runs/fourteenth_pass.rst).
 
 `make ci` runs the reference model's self-check, `signoff run --only lock,design,bench,mutants,coverage` on `gpm_part` and `lock,design,bench,coverage` on `gpm_top`, the partition through global placement with its floorplan and chain checks, and `signoff run --early` on both levels. CI calls it from `.ci/run`.
 

@@ -26,12 +26,14 @@ read_checked_sdc constraints/$level/$mode.sdc
 read_spef $build_dir/6_final_$corner.spef
 
 # Port delays at the ideal clock edge, without the reference pins of the mode constraints
+set group_ports {}
 foreach {group clock pattern} $view_margin_groups {
   set ports [get_ports $pattern]
   if {[llength $ports] == 0} {
     puts "FAIL view_margin: no port matches $pattern"
     exit 1
   }
+  dict set group_ports $group $ports
   foreach port $ports {
     if {[sta::port_direction $port] eq "input"} {
       unset_input_delay $port
@@ -59,8 +61,7 @@ proc port_slacks {ports side} {
 
 set side_of {setup max hold min}
 set derated {}
-foreach {group clock pattern} $view_margin_groups {
-  set ports [get_ports $pattern]
+dict for {group ports} $group_ports {
   foreach {check side} $side_of {
     dict set derated $group $check [port_slacks $ports $side]
   }
@@ -76,8 +77,7 @@ foreach cell $macro_cells {
   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$cell]
 }
 
-foreach {group clock pattern} $view_margin_groups {
-  set ports [get_ports $pattern]
+dict for {group ports} $group_ports {
   foreach {check side} $side_of {
     set with [dict get $derated $group $check]
     set without [port_slacks $ports $side]

@@ -417,7 +417,7 @@ Hand-off views
      - ``LEVEL_scan_chains.txt``: each chain's ports, length, lockups and inversions, traced on the stitched layout
      - the chain stage
 
-``write_timing_model`` leaves the 5% derates of sign-off out, so the setup and hold checks at the top's input pins and the delays of its output arcs are optimistic. The table gives, for each interface of ``gpm_top``, the most slack that the derates take at any of its pins on the signed-off layout of run sig-12 (``make figures``, func mode, each port delay at the ideal edge of its clock). Reduce the slack that an analysis on the views reads at these pins by this margin.
+``write_timing_model`` leaves the 5% derates of sign-off out, so the setup and hold checks at the top's input pins and the delays of its output arcs are optimistic. The table gives, for each interface of ``gpm_top``, the most slack that the derates take at any of its pins on the final layout of run sig-12 (``make figures``, func mode, each port delay at the ideal edge of its clock). Reduce the slack that an analysis on the views reads at these pins by this margin.
 
 .. list-table:: Margin to add to the timing views of gpm_top (sig-12), ps
    :header-rows: 1

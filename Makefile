@@ -129,16 +129,19 @@ eco: route
 		--outputs $(OUT)/6_eco.odb \
 		-- $(OPENROAD) flow/scripts/eco.tcl
 
-# Post-route patch of the top, a trial stage outside the build chain: edits by the rules
-# of flow/settings/patch_gpm_top.tcl, with only the touched nets routed again. The final
-# stage reads 6_eco.odb; run sig-13 built the top's final stage on 6_patch.odb
-# (FINAL_DB=6_patch.odb, commit a46a666), see runs/fifteenth_pass.rst.
+# Post-route patch of the top: edits by the rules of flow/settings/patch_gpm_top.tcl, with
+# only the touched nets routed again, then flavor swaps on the extracted wires. The top's
+# final stage reads its database; the partition's reads 6_eco.odb.
+ifeq ($(LEVEL),gpm_top)
+FINAL_DB ?= 6_patch.odb
+else
 FINAL_DB ?= 6_eco.odb
+endif
 
 patch: eco
 	@test "$(LEVEL)" = gpm_top || { echo "patch: only gpm_top has a patch stage"; exit 1; }
 	$(STAGE) --name patch --log $(OUT)/logs/6_patch.log $(FAIL_ON) \
-		--inputs flow/scripts/patch.tcl flow/scripts/layers.tcl flow/scripts/clock_tools.tcl $(ROUTE_INPUTS) flow/settings/patch_$(LEVEL).tcl $(OUT)/6_eco.odb \
+		--inputs flow/scripts/patch.tcl flow/scripts/layers.tcl flow/scripts/clock_tools.tcl flow/scripts/eco_cells.tcl $(ROUTE_INPUTS) flow/settings/final_$(LEVEL).tcl flow/settings/patch_$(LEVEL).tcl $(OUT)/6_eco.odb \
 		--outputs $(OUT)/6_patch.odb \
 		-- $(OPENROAD) flow/scripts/patch.tcl
 

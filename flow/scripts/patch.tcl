@@ -2,10 +2,98 @@
 # Edits on the repaired, routed layout by the rules in the level's patch settings: clock
 # cells out of the rail stubs beside the register-file halos, port nets onto the top
 # layers, and a buffer of its own for each listed clock sink. Only the nets that these
-# edits touch lose their wires and are routed again; every other wire stays.
+# edits touch lose their wires and are routed again; every other wire stays. The nets
+# of moved cells keep their global routes, with guides added to the pins' new places,
+# so that the clock tree keeps the shape that its balance was timed on. Setup and hold
+# are then read on the extracted wires and mended by flavor swaps, which keep every wire.
 
 source flow/settings/route_$::env(LEVEL).tcl
+source flow/settings/final_$::env(LEVEL).tcl
 source flow/settings/patch_$::env(LEVEL).tcl
+
+# Run this script in a session of its own, with one variable set
+proc run_session {variable value} {
+  set ::env($variable) $value
+  exec [ord::get_exe_path] -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  unset ::env($variable)
+}
+
+# An extraction session writes the parasitics of the patched wires.
+if {[info exists ::env(PATCH_EXTRACT)]} {
+  set design_input 6_patch.odb
+  source [file dirname [info script]]/common.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_2_patch.spef
+  file delete -force $level.totCap
+  exit
+}
+
+# A reference session writes the constraints as a session of the slow corner alone
+# reads them, with the port reference pins that it chooses (as at the repair stage).
+if {[info exists ::env(PATCH_REFERENCE)]} {
+  set corners [lindex $repair_corners 0]
+  set design_input 6_patch.odb
+  source [file dirname [info script]]/common.tcl
+  read_spef $build_dir/6_2_patch.spef
+  set ::clock_tree_built 1
+  read_checked_sdc constraints/$level/flow.sdc
+  write_sdc -no_timestamp $build_dir/6_2_patch_reference.sdc
+  exit
+}
+
+# A swap session reads the patched wires on every repair corner and mends setup, slew and
+# hold by flavor swaps, with the repair stage's margins; it keeps every wire.
+if {[info exists ::env(PATCH_SWAP)]} {
+  set corners $eco_corners
+  set design_input 6_patch.odb
+  suppress_message STA 1111
+  source [file dirname [info script]]/common.tcl
+  source [file dirname [info script]]/eco_cells.tcl
+  set ::clock_tree_built 1
+  set record [open $build_dir/6_2_patch_reference.sdc]
+  set text [read $record]
+  close $record
+  set ::port_reference_pins [dict create]
+  foreach {match clock pin} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set ::port_reference_pins $clock $pin
+  }
+  if {[dict size $::port_reference_pins] == 0} {
+    puts "FAIL $level patch: no port reference pin in 6_2_patch_reference.sdc"
+    exit 1
+  }
+  puts "patch: port reference pins $::port_reference_pins"
+  if {[info exists eco_partition_setup_guard]} {
+    set ::partition_setup_guard $eco_partition_setup_guard
+  }
+  read_checked_sdc constraints/$level/flow.sdc
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_2_patch.spef
+  }
+  file delete $build_dir/6_2_patch.spef
+  puts "patch: timing of the patched wires"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  swap_late_cells $eco_swap_passes $eco_setup_margin
+  swap_slow_edges $eco_swap_passes
+
+  # A hold swap may not take setup below its margin, nor below where it stands when that
+  # is under the margin: with the repair stage's rule alone, the post-route session of
+  # run sig-12 refused every hold swap at -0.6 ps of setup (with the partition guard).
+  slow_early_cells $eco_swap_passes [expr {min($eco_setup_margin, [worst_slack -max])}] \
+    $eco_post_route_hold_margin
+  puts "patch: timing after the swaps"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  write_db $build_dir/6_patch.odb
+  exit
+}
+
 set design_input 6_eco.odb
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/layers.tcl
@@ -23,18 +111,6 @@ proc touch_net {net} {
   global touched
   if {$net ne "NULL" && ![$net isSpecial]} {
     dict set touched [$net getName] $net
-  }
-}
-
-# The routing layer ranges of the route stage, with the clock range given
-proc set_route_layers {clock_range} {
-  global min_routing_layer top_layer global_route_ceiling_layer route_layer_adjustments
-  set_routing_layers -signal $min_routing_layer-$top_layer -clock $clock_range
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  if {[info exists global_route_ceiling_layer]} {
-    set_global_routing_layer_adjustment $global_route_ceiling_layer 1.0
   }
 }
 
@@ -336,9 +412,12 @@ proc draw_port_guides {net low high} {
   }
 }
 
-# Move the clock cells and buffer the sinks, in the route stage's layer ranges
-set_route_layers $min_clock_layer-$top_layer
-global_route -start_incremental
+# Move the clock cells and buffer the sinks
+# No global router round runs here: in run sig-13 it routed the moved cells' nets anew,
+# and the new route of net13040, a 16-load clock net, gave one branch 32 ps more wire
+# delay at FF, which broke hold behind the gates that it clocks. The nets keep their
+# guides instead, and each pin that moved or is new gets guides that bridge it to the
+# net's nearest old pin (see bridge_pins below).
 set new_cells {}
 foreach item $moved {
   lassign $item inst x y
@@ -406,15 +485,87 @@ foreach inst $new_cells {
   lassign [$inst getLocation] x y
   puts [format "patch: %s placed at %.3f %.3f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-global_route -end_incremental -verbose
 
-# The port nets' guides, drawn after the global router's round so that it keeps them
+# Guides to the moved and new pins
+# A pin outside every gcell where its net's guides meet a pin gets the pin stack of the
+# old guides (layers 1 to the one below the clock layers, the lowest connected to the
+# pin) in its gcell, and each layer from 2 to one above the lowest clock layer over the
+# box that spans its gcell and the gcell of the net's nearest old pin. A net without
+# guides, one that a sink buffer made, gets those layers over the box of all its pins'
+# gcells.
+set bridge_top [expr {[[$tech findLayer $min_clock_layer] getRoutingLevel] + 1}]
+proc pin_gcell {iterm} {
+  set box [$iterm getBBox]
+  return [gcell_box [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc span {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+}
+proc bridge_pins {net} {
+  global bridge_top min_clock_layer tech
+  set pin_boxes {}
+  foreach guide [$net getGuides] {
+    if {[$guide isConnectedToTerm]} {
+      set box [$guide getBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set stack_top [expr {[[$tech findLayer $min_clock_layer] getRoutingLevel] - 1}]
+  if {[llength $pin_boxes] == 0} {
+    set box ""
+    foreach iterm [$net getITerms] {
+      set cell [pin_gcell $iterm]
+      set box [expr {$box eq "" ? $cell : [span $box $cell]}]
+    }
+    add_guide $net [routing_layer 1] [routing_layer 2] $box 1
+    for {set l 2} {$l <= $bridge_top} {incr l} {
+      add_guide $net [routing_layer $l] [routing_layer [expr {min($l + 1, $bridge_top)}]] $box
+    }
+    return [llength [$net getITerms]]
+  }
+  set bridged 0
+  foreach iterm [$net getITerms] {
+    set cell [pin_gcell $iterm]
+    if {$cell in $pin_boxes} {
+      continue
+    }
+    lassign $cell x0 y0 x1 y1
+    set best ""
+    foreach old $pin_boxes {
+      lassign $old ox0 oy0 ox1 oy1
+      set distance [expr {abs($ox0 - $x0) + abs($oy0 - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $old
+        set best_distance $distance
+      }
+    }
+    for {set l 1} {$l <= $stack_top} {incr l} {
+      add_guide $net [routing_layer $l] [routing_layer [expr {$l + 1}]] $cell [expr {$l == 1}]
+    }
+    set box [span $cell $best]
+    for {set l 2} {$l <= $bridge_top} {incr l} {
+      add_guide $net [routing_layer $l] [routing_layer [expr {min($l + 1, $bridge_top)}]] $box
+    }
+    lappend pin_boxes $cell
+    incr bridged
+  }
+  return $bridged
+}
+set bridged 0
+dict for {name net} $touched {
+  incr bridged [bridge_pins $net]
+}
+puts "patch: $bridged pins bridged to their nets' guides on [dict size $touched] nets"
+
+# The port nets' guides
 foreach net $port_nets {
   draw_port_guides $net $port_low $port_high
   touch_net $net
 }
 if {[info exists ::env(PATCH_STOP)] && $::env(PATCH_STOP) eq "guides"} {
-  foreach net $port_nets {
+  foreach net [dict values $touched] {
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       puts "patch: guide of [$net getName] on [[$guide getLayer] getName] ([[$guide getViaLayer] getName])\
@@ -453,3 +604,8 @@ if {$total > 0} {
   exit 1
 }
 write_db $build_dir/6_patch.odb
+
+# Read setup and hold on the extracted wires, and mend them by flavor swaps
+run_session PATCH_EXTRACT 1
+run_session PATCH_REFERENCE 1
+run_session PATCH_SWAP 1

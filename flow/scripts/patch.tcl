@@ -487,24 +487,33 @@ foreach inst $new_cells {
 }
 
 # Guides to the moved and new pins
-# A pin outside every gcell where its net's guides meet a pin gets the pin stack of the
-# old guides (layers 1 to the one below the clock layers, the lowest connected to the
-# pin) in its gcell, and each layer from 2 to one above the lowest clock layer over the
-# box that spans its gcell and the gcell of the net's nearest old pin. A net without
-# guides, one that a sink buffer made, gets those layers over the box of all its pins'
-# gcells.
+# Each pin of a moved or new cell gets the pin stack of the old guides (layers 1 to the
+# one below the clock layers, the lowest connected to the pin) over the gcells of its
+# box, and each layer from 2 to one above the lowest clock layer over the box that spans
+# those gcells and the gcell of the net's nearest old pin. A net without guides, one that
+# a sink buffer made, gets those layers over the gcells of all its pins. Every pin of a
+# touched net is then held to a guide on its own layer over one of its shapes, which the
+# detailed router requires (DRT-0222 ended the first run of this stage, on the C-shaped
+# output of a moved BUFx12 whose box centre lies off its metal).
 set bridge_top [expr {[[$tech findLayer $min_clock_layer] getRoutingLevel] + 1}]
-proc pin_gcell {iterm} {
-  set box [$iterm getBBox]
-  return [gcell_box [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+set stack_top [expr {[[$tech findLayer $min_clock_layer] getRoutingLevel] - 1}]
 proc span {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
   return [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
 }
-proc bridge_pins {net} {
-  global bridge_top min_clock_layer tech
+proc pin_gcells {iterm} {
+  set box [$iterm getBBox]
+  return [span [gcell_box [$box xMin] [$box yMin]] [gcell_box [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]]]
+}
+proc add_layers {net box} {
+  global bridge_top
+  for {set l 2} {$l <= $bridge_top} {incr l} {
+    add_guide $net [routing_layer $l] [routing_layer [expr {min($l + 1, $bridge_top)}]] $box
+  }
+}
+proc bridge_pins {net changed} {
+  global stack_top
   set pin_boxes {}
   foreach guide [$net getGuides] {
     if {[$guide isConnectedToTerm]} {
@@ -512,29 +521,26 @@ proc bridge_pins {net} {
       lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set stack_top [expr {[[$tech findLayer $min_clock_layer] getRoutingLevel] - 1}]
   if {[llength $pin_boxes] == 0} {
     set box ""
     foreach iterm [$net getITerms] {
-      set cell [pin_gcell $iterm]
-      set box [expr {$box eq "" ? $cell : [span $box $cell]}]
+      set cells [pin_gcells $iterm]
+      set box [expr {$box eq "" ? $cells : [span $box $cells]}]
     }
     add_guide $net [routing_layer 1] [routing_layer 2] $box 1
-    for {set l 2} {$l <= $bridge_top} {incr l} {
-      add_guide $net [routing_layer $l] [routing_layer [expr {min($l + 1, $bridge_top)}]] $box
-    }
+    add_layers $net $box
     return [llength [$net getITerms]]
   }
   set bridged 0
   foreach iterm [$net getITerms] {
-    set cell [pin_gcell $iterm]
-    if {$cell in $pin_boxes} {
+    if {[[$iterm getInst] getName] ni $changed} {
       continue
     }
-    lassign $cell x0 y0 x1 y1
+    set cells [pin_gcells $iterm]
+    lassign $cells x0 y0
     set best ""
     foreach old $pin_boxes {
-      lassign $old ox0 oy0 ox1 oy1
+      lassign $old ox0 oy0
       set distance [expr {abs($ox0 - $x0) + abs($oy0 - $y0)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $old
@@ -542,20 +548,78 @@ proc bridge_pins {net} {
       }
     }
     for {set l 1} {$l <= $stack_top} {incr l} {
-      add_guide $net [routing_layer $l] [routing_layer [expr {$l + 1}]] $cell [expr {$l == 1}]
+      add_guide $net [routing_layer $l] [routing_layer [expr {$l + 1}]] $cells [expr {$l == 1}]
     }
-    set box [span $cell $best]
-    for {set l 2} {$l <= $bridge_top} {incr l} {
-      add_guide $net [routing_layer $l] [routing_layer [expr {min($l + 1, $bridge_top)}]] $box
-    }
-    lappend pin_boxes $cell
+    add_layers $net [span $cells $best]
     incr bridged
   }
   return $bridged
 }
+
+# The shapes of a pin, each as its layer and box, placed by the cell's orientation
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry isVia]} {
+        continue
+      }
+      set x0 [$geometry xMin]
+      set y0 [$geometry yMin]
+      set x1 [$geometry xMax]
+      set y1 [$geometry yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      if {$orient ni {R0 MX MY R180}} {
+        set box [$iterm getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        lassign {0 0} x y
+      }
+      lappend shapes [list [[$geometry getTechLayer] getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  return $shapes
+}
+
+# A pin without a guide on its layer over one of its shapes
+proc unguided_pins {net} {
+  set missing {}
+  foreach iterm [$net getITerms] {
+    set found 0
+    foreach shape [pin_shapes $iterm] {
+      lassign $shape layer x0 y0 x1 y1
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getName] eq $layer && [$box xMin] < $x1 && [$box xMax] > $x0
+            && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {!$found} {
+      lappend missing [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $missing
+}
+
+set changed [lmap inst $new_cells {$inst getName}]
 set bridged 0
 dict for {name net} $touched {
-  incr bridged [bridge_pins $net]
+  incr bridged [bridge_pins $net $changed]
 }
 puts "patch: $bridged pins bridged to their nets' guides on [dict size $touched] nets"
 
@@ -564,6 +628,15 @@ foreach net $port_nets {
   draw_port_guides $net $port_low $port_high
   touch_net $net
 }
+set missing {}
+dict for {name net} $touched {
+  lappend missing {*}[unguided_pins $net]
+}
+if {[llength $missing]} {
+  puts "FAIL $level patch: [llength $missing] pins of the touched nets without a guide over a shape on their layer: $missing"
+  exit 1
+}
+puts "patch: every pin of the [dict size $touched] touched nets has a guide over a shape on its layer"
 if {[info exists ::env(PATCH_STOP)] && $::env(PATCH_STOP) eq "guides"} {
   foreach net [dict values $touched] {
     foreach guide [$net getGuides] {

@@ -491,10 +491,11 @@ foreach inst $new_cells {
 # one below the clock layers, the lowest connected to the pin) over the gcells of its
 # box, and each layer from 2 to one above the lowest clock layer over the box that spans
 # those gcells and the gcell of the net's nearest old pin. A net without guides, one that
-# a sink buffer made, gets those layers over the gcells of all its pins. Every pin of a
-# touched net is then held to a guide on its own layer over one of its shapes, which the
-# detailed router requires (DRT-0222 ended the first run of this stage, on the C-shaped
-# output of a moved BUFx12 whose box centre lies off its metal).
+# a sink buffer made, gets those layers over the gcells of all its pins. A net of one pin
+# gets none: the router skips such a net unless it has guides, and then stops on DRT-0222
+# (the first two runs of this stage, at clkbuf_leaf_0_clk/Y, a leaf buffer that the tree
+# left without loads). Every pin of a touched net is then held to a guide on its own layer
+# over one of its shapes, which the router requires.
 set bridge_top [expr {[[$tech findLayer $min_clock_layer] getRoutingLevel] + 1}]
 set stack_top [expr {[[$tech findLayer $min_clock_layer] getRoutingLevel] - 1}]
 proc span {a b} {
@@ -514,6 +515,9 @@ proc add_layers {net box} {
 }
 proc bridge_pins {net changed} {
   global stack_top
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    return 0
+  }
   set pin_boxes {}
   foreach guide [$net getGuides] {
     if {[$guide isConnectedToTerm]} {
@@ -522,6 +526,7 @@ proc bridge_pins {net changed} {
     }
   }
   if {[llength $pin_boxes] == 0} {
+    puts "patch: [$net getName] has no guides and gets them over all its pins"
     set box ""
     foreach iterm [$net getITerms] {
       set cells [pin_gcells $iterm]
@@ -593,6 +598,9 @@ proc pin_shapes {iterm} {
 # A pin without a guide on its layer over one of its shapes
 proc unguided_pins {net} {
   set missing {}
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    return $missing
+  }
   foreach iterm [$net getITerms] {
     set found 0
     foreach shape [pin_shapes $iterm] {

@@ -1,7 +1,7 @@
 # Post-route patch stage
 # Edits on the repaired, routed layout by the rules in the level's patch settings: clock
 # cells out of the rail stubs beside the register-file halos, port nets onto the top
-# layers, and a buffer of its own for each listed clock sink. Only the nets that these
+# layers, and a buffer of its own for each register on a long branch net. Only the nets that these
 # edits touch lose their wires and are routed again; every other wire stays. The nets
 # of moved cells keep their global routes, with guides added to the pins' new places,
 # so that the clock tree keeps the shape that its balance was timed on. Setup and hold
@@ -244,26 +244,65 @@ foreach inst [$block getInsts] {
 }
 puts "patch: [llength $moved] clock cells to move to their straps"
 
-# 2. A buffer of its own for each listed clock sink
-foreach name $patch_sink_buffers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-    puts "FAIL $level patch: no register $name"
-    exit 1
+# 2. A buffer of its own for each register on a long branch net: a register (a cell
+# with a clock pin whose outputs drive no clock net) whose clock net also drives clock
+# buffers, and whose pins span more than patch_branch_span um (half perimeter)
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
   }
-  set net [[$inst findITerm CLK] getNet]
-  set buffers 0
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [clock_cell [$load getInst]]} {
-      incr buffers
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc drives_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
     }
   }
-  if {$buffers == 0} {
-    puts "FAIL $level patch: $name is clocked from [$net getName], which drives no clock buffer"
-    exit 1
-  }
-  puts "patch: $name is clocked from [$net getName], beside $buffers clock buffers"
+  return 0
 }
+set sink_registers {}
+set branch_limit [expr {round($patch_branch_span * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[clock_cell $inst]} {
+      incr buffers
+    } elseif {[[$load getMTerm] getName] eq "CLK" && ![drives_clock_net $inst]} {
+      lappend registers [$inst getName]
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set span [pin_span $net]
+  if {$span <= $branch_limit} {
+    puts [format "patch: %s on %s, beside %d clock buffers, left: the net spans %.1f um" \
+      [join $registers] [$net getName] $buffers [expr {$span / double($dbu)}]]
+    continue
+  }
+  foreach name $registers {
+    puts [format "patch: %s is clocked from %s, beside %d clock buffers, over %.1f um" \
+      $name [$net getName] $buffers [expr {$span / double($dbu)}]]
+    lappend sink_registers $name
+  }
+}
+puts "patch: [llength $sink_registers] registers on long branch nets"
 if {[[ord::get_db] findMaster $patch_sink_buffer] eq "NULL"} {
   puts "FAIL $level patch: no master $patch_sink_buffer"
   exit 1
@@ -427,7 +466,7 @@ foreach item $moved {
     touch_net [$iterm getNet]
   }
 }
-foreach name $patch_sink_buffers {
+foreach name $sink_registers {
   set iterm [[$block findInst $name] findITerm CLK]
   touch_net [$iterm getNet]
   set buffer [lindex [feed_through_buffers $iterm 1 [[ord::get_db] findMaster $patch_sink_buffer] patch] 0]

@@ -9,9 +9,10 @@ set lower_partitions {2 3}
 set spine_height 40.0
 set partition_channel 4.32
 
-# Rows along the north edge take the north ports' buffers. The upper partitions
-# reached the core's edge there, which left those buffers 110 um of M7 from their
-# pins, at the spine (run sig-5).
+# Strip between the upper partitions and the core's north edge. It is meant to keep the
+# partitions off that edge, but at 1.08 um it is no wider than the partitions' halo and
+# holds no rows, so the north ports' buffers stand in the spine, 110 um of M7 below
+# their pins (run sig-5), and the patch stage keeps those nets on M7.
 set north_strip 1.08
 
 # Partitions stand on this x step so that their pins meet the top's M3 and M5 tracks.

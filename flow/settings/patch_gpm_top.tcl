@@ -20,11 +20,14 @@ set patch_move_rounds 4
 set patch_port_lower_length 50.0
 set patch_port_layers M6-M7
 
-# Clock sinks on branch nets: each register listed is fed through a buffer of its own,
-# placed beside it. On run sig-12's layout the tree hung u_rst_sync.u_sync.q_reg on the
-# net of wire13032, which feeds six leaf buffers over 75 um, and its clock pin read
-# 99.7 ps of slew at TT against 60. A leaf buffer's net would delay its clock by 29 ps at
-# FF, where its D and SI inputs had 32.9 and 27.7 ps of hold slack, so its own small
-# buffer (some 10 ps) takes it instead.
-set patch_sink_buffers {u_rst_sync.u_sync.q_reg}
+# Registers on long branch nets: each register whose clock net also drives clock buffers,
+# and whose pins span more than patch_branch_span um (half perimeter), is fed through a
+# buffer of its own, placed beside it. A leaf of the tree spans at most the tree builder's
+# cluster diameter (cts_macro_cluster_diameter, 50 um), so a register on a wider net sees
+# the slew of a branch. On run sig-12's layout the tree hung u_rst_sync.u_sync.q_reg on the
+# net of wire13032, which feeds six leaf buffers over 75 um, and its clock pin read 99.7 ps
+# of slew at TT against 60. A leaf buffer's net would delay its clock by 29 ps at FF, where
+# its D and SI inputs had 32.9 and 27.7 ps of hold slack, so its own small buffer (some
+# 10 ps) takes it instead.
+set patch_branch_span 50.0
 set patch_sink_buffer BUFx2_ASAP7_75t_L

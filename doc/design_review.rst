@@ -81,7 +81,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - The IR split gave the top 1.6%, against about 2.2% expected from 50 um bumps fed as points.
      - medium
      - 0.4% in the partition and 2.0% at the top, with the bumps of both rails on one 50 um array and each bump fed as its pad footprint on M9.
-     - signoff IR at both levels, the top's fed at its bump pads alone (open at the top: 2.19% and 2.25% at cells beside the register files, listed in ``signoff/pending``); the floorplan check of the bump pitch and feed; the power comparison of the BIST and search workloads
+     - signoff IR at both levels, the top's fed at its bump pads alone (open at the top: 2.19% and 2.25% at cells beside the register files on run sig-12's layout, listed in ``signoff/pending``, which the top's patch stage is to mend); the floorplan check of the bump pitch and feed; the power comparison of the BIST and search workloads
    * - R15
      - With ``tck`` paused for 20 us after a second BIST start, the synchronized done never falls, so its rising edge is never seen and the TAP keeps the first run's pass. A run aborted by ``rst_n`` also leaves the old pass, and ``rst_n`` between done and the copy clears the fail bits while the copy still happens.
      - high

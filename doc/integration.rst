@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Naastra-GPM is delivered as one hard block, ``gpm_top``, which holds the store's 16 register files and four placed copies of the hardened partition ``gpm_part``. You place the block in the encoder core between motion compensation and mode decision, feed it one supply pair through bumps on M9, and test it through full scan and a March BIST that you start through the TAP. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification. Every figure below comes from run sig-12, whose top is the layout with the bumps described under Power, unless another run is named. Figures of the partition alone name run sig-11, whose partition sig-12 built again from the same flow and inputs, with the same sign-off figures.
+Naastra-GPM is delivered as one hard block, ``gpm_top``, which holds the store's 16 register files and four placed copies of the hardened partition ``gpm_part``. You place the block in the encoder core between motion compensation and mode decision, feed it one supply pair through bumps on M9, and test it through full scan and a March BIST that you start through the TAP. The ports, registers and timing that you see are defined in the Naastra-GPM interface document, and the build in the Naastra-GPM specification. Every figure below comes from run sig-12, whose top is the layout with the bumps described under Power, unless another run is named. The top's build now ends its routing with a patch stage that moves clock cells near the register files, feeds registers on long branch nets of the clock tree through buffers of their own and reroutes north port nets on M7; no layout of it has a sign-off verdict yet, so these figures are those of the layout before it. Figures of the partition alone name run sig-11, whose partition sig-12 built again from the same flow and inputs, with the same sign-off figures.
 
 Outline and pins
 ----------------
@@ -211,7 +211,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and every rail carries the w
      - 15.7 mV (2.25%)
      - 2.0%
 
-The top's drop is that of its grid fed at the bump pads alone, and the partition's that of its own grid fed at its M6 straps. Of the top's 333.6 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.0 mW. The top misses its 2.0% share at 24 of its 1,205,886 cell supply pins, clock buffers and their neighbours beside the register-file columns (``signoff/pending``). Elsewhere it reads at most 1.62% at the register files and 0.75% (``VDD``) and 0.98% (``VSS``) at the partitions. The drops of the two levels add at a partition cell, which therefore loses at most 7.15 mV (1.02%) on ``VDD`` and 8.34 mV (1.19%) on ``VSS``. At 1.25 times the heavier workload, the figure that the requirement's 3% names, the worst pins of the block read 2.73% (``VDD``) and 2.81% (``VSS``), at the top's cells, and a partition cell 1.28% and 1.49%. Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 61.9 mW in the search workload and 58.6 mW in the March test (sig-12 power case), so the sign-off figures above are the conservative ones.
+The top's drop is that of its grid fed at the bump pads alone, and the partition's that of its own grid fed at its M6 straps. Of the top's 333.6 mW, the macros (the four partitions and the 16 register files) take 322.6 mW and the top's own cells 11.0 mW. The top misses its 2.0% share at 24 of its 1,205,886 cell supply pins, clock buffers and their neighbours beside the register-file columns (``signoff/pending``), which the top's patch stage moves onto their straps. Elsewhere it reads at most 1.62% at the register files and 0.75% (``VDD``) and 0.98% (``VSS``) at the partitions. The drops of the two levels add at a partition cell, which therefore loses at most 7.15 mV (1.02%) on ``VDD`` and 8.34 mV (1.19%) on ``VSS``. At 1.25 times the heavier workload, the figure that the requirement's 3% names, the worst pins of the block read 2.73% (``VDD``) and 2.81% (``VSS``), at the top's cells, and a partition cell 1.28% and 1.49%. Sign-off counts every macro at its full power, as if it were accessed every cycle. With each macro scaled by its measured access rate, the whole block takes 61.9 mW in the search workload and 58.6 mW in the March test (sig-12 power case), so the sign-off figures above are the conservative ones.
 
 Bumps are 16 um pads on one array at 50 um pitch over the top, ``VDD`` and ``VSS`` alternating in both directions, so that each rail has a bump every 70.7 um on the diagonal and no two pads stand closer than 50 um. Each pad covers two or three M9 straps of its own rail and feeds them at one point a micron along the pad. The top's drop check is fed at these points alone (``signoff/gpm_top.bumps.toml``, which the power grid stage writes and checks). The partition has no bumps: it takes its supply from the top's grid at its M6 straps.
 

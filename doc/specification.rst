@@ -105,6 +105,8 @@ Each partition chain ends on a lockup latch that drives ``scan_out``, so the lat
 
 After the reroute the post-route repair swaps clock buffers for other threshold flavors of the same layout, so no wire changes. A port register more than a target distance from the mean (44 ps in the partition, 42 ps at the top) takes a faster buffer above it if it is late and a slower one if it is early. A path that still misses setup then takes a slower buffer above its capture clock pin or a faster one above its launch clock pin, where the registers on the other side have slack to spare. At the top this includes the partition clock pins and the broadcast registers, which launch some 190 ps after the partition input registers capture at SS. Each swap is kept only if it helps and leaves setup, hold, slew and port skew within their floors. Data cells on the hold paths that the swaps shorten then take slower flavors.
 
+The tree builder may hang a register on a branch net, which drives leaf buffers over a longer span and carries a slower edge than a leaf: on run sig-12's layout ``u_rst_sync.u_sync.q_reg`` hung on a 75 um branch and its clock pin read 99.7 ps of slew at TT against 60. The top's patch stage feeds every register whose clock net also drives clock buffers and spans more than the tree's 50 um cluster diameter through a small buffer of its own beside it, which adds some 10 ps of clock delay where a leaf buffer's net would add about 29 ps at FF.
+
 Memories, BIST and test
 -----------------------
 
@@ -139,7 +141,7 @@ Floorplan
 
 The partition is a rectangle of about 230 x 120 um. Its eight macros (33.25 x 46.8 um, pins on one short side on M4) stand in four columns of two. The line macros face a logic column holding the line register, window select and lanes, and the prefix macros face a second column holding the load path, edge unit and accumulators. Every port lies on the spine edge, with the broadcast and result pins over the two logic columns. The macros take 12,448 um2. The standard-cell area comes from synthesis and is placed at 52% utilization of the area left by the macros, which sets the partition's final size.
 
-The top is about 530 x 285 um (1.9:1), long side west to east. The store's 16 regfiles (8.36 x 33.6 um) stand on the west in four columns of four, pins facing the writer and pair reader, between the west pins and the spine's mouth. The four partitions stand in two rows with a spine about 40 um high between them, and the lower row is mirrored so that every partition's pin edge faces the spine. The spine carries the eastbound broadcast, the sequencer signals and the result path and ends in the merge at the middle of the east edge. Channels between partitions are plain and at most 10 um wide. The ring, TAP, scan and clock pins on the north edge reach the spine over the upper partitions on M7. The strip between the upper partitions and the north edge (1.08 um) is no wider than the partitions' halo, so it holds no rows: the buffers of those ports stand in the spine, and the tester's driver drives the 110 um of M7 down to them. The router may instead take such a net down a channel between partitions on M3 to M5, whose resistance slows the edge at the buffer: on run sig-12's layout ``scan_in[10]`` ran 109 um of M5 there and its buffer's input read 328.4 ps at SS against 320.
+The top is about 530 x 285 um (1.9:1), long side west to east. The store's 16 regfiles (8.36 x 33.6 um) stand on the west in four columns of four, pins facing the writer and pair reader, between the west pins and the spine's mouth. The four partitions stand in two rows with a spine about 40 um high between them, and the lower row is mirrored so that every partition's pin edge faces the spine. The spine carries the eastbound broadcast, the sequencer signals and the result path and ends in the merge at the middle of the east edge. Channels between partitions are plain and at most 10 um wide. The ring, TAP, scan and clock pins on the north edge reach the spine over the upper partitions on M7. The strip between the upper partitions and the north edge (1.08 um) is no wider than the partitions' halo, so it holds no rows: the buffers of those ports stand in the spine, and the tester's driver drives the 110 um of M7 down to them. The router may instead take such a net down a channel between partitions on M3 to M5, whose resistance slows the edge at the buffer: on run sig-12's layout ``scan_in[10]`` ran 109 um of M5 there and its buffer's input read 328.4 ps at SS against 320. The top's patch stage routes every such net again on M6 and M7, with stacked vias down to its pins.
 
 Partition boundary
 ------------------
@@ -159,7 +161,7 @@ Partitions route signals on M1 to M6 and bring their supplies out as M6 straps. 
 
 The current spreads from the bumps on M8 and M9, so both take straps of 1.92 um at a 5.92 um pitch, the widest that the deck allows (2.0 um) less a margin, at its wide-metal spacing, and the core's M7 straps stand every 5.4 um. The 16 register files draw about a third of the top's current in a sixteenth of its area, so their macro grid adds M5 straps of 0.408 um and M7 straps of 0.544 um every 2.16 um over each macro, and the current reaches the M4 pins through many V4 cuts. M6 keeps the core's pitch there, because it is the only horizontal layer open to signals over the register files, whose obstruction covers M1 to M4.
 
-The core's M5 straps stand every 5.4 um, so a rail fed from both sides carries no cell more than 2.7 um from a strap. Where a register file's halo cuts the rows, the rail between the halo and the last strap before it is fed from that strap alone, up to 4.6 um long beside the second column. Clock buffers draw the largest currents of the core, and on run sig-12's layout those at the halo ends of these stubs read up to 2.25% of drop against 2.0%, which the top's sign-off misses (``signoff/pending``). In trial run sig-13 a patch stage on the routed layout moved the 57 clock cells that stood more than 2.7 um from their strap in such a stub onto the strap, and the drop fell to 1.90% (``VDD``) and 1.78% (``VSS``); the rerouted clock nets, however, left 36 hold misses at FF, so that stage is not part of the build (runs/fifteenth_pass.rst).
+The core's M5 straps stand every 5.4 um, so a rail fed from both sides carries no cell more than 2.7 um from a strap. Where a register file's halo cuts the rows, the rail between the halo and the last strap before it is fed from that strap alone, up to 4.6 um long beside the second column. Clock buffers draw the largest currents of the core, and on run sig-12's layout those at the halo ends of these stubs read up to 2.25% of drop against 2.0%, which the top's sign-off misses (``signoff/pending``). The top's build therefore ends its routing with a patch stage, after the post-route repair, and the top's final stage reads the patched database (``6_patch.odb``; the partition's final stage reads ``6_eco.odb``). The stage moves every clock cell that stands more than 2.7 um from its strap in such a stub onto the strap, with the rest of the layout fixed. The moved cells' nets keep their global routes, extended to the pins' new places, so that the clock tree keeps the shape that its balance was timed on, and flavor swaps on the extracted wires mend setup, slew and hold. In trial run sig-13 an earlier version of the stage, which routed those nets globally again, took the drop to 1.90% (``VDD``) and 1.78% (``VSS``), but the new route of one shared clock net left 36 hold misses at FF (runs/fifteenth_pass.rst). No layout of the present stage has a sign-off verdict yet (runs/sixteenth_pass.rst).
 
 Sizes
 -----

@@ -916,8 +916,59 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - SIGNOFF FAIL, 25 passed: IR 1.90% / 1.78%, clock-pin slew 53.1 ps, slew 286.7 ps all met; slack failed on hold; the stage stays out of the build
      - 3,785
      - `fifteenth pass`_
+   * - patch-2
+     - gpm_top
+     - make signoff in the working checkout at 2c633d2, 8 threads, on sig-12's build: the patch stage in the build, no global-route round
+     - 
+     - 
+     - 
+     - 
+     - stopped in the detailed route on DRT-0222 at clkbuf_leaf_0_clk/Y after about 25 min; the partition's sign-off passed
+     - 
+     - `sixteenth pass`_
+   * - patch-3
+     - gpm_top
+     - the same at dd4f6e8 (pin stacks over whole pin boxes, unguided-pin check)
+     - 
+     - 
+     - 
+     - 
+     - the same stop after 134 s: the buffer's net has one pin
+     - 
+     - `sixteenth pass`_
+   * - sig-14
+     - gpm_part
+     - make signoff in the working checkout at c91400f, 8 threads, on sig-12's build
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF PASS, as read from the run's log
+     - 
+     - `sixteenth pass`_
+   * - sig-14
+     - gpm_top
+     - the same make signoff: sig-12's repaired top through the reworked patch stage (57 clock cells, clkbuf_patch_0, 9 port nets on M7, 89 nets routed again)
+     - patch session -1.6 (10 ps partition guard)
+     - -4.0
+     - patch session FF +6.0
+     - 
+     - 0 router violations; sign-off ran, verdict lost with the machine (not claimed)
+     - 
+     - `sixteenth pass`_
+   * - sig-15
+     - both
+     - make signoff in the working checkout at a047fd4 (c91400f's flow with the patch stage's register rule), 8 threads, from an empty build folder on a new machine
+     - 
+     - 
+     - 
+     - 
+     - not ended when recorded: the partition in its post-route repair at 02:30; no verdict
+     - 
+     - `sixteenth pass`_
 
 .. _fifteenth pass: fifteenth_pass.rst
+.. _sixteenth pass: sixteenth_pass.rst
 .. _synthesis: synthesis.rst
 .. _partition placement: place_part.rst
 .. _top placement: place_top.rst

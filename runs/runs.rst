@@ -957,13 +957,23 @@ Every run that decided something, in order. Slack is at the SS corner with 5% OC
      - 
      - `sixteenth pass`_
    * - sig-15
-     - both
+     - gpm_part
      - make signoff in the working checkout at a047fd4 (c91400f's flow with the patch stage's register rule), 8 threads, from an empty build folder on a new machine
+     - sign-off +7.9
+     - 0
+     - sign-off FF +8.0
+     - 
+     - SIGNOFF PASS, 28 passed, figures as sig-12
+     - 7,073
+     - `sixteenth pass`_
+   * - sig-15
+     - gpm_top
+     - the same make signoff, from synthesis
      - 
      - 
      - 
      - 
-     - not ended when recorded: the partition in its post-route repair at 02:30; no verdict
+     - not ended when recorded: route stage running at 04:30; no verdict
      - 
      - `sixteenth pass`_
 

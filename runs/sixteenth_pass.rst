@@ -44,26 +44,45 @@ The build folder of sig-14 was lost with its machine. ``make signoff THREADS=8 S
 
 A probe of the rule on a top clock tree was tried beside it: the top built to placement in a scratch build folder on the placed partition's views (``make cts LEVEL=gpm_top PART_VIEWS_FROM=abstract THREADS=6``). Its tree stage stopped on ``FAIL gpm_top tree: the slow partition view gives 3003.13135 ps of clock latency, over the 943.000000 ps period``: the placed partition has no clock tree, so its view's clock latency is that of the unbuffered clock net, and the stage's own check refused it. No top tree was built, and the rule has not been seen on a top tree.
 
-.. list-table:: Stage times of the partition, seconds (sig-12's from the fourteenth pass)
+.. list-table:: Stage times, seconds (sig-12's from the fourteenth pass)
    :header-rows: 1
 
-   * - run
+   * - run, level
      - synthesis
      - placement
      - tree
      - route
      - post-route repair
-   * - sig-12
+     - final
+   * - sig-12, gpm_part
      - 50
      - 253
      - 305
      - 2,392
      - 2,959
-   * - sig-15
+     - 509
+   * - sig-15, gpm_part
      - 134
      - 571
      - 833
      - 6,336
-     - running at 02:30
+     - 6,642
+     - 934
+   * - sig-12, gpm_top
+     - 28
+     - 688
+     - 266
+     - 4,183
+     - 5,615
+     - 1,059
+   * - sig-15, gpm_top
+     - 56
+     - 1,111
+     - 470
+     - running at 04:30
+     - 
+     - 
 
-The partition's stages take 2.2 to 2.7 times as long on this machine as in sig-12, beside the 6-thread probe and one CI run (``.ci/run`` on a clean clone of commit a047fd4, 29 minutes, passed). At that rate the top's stages to GDS, patch stage included, take about nine hours, and its sign-off about two more, so the rebuild of both levels with their sign-off does not fit one working session here; it needs a session that finds this build folder again. When this record was written (02:30), the partition's post-route repair was running and no top stage had started.
+The partition's stages took 1.8 to 2.7 times as long on this machine as in sig-12, partly beside the 6-thread probe and two CI runs (``.ci/run`` on clean clones of commits a047fd4 and 9537375, 29 and 30 minutes, both passed), and the top's first stages 1.6 to 2.0 times. At that rate the top's stages to GDS, patch stage included, take about nine hours, and its sign-off about two more, so the rebuild of both levels with their sign-off does not fit one working session here; it needs a session that finds this build folder again, where the same command goes on from the first stage not done.
+
+The partition repeated sig-12 on the new machine. Its post-route repair ended at +7.9 ps of setup and +8.0 ps of hold, its final stage read the same slacks as sig-12's, and its sign-off gave SIGNOFF PASS with 28 checks passed, drop 0.276% (``VDD``) and 0.21029% (``VSS``), setup +7.853 ps at SS and hold +7.973 ps at FF; ``--record`` wrote its 14 figures to ``runs/signoff.csv`` and left the file as sig-12 had written it (runs/excerpts/signoff_gpm_part_sig15.txt). Of the partition's own checks, chains, scan shift and the SLVT share had passed when this was written. At 04:30 the top's route stage was running; no top stage after it, and no verdict of the top, is part of this record.

@@ -4,7 +4,7 @@ Naastra-GPM is the geometric-partition blending-width search unit of one encoder
 
 ![gpm_top after routing, run sig-12](runs/gpm_top_final_sig12.png)
 
-The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The power bumps stand on one array at 50 um pitch, and the top's drop check is fed at them alone. On that feed the top is not signed off. The last top layout whose sign-off was read is that of run sig-12 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout, with the flow, constraints and sign-off configuration of commit 6f64dee): SIGNOFF PASS at `gpm_part` (28 checks passed) and SIGNOFF FAIL at `gpm_top` (26 checks passed; `ir`, `clocks` and `electrical` failed). Its four failing items stand in `signoff/pending` with their causes, and with them that layout gives SIGNOFF OPEN (27 checks passed): the static drop is 2.19% on `VDD` and 2.25% on `VSS` against the top's 2.0% share, at 24 `VDD` cell supply pins beside the register files and at their `VSS` neighbours; one register clock pin has 99.7 ps of slew at TT against 60; and one port buffer input has 328.4 ps at SS against 320. At 1.25 times the heavier workload the worst pin of the block reads 2.81%, within the requirement's 3%. Since commit 2c633d2 the top's build runs a post-route patch stage after the post-route repair, and the top's final stage reads its database, `6_patch.odb` (the partition's reads `6_eco.odb`). The stage moves every clock cell out of the rail stubs beside the register files onto its strap, feeds every register on a long branch net of the clock tree through a buffer of its own, and routes every north port net that left M7 on M7 again; the moved cells' nets keep their global routes, and flavor swaps on the extracted wires mend setup, slew and hold. An earlier version of it (trial run sig-13) met all three causes on sig-12's routed top but missed hold at FF at 36 endpoints by up to 21.2 ps, because its global-route round rerouted a shared clock net. No layout of the present build chain has a sign-off verdict: run sig-14 (commit c91400f) patched sig-12's top with 0 router violations and ran the top's sign-off, but the machine was replaced before its verdict was read, and run sig-15, which rebuilds both levels from an empty build folder, had not reached the top's patch stage when this was written (runs/sixteenth_pass.rst). The partition has setup +7.9 ps at SS, hold +8.0 ps at FF and port skew 39.6 ps; sig-12's top setup +9.4 ps at SS, hold +12.1 ps at FF and port skew 32.6 ps, and flat timing across the hierarchy passes on it. Release 1.0 (commit fc0e067, see Release 1.0) was signed off with the drop check fed over every M9 strap and with bumps 35.4 um apart, and does not meet the bump pitch.
+The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review finding or failing test that calls for it. The power bumps stand on one array at 50 um pitch, and the top's drop check is fed at them alone. On that feed the top is not signed off. The last top layout whose sign-off was read is that of run sig-12 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout, with the flow, constraints and sign-off configuration of commit 6f64dee): SIGNOFF PASS at `gpm_part` (28 checks passed) and SIGNOFF FAIL at `gpm_top` (26 checks passed; `ir`, `clocks` and `electrical` failed). Its four failing items stand in `signoff/pending` with their causes, and with them that layout gives SIGNOFF OPEN (27 checks passed): the static drop is 2.19% on `VDD` and 2.25% on `VSS` against the top's 2.0% share, at 24 `VDD` cell supply pins beside the register files and at their `VSS` neighbours; one register clock pin has 99.7 ps of slew at TT against 60; and one port buffer input has 328.4 ps at SS against 320. At 1.25 times the heavier workload the worst pin of the block reads 2.81%, within the requirement's 3%. Since commit 2c633d2 the top's build runs a post-route patch stage after the post-route repair, and the top's final stage reads its database, `6_patch.odb` (the partition's reads `6_eco.odb`). The stage moves every clock cell out of the rail stubs beside the register files onto its strap, feeds every register on a long branch net of the clock tree through a buffer of its own, and routes every north port net that left M7 on M7 again; the moved cells' nets keep their global routes, and flavor swaps on the extracted wires mend setup, slew and hold. An earlier version of it (trial run sig-13) met all three causes on sig-12's routed top but missed hold at FF at 36 endpoints by up to 21.2 ps, because its global-route round rerouted a shared clock net. No layout of the present build chain has a sign-off verdict: run sig-14 (commit c91400f) patched sig-12's top with 0 router violations and ran the top's sign-off, but the machine was replaced before its verdict was read, and run sig-15, which rebuilds both levels from an empty build folder on a new machine, gave SIGNOFF PASS at `gpm_part` with sig-12's figures and was in the top's route stage when this was written (runs/sixteenth_pass.rst). The partition has setup +7.9 ps at SS, hold +8.0 ps at FF and port skew 39.6 ps; sig-12's top setup +9.4 ps at SS, hold +12.1 ps at FF and port skew 32.6 ps, and flat timing across the hierarchy passes on it. Release 1.0 (commit fc0e067, see Release 1.0) was signed off with the drop check fed over every M9 strap and with bumps 35.4 um apart, and does not meet the bump pitch.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | static IR drop of the block at 1.25 times the heavier workload | at most 3% per rail | 2.73% (`VDD`) and 2.81% (`VSS`) at the top's worst cells; 1.28% and 1.49% at a partition cell, with both levels' drops added | sig-12, 6f64dee |
 | partition clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.15 ps of the mean | slew 41.6 ps; port skew 39.6 ps at SS, 31.3 ps at TT and 29.2 ps at FF (0 of 580 over) | sig-12, 6f64dee |
 | SLVT share and utilization, final | SLVT at most 35% | 7.2% (part), 13.0% (top); the partition's cells take 67.1% of the core less macros and halos | sig-12, 6f64dee |
-| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock, DRC, LVS, slack, clocks, IR drop (0.28%), power (52.3 mW) and mutants among them | sig-12, 6f64dee |
+| sign-off, gpm_part | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock, DRC, LVS, slack, clocks, IR drop (0.28%), power (52.3 mW) and mutants among them; run sig-15 rebuilt the partition from an empty build folder on another machine and gave SIGNOFF PASS with the same recorded figures | sig-12, 6f64dee; sig-15, a047fd4 |
 | top routing | 0 overflow, 0 violations, no wire above M7 | 0 overflow in the global route; 0 router violations; no net above M7 after the route stage and after the post-route repair's reroute; sign-off's routing, DRC and LVS pass | sig-12, 6f64dee |
 | top clock tree | clock-pin slew at most 60 ps at TT; port registers within 47.2 ps of the mean | port skew 32.6 ps at SS, 25.1 ps at TT and 22.2 ps at FF (0 of 306 over); clock-pin slew missed at one pin, 99.7 ps at TT at `u_rst_sync.u_sync.q_reg/CLK` (1 of 2,705 over, `signoff/pending`; the patch stage is to mend it) | sig-12, 6f64dee |
 | routed setup and hold, gpm_top | WNS at least 0 at SS and FF, every mode | setup +9.4 ps at SS (`u_spine.bc_data[435]_reg` into `u_part3/bc_data[435]`); hold +12.1 ps at FF (`mc_data[3]` into `u_writer.beat_data[3]_reg`) and +28.0 ps at SS | sig-12, 6f64dee |
@@ -39,11 +39,11 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | sign-off, gpm_top | SIGNOFF PASS | not met: SIGNOFF FAIL, 26 checks passed, lock, slack, levels, DRC, LVS, routing, crossings, gatesim and power (333.6 mW) among them; `ir`, `clocks` and `electrical` failed on the four items in `signoff/pending`, under which the same layout gives SIGNOFF OPEN with 27 checks passed; the present build chain, with the patch stage, has no verdict (sig-14's was not read, sig-15 unfinished) | sig-12, 6f64dee |
 | BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one load, capture and unload through 39 chains, 32,434 flops loaded, 8,018 changed by the capture, 32,434 of 32,434 unloaded bits as the reference netlist | sig-12, 6f64dee (make signoff) |
 | partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: the only pin over its limit in sign-off's electrical check of the final top is `input354/A`, so every partition input pin is within its 150 ps | sig-12, 6f64dee |
-| make signoff | runs from a clean checkout, every level and check | sig-12: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout (not a clean clone), on a partition built there earlier in the same pass from an empty build folder, built the top to GDS and judged both levels in 4 h 49 min (15:21 to 20:10), ending with status 1 because the top failed; the last clean-checkout run is sig-11 (release 1.0). Run sig-15 (c91400f and the patch rule of a047fd4) started from an empty build folder on a new machine, whose partition stages took 2.2 to 2.7 times as long as sig-12's, and had not ended when this was written; at that rate both levels with their sign-off take more than one eight-hour working session (runs/sixteenth_pass.rst) | sig-12, 6f64dee |
+| make signoff | runs from a clean checkout, every level and check | sig-12: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout (not a clean clone), on a partition built there earlier in the same pass from an empty build folder, built the top to GDS and judged both levels in 4 h 49 min (15:21 to 20:10), ending with status 1 because the top failed; the last clean-checkout run is sig-11 (release 1.0). Run sig-15 (c91400f and the patch rule of a047fd4) started from an empty build folder on a new machine, whose partition stages took 2.2 to 2.7 times as long as sig-12's, gave SIGNOFF PASS at `gpm_part` and was in the top's route stage when this was written; at that rate both levels with their sign-off take more than one eight-hour working session (runs/sixteenth_pass.rst) | sig-12, 6f64dee |
 
 ## What is closed and what is open
 
-Closed: the partition's sign-off on the present flow (run sig-12, SIGNOFF PASS, every check passing); at the top, setup and hold in every mode at both corners, port skew, routing with no router violation, DRC, LVS, crossings, parasitics, constrained paths, gate-level runs, equivalence, coverage and mutants (sig-12); flat timing across the hierarchy; the top's checks (SLVT, chains, scan shift, four-state reset, both latencies, BIST on the final netlists, one scan capture through every chain, and the power case); the power bumps on one array at 50 um pitch, with the top's drop check fed at them alone and the floorplan check in CI holding the pitch and the feed; the requirement's static drop of 3% at 1.25 times the heavier workload at every pin of the block (2.81% at worst); the physical design of both levels from synthesis to GDS by the committed flow, which repeats byte for byte at a fixed thread count (the top's present chain, with the patch stage, reached GDS in run sig-14 at commit c91400f; the patch stage's register rule of commit a047fd4 has not yet been built on a top); scan insertion with chains stitched by placement; RTL freeze; the specification; the interface with complete ring and TAP register maps; the integration notes with the figures of sig-12, the bump map, and the margins that the timing views leave out; the review table (R1 to R23); the hand-off views of both levels from sig-12's build (`make handoff THREADS=8`: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing; the manifests name commit 1bd02be with uncommitted changes to the documents, the run records and `signoff/pending`, and every stage's sources matching the checkout); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; constraints for every mode at both levels; release 1.0; and CI.
+Closed: the partition's sign-off on the present flow (run sig-12, SIGNOFF PASS, every check passing; run sig-15 at commit a047fd4, from an empty build folder, SIGNOFF PASS with the same figures); at the top, setup and hold in every mode at both corners, port skew, routing with no router violation, DRC, LVS, crossings, parasitics, constrained paths, gate-level runs, equivalence, coverage and mutants (sig-12); flat timing across the hierarchy; the top's checks (SLVT, chains, scan shift, four-state reset, both latencies, BIST on the final netlists, one scan capture through every chain, and the power case); the power bumps on one array at 50 um pitch, with the top's drop check fed at them alone and the floorplan check in CI holding the pitch and the feed; the requirement's static drop of 3% at 1.25 times the heavier workload at every pin of the block (2.81% at worst); the physical design of both levels from synthesis to GDS by the committed flow, which repeats byte for byte at a fixed thread count (the top's present chain, with the patch stage, reached GDS in run sig-14 at commit c91400f; the patch stage's register rule of commit a047fd4 has not yet been built on a top); scan insertion with chains stitched by placement; RTL freeze; the specification; the interface with complete ring and TAP register maps; the integration notes with the figures of sig-12, the bump map, and the margins that the timing views leave out; the review table (R1 to R23); the hand-off views of both levels from sig-12's build (`make handoff THREADS=8`: 14 partition and 15 top views, each read back, the merged top GDS with all four partition instances and 0 of 172 partition cells differing; the manifests name commit 1bd02be with uncommitted changes to the documents, the run records and `signoff/pending`, and every stage's sources matching the checkout); the bit-exact reference model and its vectors; the testbench, which passes all its runs; the mutant bars at both levels, with the six partition survivors proved equivalent; constraints for every mode at both levels; release 1.0; and CI.
 
 Open: the top's sign-off (SIGNOFF FAIL on the sig-12 layout, SIGNOFF OPEN with `signoff/pending`), on four items, and a verdict on the present build chain. The patch stage (`flow/scripts/patch.tcl`, rules in `flow/settings/patch_gpm_top.tcl`; `make patch LEVEL=gpm_top`) is part of the top's build since commit 2c633d2, and the top's final stage reads `6_patch.odb`. Its first version mended all four items on sig-12's routed top in trial run sig-13 (drop 1.90% on `VDD` and 1.78% on `VSS`, worst clock-pin slew 53.1 ps at TT, worst slew at SS 286.7 ps), but its global-route round rerouted the 16-load clock net of `wire13041` and hold then missed at 36 endpoints at FF by up to 21.2 ps. The present stage keeps the global routes of the moved cells' nets, adds guides from them to the moved pins, fails before the detailed route on any pin of a touched net without a guide, and mends setup, slew and hold by flavor swaps on the extracted wires. Its one finished run (sig-14, commit c91400f, on sig-12's build) routed the touched nets with 0 violations and ended its own timing at -1.6 ps of setup with the 10 ps partition guard and +6.0 ps of hold at FF, as read from its log during the run; the top's sign-off of that layout ran, but its verdict and reports were lost with the machine, so nothing of it is claimed. The items, on the sig-12 layout:
 

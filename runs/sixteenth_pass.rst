@@ -85,4 +85,4 @@ A probe of the rule on a top clock tree was tried beside it: the top built to pl
 
 The partition's stages took 1.8 to 2.7 times as long on this machine as in sig-12, partly beside the 6-thread probe and two CI runs (``.ci/run`` on clean clones of commits a047fd4 and 9537375, 29 and 30 minutes, both passed), and the top's first stages 1.6 to 2.0 times. At that rate the top's stages to GDS, patch stage included, take about nine hours, and its sign-off about two more, so the rebuild of both levels with their sign-off does not fit one working session here; it needs a session that finds this build folder again, where the same command goes on from the first stage not done.
 
-The partition repeated sig-12 on the new machine. Its post-route repair ended at +7.9 ps of setup and +8.0 ps of hold, its final stage read the same slacks as sig-12's, and its sign-off gave SIGNOFF PASS with 28 checks passed, drop 0.276% (``VDD``) and 0.21029% (``VSS``), setup +7.853 ps at SS and hold +7.973 ps at FF; ``--record`` wrote its 14 figures to ``runs/signoff.csv`` and left the file as sig-12 had written it (runs/excerpts/signoff_gpm_part_sig15.txt). Of the partition's own checks, chains, scan shift and the SLVT share had passed when this was written. At 04:30 the top's route stage was running; no top stage after it, and no verdict of the top, is part of this record.
+The partition repeated sig-12's figures on the new machine (its layout was not compared byte for byte with sig-12's, whose build is gone). Its post-route repair ended at +7.9 ps of setup and +8.0 ps of hold, its final stage read the same slacks as sig-12's, and its sign-off gave SIGNOFF PASS with 28 checks passed, drop 0.276% (``VDD``) and 0.21029% (``VSS``), setup +7.853 ps at SS and hold +7.973 ps at FF; ``--record`` wrote its 14 figures to ``runs/signoff.csv`` and left the file as sig-12 had written it (runs/excerpts/signoff_gpm_part_sig15.txt). Of the partition's own checks, chains, scan shift and the SLVT share had passed when this was written. At 04:30 the top's route stage was running; no top stage after it, and no verdict of the top, is part of this record.

@@ -39,7 +39,7 @@ The RTL is frozen at commit 06d2fe6: a later RTL change names the report, review
 | sign-off, gpm_top | SIGNOFF PASS | not met: SIGNOFF FAIL, 26 checks passed, lock, slack, levels, DRC, LVS, routing, crossings, gatesim and power (333.6 mW) among them; `ir`, `clocks` and `electrical` failed on the four items in `signoff/pending`, under which the same layout gives SIGNOFF OPEN with 27 checks passed; the present build chain, with the patch stage, has no verdict (sig-14's was not read, sig-15 unfinished) | sig-12, 6f64dee |
 | BIST and scan on the final netlists | all 48 macros pass under 20,000 cycles, per-macro status; every chain loads, captures and unloads | 5 of 5 BIST runs pass in 6,012 cycles (clean, stuck bit in `u_part2.u_ram5` and in `u_store.u_bank11`, masked-write faults in `u_store.u_bank6`, each showing its own bit alone); one load, capture and unload through 39 chains, 32,434 flops loaded, 8,018 changed by the capture, 32,434 of 32,434 unloaded bits as the reference netlist | sig-12, 6f64dee (make signoff) |
 | partition pin transition budget | every partition input but the clock at most 150 ps, held by the top's repair | met: the only pin over its limit in sign-off's electrical check of the final top is `input354/A`, so every partition input pin is within its 150 ps | sig-12, 6f64dee |
-| make signoff | runs from a clean checkout, every level and check | sig-12: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout (not a clean clone), on a partition built there earlier in the same pass from an empty build folder, built the top to GDS and judged both levels in 4 h 49 min (15:21 to 20:10), ending with status 1 because the top failed; the last clean-checkout run is sig-11 (release 1.0). Run sig-15 (c91400f and the patch rule of a047fd4) started from an empty build folder on a new machine, whose partition stages took 2.2 to 2.7 times as long as sig-12's, gave SIGNOFF PASS at `gpm_part` and was in the top's route stage when this was written; at that rate both levels with their sign-off take more than one eight-hour working session (runs/sixteenth_pass.rst) | sig-12, 6f64dee |
+| make signoff | runs from a clean checkout, every level and check | sig-12: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the working checkout (not a clean clone), on a partition built there earlier in the same pass from an empty build folder, built the top to GDS and judged both levels in 4 h 49 min (15:21 to 20:10), ending with status 1 because the top failed; the last clean-checkout run is sig-11 (release 1.0). Run sig-15 (c91400f and the patch rule of a047fd4) started from an empty build folder on a new machine, whose partition stages took 1.8 to 2.7 times as long as sig-12's, gave SIGNOFF PASS at `gpm_part` and was in the top's route stage when this was written; at that rate both levels with their sign-off take more than one eight-hour working session (runs/sixteenth_pass.rst) | sig-12, 6f64dee |
 
 ## What is closed and what is open
 

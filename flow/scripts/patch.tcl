@@ -198,17 +198,19 @@ foreach inst [$block getInsts] {
 }
 puts "patch: [llength $straps] core M5 straps of VDD, [llength $stubs] rail stubs longer than $patch_rail_reach um"
 
-# Clock cells: cells other than registers whose output drives a clock net
-proc clock_cell {inst} {
-  if {[[$inst getMaster] getType] ne "CORE" || [$inst findITerm CLK] ne "NULL"} {
-    return 0
-  }
+# A cell whose output drives a clock net
+proc drives_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       return 1
     }
   }
   return 0
+}
+
+# Clock cells: cells other than registers whose output drives a clock net
+proc clock_cell {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE" && [$inst findITerm CLK] eq "NULL" && [drives_clock_net $inst]}]
 }
 
 # A cell lies beyond reach when any part of it stands in a stub's far part. The strap
@@ -259,14 +261,6 @@ proc pin_span {net} {
     return 0
   }
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-proc drives_clock_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
 }
 set sink_registers {}
 set branch_limit [expr {round($patch_branch_span * $dbu)}]
